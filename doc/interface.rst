@@ -1,0 +1,181 @@
+======================
+Dalesman-RXL interface
+======================
+
+This is what is seen at the block's ports and registers. Timing budgets are those of the constraints
+(input and output delays against the mean clock arrival at the port registers). ``NUM_CHANNELS`` is a
+parameter of the top (3 to 6), and ``CHANNEL_ID_WIDTH`` is ``$clog2(NUM_CHANNELS)``.
+
+Ports
+=====
+
+Link clock and PHY
+------------------
+
+=================== ===== ======= ==============================================================
+port                dir   width   meaning
+=================== ===== ======= ==============================================================
+``clk_link``        in    1       link clock, 1.25 GHz
+``rst_link_n``      in    1       link reset, active low, asynchronous assertion
+``phy_data``        in    640     sector: header slot in 639:512, payload slot in 511:0
+``phy_valid``       in    1       a sector is present in this cycle
+``phy_sof``         in    1       the sector is sector 0 of a flit
+=================== ===== ======= ==============================================================
+
+The PHY has no back-pressure. A sector is accepted in every cycle in which ``phy_valid`` and
+``tx_rx_ready`` are high. ``phy_data`` and ``phy_sof`` are ignored when ``phy_valid`` is low.
+
+Bridge
+------
+
+=================== ===== ================== ==================================================
+port                dir   width              meaning
+=================== ===== ================== ==================================================
+``br_valid``        out   1                  a message is offered
+``br_ready``        in    1                  the bridge takes the message in this cycle
+``br_data``         out   640                full header in 639:512, payload in 511:0
+``br_channel``      out   CHANNEL_ID_WIDTH   the message's channel
+``br_credit``       in    NUM_CHANNELS       one credit returned for each channel whose bit is high
+=================== ===== ================== ==================================================
+
+A message is transferred in each cycle in which ``br_valid`` and ``br_ready`` are both high. While
+``br_valid`` is high and ``br_ready`` low, ``br_data`` and ``br_channel`` hold. A message is offered only
+when its channel holds a bridge credit, which it spends when it is offered, so ``br_ready`` may stay high.
+``br_credit`` is ignored while ``tx_rx_ready`` is low.
+
+Transmit side
+-------------
+
+All are outputs, registered, toward this port's own transmitter and link layer.
+
+========================== ================== =====================================================
+port                       width              meaning
+========================== ================== =====================================================
+``tx_rx_ready``            1                  the receiver is out of reset and configured
+``tx_retry_req``           1                  one-cycle pulse: send a retry request to the far end
+``tx_retry_id``            4                  number of the current retry request
+``tx_ack_seq``             12                 sequence number of the last committed flit; 4095 after reset
+``tx_credit_valid``        1                  a credit return to the far transmitter in this cycle
+``tx_credit_channel``      CHANNEL_ID_WIDTH   its channel
+``tx_credit_pool``         1                  its pool: 0 reserved, 1 shared
+``tx_credit_count``        8                  number of credits, 1 to 255
+``tx_peer_valid``          1                  one-cycle pulse: the far end's fields below are new
+``tx_peer_ack_seq``        12                 the far end's acknowledgement of this port's flits
+``tx_peer_retry_req``      1                  with ``tx_peer_valid``: the far end requests a replay
+``tx_peer_retry_id``       4                  the number of the far end's request, to be echoed
+``tx_peer_credit_valid``   1                  a credit return for this port's transmitter
+``tx_peer_credit_channel`` 3                  its channel, as sent by the far receiver
+``tx_peer_credit_pool``    1                  its pool
+``tx_peer_credit_count``   8                  its count
+========================== ================== =====================================================
+
+The transmitter must send ``tx_ack_seq`` and ``tx_retry_id`` in the sector 0 link field of every flit
+that it sends, and set the retry request bit in the first flit that it starts after each
+``tx_retry_req`` pulse. It must echo the latest ``tx_peer_retry_id`` for which ``tx_peer_retry_req``
+was seen, replay its own flits from ``tx_peer_ack_seq`` + 1 on each such request, and free its replay
+buffer up to ``tx_peer_ack_seq``.
+
+Register port
+-------------
+
+============================ ===== ===== ========================================================
+port                         dir   width meaning
+============================ ===== ===== ========================================================
+``clk_fabric``               in    1     fabric clock, 500 MHz, asynchronous to ``clk_link``
+``ahb_hresetn``              in    1     AHB bus reset, active low, released in step with ``clk_fabric``
+``ahb_hsel``                 in    1     slave select
+``ahb_haddr``                in    12    byte address
+``ahb_htrans``               in    2     IDLE 00, BUSY 01, NONSEQ 10, SEQ 11
+``ahb_hwrite``               in    1     write
+``ahb_hsize``                in    3     size; only 010 (word) is legal
+``ahb_hwdata``               in    32    write data, in the data phase
+``ahb_hready``               in    1     the previous transfer on the bus has ended
+``ahb_hrdata``               out   32    read data
+``ahb_hreadyout``            out   1     this slave's transfer ends in this cycle
+``ahb_hresp``                out   1     0 OKAY, 1 ERROR
+============================ ===== ===== ========================================================
+
+The port is an AHB-Lite slave. A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]``
+are high at a ``clk_fabric`` edge. IDLE and BUSY transfers get a zero-wait OKAY. Fabric-domain registers
+answer with no wait state. A read of a link-domain register waits (``ahb_hreadyout`` low) while the value
+is fetched across the clock boundary, usually five to seven ``clk_fabric`` cycles. An ERROR response
+takes two cycles, as AHB-Lite defines it. These transfers get an ERROR and have no effect:
+
+- ``ahb_hsize`` other than word, or ``ahb_haddr[1:0]`` not zero;
+- an address that is not in the register map;
+- a write to a read-only register;
+- any access to a link-domain register while the link is not ready, as seen through the synchroniser
+  (during a link reset, before the configuration transfer ends, and when the link reset falls during
+  the wait).
+
+Test
+----
+
+=================== ===== ======= ==============================================================
+port                dir   width   meaning
+=================== ===== ======= ==============================================================
+``scan_en``         in    1       scan shift enable; also opens every clock gate
+``test_mode``       in    1       holds the link reset synchroniser's output inactive
+``scan_in``         in    20      chain inputs
+``scan_out``        out   20      chain outputs
+=================== ===== ======= ==============================================================
+
+In functional use ``scan_en`` and ``test_mode`` are tied low.
+
+Registers
+=========
+
+Addresses are byte offsets. Unlisted bits read as 0 and are ignored on write.
+
+============= ===================== ====== ====== ==================== ============================================
+offset        name                  domain access reset                meaning
+============= ===================== ====== ====== ==================== ============================================
+0x000         ``ID``                fabric RO     0x52584C0\ *n*       *n* is ``NUM_CHANNELS``
+0x004         ``RETRY_TIMEOUT``     fabric RW     0x0000_0400          bits 15:0, replay-wait timeout in link cycles
+0x008         ``STATUS``            link   RO     0                    see below
+0x010 + 4*c   ``RES_CREDITS[c]``    fabric RW     16                   bits 7:0, reserved credits of channel c
+0x030         ``SHARED_CREDITS``    fabric RW     128 - 16 * n         bits 7:0, shared credits
+0x040 + 4*c   ``BRIDGE_CREDITS[c]`` fabric RW     16                   bits 7:0, bridge credits of channel c
+0x080         ``FLITS_COMMITTED``   link   RO     0                    32 bits, wraps
+0x084         ``FORMAT_ERRORS``     link   RO     0                    error events counted as format errors
+0x088         ``CREDIT_ERRORS``     link   RO     0                    error events counted as credit errors
+0x08C         ``CRC_ERRORS``        link   RO     0                    error events counted as bad CRC
+0x090         ``SEQUENCE_ERRORS``   link   RO     0                    error events counted as sequence errors
+0x094         ``DUPLICATES``        link   RO     0                    duplicates discarded in normal operation
+0x098         ``DROPPED_HEADERS``   link   RO     0                    compressed headers dropped in committed flits
+0x09C         ``RETRY_REQUESTS``    link   RO     0                    ``tx_retry_req`` pulses, repeats included
+0x0A0         ``RETRY_TIMEOUTS``    link   RO     0                    repeats by the timeout
+============= ===================== ====== ====== ==================== ============================================
+
+c runs from 0 to ``NUM_CHANNELS`` - 1; the offsets of absent channels are not in the map. The counters
+from 0x084 to 0x0A0 are 16 bits wide and stop at 0xFFFF. Link-domain registers are cleared by a link
+reset, and fabric-domain registers by ``ahb_hresetn``.
+
+``STATUS`` bits: 0 link ready (``tx_rx_ready``), 1 replay wait, 15:4 expected sequence number,
+19:16 retry number.
+
+The configuration registers (``RETRY_TIMEOUT``, ``RES_CREDITS``, ``SHARED_CREDITS``,
+``BRIDGE_CREDITS``) take effect only at the configuration transfer after the next link reset. A read
+returns the value written, not the one in use. The sum of the reserved and shared credits should not
+exceed 128, the queue's size. Where it does, the free list bounds the queue, and a message that finds it
+empty is a credit error.
+
+Order
+-----
+
+Requests that can meet on one resource, and their outcome:
+
+- an AHB write to a configuration register in the same ``clk_fabric`` cycle in which the configuration
+  transfer copies it: the copy takes the old value; the new one takes effect after the next link reset;
+- a counter event in the same ``clk_link`` cycle in which a read fetches the counter: the read returns
+  the value before the event;
+- a queue entry picked and a new entry allocated on one channel in the same cycle: both take effect, and
+  the list stays in arrival order;
+- a pick of a channel and that channel's allocation by the flit in flight: the pick sees only committed
+  entries;
+- a staging slot freed and a new pick for it in the same cycle: the pick waits one cycle;
+- a bridge credit arriving on a channel in the same cycle in which that channel spends one: both count;
+- a pending credit return counted in the same cycle in which it leaves on ``tx_credit_*``: the new
+  credit stays pending for a later cycle;
+- a valid-bit set and the clearing by an error event in the same cycle: the clearing wins;
+- a context write and a read of the same stream on the same edge: the read takes the bypass.

@@ -1,0 +1,434 @@
+=========================
+Dalesman-RXL specification
+=========================
+
+Dalesman-RXL is the receive side of one 800 Gb/s scale-up link port. It takes one 80-byte sector per
+``clk_link`` cycle from the PHY, checks each 640-byte flit's CRC-32 and sequence number, rebuilds
+compressed message headers from per-stream context, holds each flit's messages in a shared queue until
+the flit's CRC has passed, and delivers them to the on-die network bridge over a 640-bit valid/ready
+interface with per-channel credits. A 32-bit AHB-Lite register port on ``clk_fabric`` holds the
+configuration, the error counters and the status.
+
+The block is one flat level in ASAP7, closed at 1.25 GHz at SS, 0.63 V, 100 C. The line rate divided
+by the sector width gives the link clock: 800 Gb/s / 640 bit = 1.25 GHz. The ports and registers are
+specified in the interface specification, and the integration notes give what the surrounding logic
+must do.
+
+Flit format
+===========
+
+A flit is eight sectors, numbered 0 to 7, presented on consecutive valid cycles. ``phy_sof`` marks
+sector 0. ``phy_valid`` may be low between any two sectors, and a cycle with ``phy_valid`` low carries
+nothing. Each sector is a 128-bit header slot in ``phy_data[639:512]`` and a 64-byte payload slot in
+``phy_data[511:0]``. Bit positions below count within the header slot (slot bit 0 is ``phy_data[512]``).
+
+Slot kinds
+----------
+
+The top two bits of the header slot give its kind.
+
+====== ================ ==================================================================
+kind   name             slot contents
+====== ================ ==================================================================
+00     link only        no message; bits 125:64 are ignored, bits 63:0 are the link field
+01     full header      one whole 128-bit message header; there is no link field
+10     compressed       a 64-bit compressed header in bits 127:64, the link field in 63:0
+11     reserved         always a format error
+====== ================ ==================================================================
+
+Each message is one header and the payload slot of its own sector. A link-only sector carries no
+message and its payload slot is ignored.
+
+Full header
+-----------
+
+========= =========== ==========================================================
+bits      field       meaning
+========= =========== ==========================================================
+127:126   kind        01
+125:118   stream      stream number, 0 to 255
+117:115   channel     bridge channel, 0 to ``NUM_CHANNELS`` - 1
+114       pool        credit pool that paid for the message: 0 reserved, 1 shared
+113:106   opcode      carried through
+105:96    tag         carried through
+95:88     length      carried through
+87:64     attributes  carried through
+63:0      address     carried through
+========= =========== ==========================================================
+
+Compressed header
+-----------------
+
+========= ============= ===========================================================
+bits      field         meaning
+========= ============= ===========================================================
+127:126   kind          10
+125:118   stream        as in the full header
+117:115   channel       as in the full header
+114       pool          as in the full header
+113:106   opcode        replaces the context's opcode
+105:96    tag           replaces the context's tag
+95:64     address delta two's complement, added to the context's address
+63:0      link field    see below
+========= ============= ===========================================================
+
+Stream, channel and pool stand in clear at the same positions in both forms, so the context read can
+start from the input register and a dropped message still names its channel and pool.
+
+Rebuild
+-------
+
+Each stream has a context, which is the last header delivered for that stream, and a valid bit. A full
+header becomes the stream's new context and sets its valid bit. A compressed header whose stream is
+valid is rebuilt as::
+
+    kind       = 01
+    stream, channel, pool, opcode, tag  = the compressed header's fields
+    length, attributes                  = the context's fields
+    address    = context address + sign_extend_64(address delta)   (modulo 2^64)
+
+and the rebuilt header becomes the stream's new context. A compressed header whose stream is not valid is
+dropped. It writes no queue entry and no context, is counted in ``DROPPED_HEADERS`` when its flit
+commits, and its credit is returned to the pool it names when its flit commits.
+
+The bridge receives the full or rebuilt header in ``br_data[639:512]`` and the sector's payload slot in
+``br_data[511:0]``.
+
+Link fields
+-----------
+
+Every sector except one with a full header has a 64-bit link field in slot bits 63:0. Sector 0 and
+sector 7 must have one, so a full header in either of them is a format error.
+
+Sector 0 carries the flit's sequence number and the far end's replay state:
+
+======= ================ ===================================================================
+bits    field            meaning
+======= ================ ===================================================================
+11:0    sequence         the flit's sequence number, modulo 4096
+23:12   peer ack         the last flit of this port's transmitter that the far end committed
+24      peer retry       the far end requests a replay of this port's flits from peer ack + 1
+28:25   peer retry id    the number of the far end's request
+32:29   replay echo      the latest retry number of this receiver that the far end has received
+63:33   reserved         sent as 0, ignored
+======= ================ ===================================================================
+
+Sectors 1 to 6 each carry at most one credit return for this port's transmitter, issued by the far
+receiver:
+
+======= ============ ======================================================
+bits    field        meaning
+======= ============ ======================================================
+0       valid        the field carries a return
+3:1     channel      the far receiver's channel
+4       pool         0 reserved, 1 shared
+12:5    count        number of credits returned
+63:13   reserved     sent as 0, ignored
+======= ============ ======================================================
+
+Sector 7 carries the flit's CRC in bits 31:0; bits 63:32 are reserved and covered by the CRC.
+
+CRC
+---
+
+The CRC is CRC-32 with the polynomial 0x04C11DB7, not reflected, starting from all ones and sent
+complemented. It covers all 5,120 bits of the flit, sector 0 first and bit 639 of each sector first,
+with the CRC field itself (``phy_data[543:512]`` of sector 7) taken as zeros::
+
+    crc = 32'hFFFF_FFFF
+    for sector = 0 to 7, for bit = 639 down to 0:
+        d        = (sector == 7 and 512 <= bit <= 543) ? 0 : data[sector][bit]
+        feedback = crc[31] ^ d
+        crc      = {crc[30:0], 1'b0} ^ (feedback ? 32'h04C1_1DB7 : 0)
+    field = ~crc
+
+A flit's CRC is good when the received field equals ``field``.
+
+Sequence numbers
+----------------
+
+The receiver keeps the expected sequence number, which is one more than that of the last committed flit
+and starts at 0 after a link reset. For a flit numbered S against an expected E, d = (S - E) mod 4096
+classifies the flit: d = 0 is expected, 1 to 2047 is ahead (a gap), and 2048 to 4095 is behind (a
+duplicate).
+
+Normal operation
+================
+
+Pipeline
+--------
+
+A sector is at the pins in cycle 0 and is captured at the end of that cycle. Stage S\ *n* is the work
+done on it in cycle *n*, registered at its end.
+
+===== ==================================================================================================
+stage work
+===== ==================================================================================================
+S0    input register beside the PHY pins (``phy_data``, ``phy_valid`` gated by link ready, ``phy_sof``)
+S1    slot decode and format checks, sector count, sequence and echo check on sector 0, the sector's
+      640-bit CRC term; the context SRAMs sample the read address (stream bits 6:0) from the S0 register
+S2    context select (SRAM, or bypass from the S2 and S3 registers of the same stream), rebuild with
+      the 64-bit address add, new context and valid bit; CRC fold, and compare on sector 7
+S3    context SRAM write, credit check, queue entry allocation and queue SRAM write; commit, discard or
+      error event on sector 7, or error event on an earlier failing sector
+S4    prefetch scheduler picks a channel with a committed unread entry and a free staging slot, and
+      registers the read address
+S5    queue SRAMs sample the read address; the entry returns to the free list and its credit is counted
+S6    read data into the channel's staging buffer
+S7    arbiter moves a staged message with a bridge credit into the output register
+===== ==================================================================================================
+
+``br_valid`` for the first message of a clean flit is high in cycle 8 after the cycle in which the
+flit's last sector is at the pins, one cycle inside the required nine. This assumes no contention: the
+channel's staging slots and the output register are free and the channel holds a bridge credit.
+
+Context bypass
+--------------
+
+A header may depend on the context written by the previous valid sector's header of the same stream.
+The new context is registered at the end of S2 and selected again in the next cycle, so that forward
+closes in one cycle. The context SRAM write at the end of S3 falls on the same clock edge as the read of
+the sector two behind, whose read therefore returns the old word. The context select in S2 takes, in
+this order, the S2 register (the sector one ahead, now in S3), the S3 register (the sector two ahead,
+just written), or the SRAM word. Only sectors that wrote a context are bypass sources. The valid bits
+live in flip-flops, are written at the end of S2 and read in S2, so they need no bypass.
+
+The context memory is two banks by stream bit 7, each two macros wide (128 bits). All four macros are
+read every valid cycle at stream bits 6:0, and S2 selects the bank. A write goes to one bank only.
+
+Queue
+-----
+
+The queue holds 128 entries of 640 bits in ten SRAMs (eight for the 512-bit payload, two for the
+128-bit header, all at one address). Each entry also has a pool bit and a next pointer of 7 bits, in
+flip-flops.
+
+Free entries are held in a circular free list of 128 entry numbers with a write pointer, a committed
+read pointer and a speculative read pointer (8 bits each, counting modulo 256). After reset it holds
+entries 0 to 127 in order, the write pointer is 128 and both read pointers are 0. An allocation takes
+the entry at the speculative read pointer and advances it. An entry read in S5 is written at the write
+pointer, which advances. Commit copies the speculative read pointer to the committed one, and rollback
+copies the committed one back.
+
+Each channel has a linked list with a head, a committed tail and a write tail (7 bits each), a
+committed count (entries committed and not yet picked) and a speculative count (entries allocated by
+the flit in flight). An allocation for a channel whose list is empty (both counts zero, after any pick
+in the same cycle) sets the head to the new entry; otherwise it writes the new entry into the next
+pointer of the write tail. Either way the write tail becomes the new entry and the speculative count
+rises by one. A pick reads the head, replaces it with the head's next pointer and lowers the committed
+count. Commit adds the speculative count to the committed count and copies the write tail to the
+committed tail, and rollback clears the speculative count and copies the committed tail back.
+
+Commit on sector 7 includes the entry that sector 7 allocates in the same cycle, and rollback cancels
+that entry. Messages of one channel leave in the order in which they arrived. Messages of different
+channels leave in an order set by the arbiter and the bridge's credits.
+
+Credits toward the far transmitter
+----------------------------------
+
+The far transmitter holds a reserved credit count for each channel (``RES_CREDITS``) and one shared
+count (``SHARED_CREDITS``), loaded from the configuration after a link reset. Each header names the
+pool that paid for it (pool 0: the channel's reserved pool, pool 1: the shared pool).
+
+The credit check in S3 keeps, per channel, the number of entries in use from its reserved pool, and the
+number in use from the shared pool. An entry is in use from its allocation until it is read in S5,
+including entries of the flit in flight. A message may take an entry only if its pool's count is below
+the pool's setting and the free list is not empty. Otherwise the message is a credit error, which is an
+error event at that sector.
+
+A credit goes back to the pool that paid for it when the entry is read in S5, or, for a message dropped
+because its stream was not valid, when its flit commits. Messages rolled back return nothing, because
+the far transmitter replays them with the credits that it has already spent. Pending returns are counted
+per channel and pool, and leave on ``tx_credit_*`` one channel and pool per cycle with the whole count,
+in round-robin order over (channel, pool), lowest first after reset.
+
+Credit fields received in sectors 1 to 6 belong to this port's transmitter. They are taken only from
+committed flits, once each, and leave on ``tx_peer_credit_*`` one per cycle, in sector order, starting
+the cycle after the commit.
+
+Output side
+-----------
+
+Each channel has a staging buffer of four entries, the length of its slot loop: pick in S4, SRAM read
+in S5, data into staging in S6, move to the output register in S7, and the freed slot is visible to the
+scheduler in the cycle after that. One stream alone therefore sustains one message per cycle.
+
+The prefetch scheduler picks, among channels with a committed unread entry and a staging slot that is
+neither full nor awaited, the next in round-robin order after the last one picked. The arbiter picks,
+among channels with a staged message and a bridge credit, the next in round-robin order after the last
+one moved, whenever the output register is empty or is being emptied in the same cycle
+(``br_valid`` and ``br_ready``). It spends the channel's bridge credit at that moment. A channel without
+bridge credit keeps its staged messages without blocking the others.
+
+The bridge credit counters start at ``BRIDGE_CREDITS`` after a link reset, fall by one for each message
+moved to the output register, and rise by one for each cycle in which the channel's ``br_credit`` bit is
+high. They saturate at 255.
+
+Errors and retry
+================
+
+The receiver is either in normal operation or in replay wait. After a link reset it is in normal
+operation, with expected sequence number 0, retry number 0 and ``tx_ack_seq`` at 4095.
+
+Acceptance
+----------
+
+Sector 0 of each flit is checked in S1. The flit is accepted when its sequence number equals the
+expected number (counting the flit ahead as committed if it was accepted) and its replay echo equals the
+current retry number. Only the sectors of an accepted flit write contexts, valid bits and queue entries.
+A flit that is not accepted writes nothing from sector 0 on.
+
+Format errors
+-------------
+
+These are format errors, found in S1 on the sector named:
+
+- a reserved slot kind;
+- a full header in sector 0 or sector 7;
+- a full or compressed header whose channel is ``NUM_CHANNELS`` or more;
+- a missing ``phy_sof``: a valid sector after sector 7, or after reset, without ``phy_sof``
+  (the sector itself);
+- an early ``phy_sof``: ``phy_sof`` on a sector while a flit has had fewer than eight sectors
+  (the sector with ``phy_sof``).
+
+Outcome
+-------
+
+A flit's outcome is decided when its sector 7 reaches S3, unless an earlier sector of it caused an error
+event. In normal operation:
+
+- a format error or a credit error on any sector is an error event at that sector;
+- an accepted flit with a good CRC commits;
+- a flit with a bad CRC is an error event, whatever its number;
+- a flit that is not accepted and has a good CRC is a duplicate if its number is behind the expected one
+  (discarded, no request, counted in ``DUPLICATES``); otherwise, ahead or with a stale echo, it is an
+  error event.
+
+In replay wait:
+
+- an accepted flit with a good CRC commits, and the receiver returns to normal operation;
+- an accepted flit with a bad CRC, a format error or a credit error is an error event;
+- every other flit is discarded without an error event, whatever its CRC, format or number.
+
+Error event
+-----------
+
+An error event takes effect when the failing sector reaches S3, so every older sector has finished its
+writes. In that cycle it:
+
+- rolls back the flit (the failing sector's own allocation included);
+- squashes every younger sector in S0 to S2, with their context, valid-bit and queue writes;
+- clears all 256 valid bits (a valid-bit write in the same cycle loses);
+- increments the retry number (modulo 16), and pulses ``tx_retry_req`` in the next cycle with the new
+  ``tx_retry_id``;
+- enters replay wait (or stays in it) and restarts the timeout;
+- makes the intake discard every sector up to the next one with ``phy_sof``.
+
+It is counted once, under the first of these causes that applies: format error, credit error, bad CRC,
+sequence (a good CRC with a number ahead of the expected one or a stale echo).
+
+In replay wait the timeout counts ``clk_link`` cycles. When it reaches ``RETRY_TIMEOUT`` with no
+commit, ``tx_retry_req`` pulses again with the same ``tx_retry_id`` and the count restarts. A commit
+ends replay wait. A ``RETRY_TIMEOUT`` of 0 turns the repeat off.
+
+The replay echo closes a hazard of repeated requests. A flit that the far end encoded before it
+received the latest request still carries the previous number, so it is discarded in replay wait even
+when its sequence number and CRC are right. Its compressed headers would otherwise be dropped against
+the cleared contexts, and the later replay of the same flit would be discarded as a duplicate.
+
+Acknowledgement and peer fields
+-------------------------------
+
+``tx_ack_seq`` gives the sequence number of the last committed flit. It is 4095 after a link reset, one
+before the first expected number, so a corrupted flit 0 is requested again from flit 0. This port's
+transmitter sends ``tx_ack_seq``, the retry request and ``tx_retry_id`` to the far end in the link
+fields of its own flits.
+
+The far end's own replay state arrives in sector 0 of its flits. It is taken from every flit that was
+framed (it began with ``phy_sof`` and had eight sectors) and has a good CRC, in any state and whether or
+not the flit is accepted, so that two ends in replay wait still hear each other. The receiver presents
+it on ``tx_peer_valid``, ``tx_peer_ack_seq``, ``tx_peer_retry_req`` and ``tx_peer_retry_id`` in the
+cycle after the flit's sector 7 leaves S3.
+
+Far transmitter's duties
+------------------------
+
+The receiver's rules assume that the far transmitter:
+
+- sends flits in sequence order, starting at 0 after a link restart;
+- on a retry request numbered N, goes back to the flit after the acknowledged one, invalidates all its
+  compression contexts, and sends ``replay echo`` = N in every later flit until the next request;
+- sends a full header as the first header of each stream after its contexts are invalidated;
+- keeps credit fields with the flit, so that a replayed flit carries the same credit fields;
+- spends one credit of the named pool for every message, and keeps within the pools' counts.
+
+Resets and clocks
+=================
+
+Domains
+-------
+
+``clk_link`` clocks the whole data path. ``clk_fabric`` clocks the AHB-Lite register port and the
+configuration registers. The two clocks are asynchronous. Every crossing is a synchroniser of two
+flip-flops or data held stable under a four-phase handshake.
+
+``rst_link_n`` is asserted asynchronously and released in step with ``clk_link`` by a reset
+synchroniser, the only asynchronous flip-flops in the block. ``test_mode`` forces its output inactive.
+``ahb_hresetn`` is the AHB bus reset, already released in step with ``clk_fabric``, and resets the
+register port directly. It is also synchronised into the link domain. Control registers reset
+synchronously, and data-path registers have no reset. Every clock gate whose registers hold a valid bit
+is also enabled by reset.
+
+Configuration transfer
+----------------------
+
+The configuration registers live in the fabric domain. They reach the link domain only in a
+configuration transfer after each link reset, so that a write during traffic changes nothing until the
+next link reset. After its reset the link domain waits until its request and the fabric's
+acknowledgement are both low, raises its request, waits for the acknowledgement, loads the
+configuration, drops its request and raises ``tx_rx_ready``. The fabric domain copies the configuration
+into a holding register when it sees the request, and raises its acknowledgement while the copy is held
+stable.
+
+Link reset
+----------
+
+A link reset comes only with a restart of the link layer at both ends and a flush of the bridge's
+channel buffers. Sequence numbers restart at 0, every credit pool starts full, and the bridge credit
+counters restart at ``BRIDGE_CREDITS``. While the link domain is in reset or waiting for its
+configuration, ``tx_rx_ready`` is low, ``phy_valid`` and ``br_credit`` are ignored, ``br_valid``,
+``tx_retry_req``, ``tx_credit_valid``, ``tx_peer_valid`` and ``tx_peer_credit_valid`` are low, and AHB
+accesses to link-domain registers end with an ERROR response. The link's error counters and status are
+cleared. The fabric-domain registers keep their values.
+
+A reset of the fabric domain alone returns the configuration registers to their defaults and abandons
+any register read in progress. The link domain keeps its loaded configuration and its traffic, and
+drops its half of the handshake when it sees the fabric's request fall.
+
+Minimum lengths and first accepted transfer
+-------------------------------------------
+
+================ ==================================== ==================================================
+reset            minimum length                        first transfer accepted
+================ ==================================== ==================================================
+``rst_link_n``   4 ``clk_link`` cycles                 a sector in the first cycle in which
+                                                       ``tx_rx_ready`` is high; a ``br_credit`` pulse
+                                                       likewise
+``ahb_hresetn``  2 ``clk_fabric`` cycles               an AHB address phase at the first ``clk_fabric``
+                                                       edge at which ``ahb_hresetn`` is high
+================ ==================================== ==================================================
+
+The link reset needs two edges to pass the synchroniser and one more to reset the control registers,
+which clears every pipeline stage at once. Both handshakes are four-phase, and each side waits for the
+other's signal to fall before it starts again, so no handshake needs the reset to last longer.
+``tx_rx_ready`` rises after the configuration transfer, about three ``clk_fabric`` cycles and four
+``clk_link`` cycles after the link reset ends, while ``ahb_hresetn`` is high.
+
+Scan
+----
+
+In ``shift`` both clock ports carry 10 ns and ``scan_en`` and ``test_mode`` are held at 1. Clock gates
+pass the clock while ``scan_en`` is high. Every flip-flop but the reset synchroniser's is a scan
+flip-flop, stitched by location into chains of one clock domain each, at most 1,000 flip-flops long,
+never ending on a synchroniser stage. ``scan_in[19:0]`` and ``scan_out[19:0]`` are connected by the
+layout. In the RTL ``scan_in`` is unread and ``scan_out`` is tied low.
