@@ -1,0 +1,20 @@
+SIGNOFF_CONFIG := signoff/dalesman_rxl.toml
+SIGNOFF_GROUPS ?= lock,design,bench,mutants
+
+.PHONY: test bench early signoff clean
+
+# checks that every landing passes
+test:
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_GROUPS)
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+-include flow/flow.mk
+-include model/model.mk
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early build/flow/placed.odb
+
+clean:
+	rm -rf build/*
