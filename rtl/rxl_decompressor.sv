@@ -113,7 +113,15 @@ module rxl_decompressor
                  | ({CONTEXT_WIDTH{select_bank1}} & context_bank1[CONTEXT_WIDTH-1:0]);
 
   assign address_operand = s1_full ? s1_header[63:0] : {{32{s1_header[DELTA_MSB]}}, s1_header[DELTA_MSB:DELTA_LSB]};
-  assign address = selected[63:0] + address_operand;
+
+  rxl_prefix_adder #(
+    .WIDTH (64)
+  ) u_address_adder (
+    .a   (selected[63:0]),
+    .b   (address_operand),
+    .sum (address)
+  );
+
   assign carried_fields = selected[LENGTH_MSB:ATTRIBUTES_LSB] | ({32{s1_full}} & s1_header[LENGTH_MSB:ATTRIBUTES_LSB]);
   assign rebuilt = {KIND_FULL, s1_header[STREAM_MSB:TAG_LSB], carried_fields, address};
 

@@ -172,15 +172,20 @@ module rxl_link_control
   logic credit_event;
   logic crc_event;
   logic sequence_event;
+  logic flagged_event;
   logic error_event;
+  logic commit_ready;
   logic commit;
 
+  // enq_refused arrives late, so it enters only through credit_event
   assign format_event = s2_valid & (replay_wait ? s2_format_replay : s2_format_normal);
   assign credit_event = enq_valid & enq_refused;
   assign crc_event = s2_valid & (replay_wait ? s2_crc_bad_replay : s2_crc_bad_normal);
   assign sequence_event = s2_valid & !replay_wait & s2_sequence;
-  assign error_event = format_event | credit_event | crc_event | sequence_event;
-  assign commit = s2_valid & s2_commit & !credit_event;
+  assign flagged_event = format_event | crc_event | sequence_event;
+  assign error_event = flagged_event | credit_event;
+  assign commit_ready = s2_valid & s2_commit;
+  assign commit = commit_ready & !credit_event;
 
   assign squash = error_event;
   assign flit_rollback = error_event;
@@ -192,7 +197,7 @@ module rxl_link_control
   logic        timeout_repeat;
 
   assign timeout_reached = replay_wait & (cfg_retry_timeout != 16'd0) & (timeout_count + 16'd1 == cfg_retry_timeout);
-  assign timeout_repeat = timeout_reached & !commit & !error_event;
+  assign timeout_repeat = timeout_reached & !commit_ready & !error_event;
 
   always_ff @(posedge clk_link) begin
     if (link_reset) begin
@@ -204,7 +209,7 @@ module rxl_link_control
     end else begin
       replay_wait <= error_event | (replay_wait & !commit);
       retry_number <= retry_number + RETRY_ID_WIDTH'(error_event);
-      if (error_event || commit || timeout_repeat || !replay_wait) begin
+      if (error_event || commit_ready || timeout_reached || !replay_wait) begin
         timeout_count <= '0;
       end else begin
         timeout_count <= timeout_count + 16'd1;
@@ -254,7 +259,7 @@ module rxl_link_control
   logic [7:0] credit_next_count;
 
   // a credit error on sector 7 cancels the start
-  assign credit_start = s2_valid & s2_commit;
+  assign credit_start = commit_ready;
   assign credit_cancel = credit_start & credit_event;
   assign credit_candidates = credit_start ? credit_present : credit_pending;
   assign credit_lowest = credit_candidates & (~credit_candidates + 6'd1);
