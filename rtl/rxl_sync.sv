@@ -5,10 +5,13 @@ module rxl_sync (
 );
 
   logic first_stage;
+  logic second_stage;
 
   always_ff @(posedge clk) begin
     first_stage <= data_in;
-    data_out <= first_stage;
+    second_stage <= first_stage;
   end
+
+  assign data_out = second_stage;
 
 endmodule
