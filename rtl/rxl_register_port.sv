@@ -237,7 +237,7 @@ module rxl_register_port #(
     end
   end
 
-  // configuration transfer: copy on the request, acknowledge one cycle later
+  // configuration transfer: copy on the edge that raises the acknowledgement
   logic copy_enable;
   logic hold_clock;
 
