@@ -7,22 +7,18 @@ module rxl_crc_term
 );
 
   // A one in data bit i, shifted in from a zero register, leaves the polynomial advanced by i
-  // zero steps, because i more bits follow it. Row r of the result lists the data bits that reach
+  // zero steps, because i more bits follow it. The mask of row r lists the data bits that reach
   // CRC bit r.
-  function automatic logic [31:0][SECTOR_WIDTH-1:0] term_masks();
-    logic [31:0][SECTOR_WIDTH-1:0] masks;
+  function automatic logic [SECTOR_WIDTH-1:0] term_mask(input logic [4:0] row);
+    logic [SECTOR_WIDTH-1:0] mask;
     logic [31:0] column;
     column = CRC_POLYNOMIAL;
     for (int position = 0; position < SECTOR_WIDTH; position++) begin
-      for (int row = 0; row < 32; row++) begin
-        masks[row][position] = column[row];
-      end
+      mask[position] = column[row];
       column = {column[30:0], 1'b0} ^ (column[31] ? CRC_POLYNOMIAL : 32'h0);
     end
-    return masks;
+    return mask;
   endfunction
-
-  localparam logic [31:0][SECTOR_WIDTH-1:0] TERM_MASKS = term_masks();
 
   localparam int FIELD_LSB = PAYLOAD_WIDTH + CRC_LSB;
   localparam int FIELD_MSB = PAYLOAD_WIDTH + CRC_MSB;
@@ -30,15 +26,11 @@ module rxl_crc_term
   // crc field of sector 7 counts as zeros
   logic [SECTOR_WIDTH-1:0] covered;
 
-  always_comb begin
-    covered = data;
-    covered[FIELD_MSB:FIELD_LSB] = data[FIELD_MSB:FIELD_LSB] & {32{!last_sector}};
-  end
+  assign covered = {data[SECTOR_WIDTH-1:FIELD_MSB+1], data[FIELD_MSB:FIELD_LSB] & {32{!last_sector}}, data[FIELD_LSB-1:0]};
 
-  always_comb begin
-    for (int row = 0; row < 32; row++) begin
-      term[row] = ^(covered & TERM_MASKS[row]);
-    end
+  for (genvar row = 0; row < 32; row++) begin : g_row
+    localparam logic [SECTOR_WIDTH-1:0] MASK = term_mask(5'(row));
+    assign term[row] = ^(covered & MASK);
   end
 
 endmodule

@@ -44,8 +44,8 @@ module rxl_link_control
   output logic                      ev_retry_timeout
 );
 
-  // zero-data advance of the crc register over one sector, column k is the image of bit k
-  function automatic logic [31:0] advance_sector(logic [31:0] state);
+  // zero-data advance of the crc register over one sector
+  function automatic logic [31:0] advance_sector(input logic [31:0] state);
     logic [31:0] result;
     result = state;
     for (int step = 0; step < SECTOR_WIDTH; step++) begin
@@ -54,19 +54,17 @@ module rxl_link_control
     return result;
   endfunction
 
-  function automatic logic [31:0][31:0] advance_rows();
-    logic [31:0][31:0] rows;
+  // row r lists the register bits whose advanced images reach bit r
+  function automatic logic [31:0] advance_row(input logic [4:0] row);
+    logic [31:0] columns;
     logic [31:0] image;
     for (int column = 0; column < 32; column++) begin
       image = advance_sector(32'h1 << column);
-      for (int row = 0; row < 32; row++) begin
-        rows[row][column] = image[row];
-      end
+      columns[column] = image[row];
     end
-    return rows;
+    return columns;
   endfunction
 
-  localparam logic [31:0][31:0] ADVANCE_ROWS = advance_rows();
   localparam logic [31:0] ADVANCED_INIT = advance_sector(CRC_INIT);
 
   // crc fold and compare
@@ -75,10 +73,9 @@ module rxl_link_control
   logic [31:0] crc_next;
   logic        crc_good;
 
-  always_comb begin
-    for (int row = 0; row < 32; row++) begin
-      crc_advanced[row] = ^(crc_state & ADVANCE_ROWS[row]);
-    end
+  for (genvar row = 0; row < 32; row++) begin : g_advance
+    localparam logic [31:0] ROW = advance_row(5'(row));
+    assign crc_advanced[row] = ^(crc_state & ROW);
   end
 
   assign crc_next = (s1_first ? ADVANCED_INIT : crc_advanced) ^ s1_crc_term;
