@@ -3,32 +3,32 @@ module rxl_intake
 #(
   parameter int NUM_CHANNELS = 4
 ) (
-  input  logic                     clk_link,
-  input  logic                     link_reset,
-  input  logic                     link_ready,
-  input  logic                     scan_en,
-  input  logic [SECTOR_WIDTH-1:0]  phy_data,
-  input  logic                     phy_valid,
-  input  logic                     phy_sof,
-  input  logic                     squash,
-  input  logic [SEQ_WIDTH-1:0]     expected_seq,
+  input  logic                      clk_link,
+  input  logic                      link_reset,
+  input  logic                      link_ready,
+  input  logic                      scan_en,
+  input  logic [SECTOR_WIDTH-1:0]   phy_data,
+  input  logic                      phy_valid,
+  input  logic                      phy_sof,
+  input  logic                      squash,
+  input  logic [SEQ_WIDTH-1:0]      expected_seq,
   input  logic [RETRY_ID_WIDTH-1:0] retry_number,
-  output logic                     s0_valid,
-  output logic [1:0]               s0_kind,
-  output logic [7:0]               s0_stream,
-  output logic                     s1_valid,
-  output logic [HEADER_WIDTH-1:0]  s1_header,
-  output logic [PAYLOAD_WIDTH-1:0] s1_payload,
-  output logic                     s1_message,
-  output logic                     s1_framed,
-  output logic                     s1_first,
-  output logic                     s1_last,
-  output logic [2:0]               s1_sector,
-  output logic                     s1_accepted,
-  output logic                     s1_behind,
-  output logic                     s1_format_normal,
-  output logic                     s1_format_replay,
-  output logic [31:0]              s1_crc_term
+  output logic                      s0_valid,
+  output logic [1:0]                s0_kind,
+  output logic [7:0]                s0_stream,
+  output logic                      s1_valid,
+  output logic [HEADER_WIDTH-1:0]   s1_header,
+  output logic [PAYLOAD_WIDTH-1:0]  s1_payload,
+  output logic                      s1_message,
+  output logic                      s1_framed,
+  output logic                      s1_first,
+  output logic                      s1_last,
+  output logic [2:0]                s1_sector,
+  output logic                      s1_accepted,
+  output logic                      s1_behind,
+  output logic                      s1_format_normal,
+  output logic                      s1_format_replay,
+  output logic [31:0]               s1_crc_term
 );
 
   // input register
@@ -64,11 +64,11 @@ module rxl_intake
   assign s0_header = s0_data[SECTOR_WIDTH-1:PAYLOAD_WIDTH];
 
   // slot decode
-  logic [1:0]          kind;
-  logic [2:0]          channel;
-  logic                kind_full;
-  logic                kind_compressed;
-  logic [SEQ_WIDTH-1:0] sequence_number;
+  logic [1:0]                kind;
+  logic [2:0]                channel;
+  logic                      kind_full;
+  logic                      kind_compressed;
+  logic [SEQ_WIDTH-1:0]      sequence_number;
   logic [RETRY_ID_WIDTH-1:0] echo;
 
   assign kind = s0_header[KIND_MSB -: 2];
@@ -81,16 +81,16 @@ module rxl_intake
   assign echo = s0_header[ECHO_MSB:ECHO_LSB];
 
   // framing
-  logic       in_flit;
-  logic [2:0] next_sector;
-  logic       flit_accepted;
-  logic       flit_behind;
+  logic                 in_flit;
+  logic [2:0]           next_sector;
+  logic                 flit_accepted;
+  logic                 flit_behind;
   logic [SEQ_WIDTH-1:0] speculative_expected;
-  logic       framed;
-  logic       last;
-  logic [2:0] sector;
-  logic       early_sof;
-  logic       missing_sof;
+  logic                 framed;
+  logic                 last;
+  logic [2:0]           sector;
+  logic                 early_sof;
+  logic                 missing_sof;
 
   assign framed = s0_sof | in_flit;
   assign last = !s0_sof & in_flit & (next_sector == 3'd7);
@@ -98,7 +98,8 @@ module rxl_intake
   assign early_sof = s0_sof & in_flit;
   assign missing_sof = !s0_sof & !in_flit;
 
-  // acceptance on sector 0
+  // Acceptance compares against the number expected once the flit ahead commits. An error event
+  // restores the committed number, since every younger sector is squashed with it.
   logic [SEQ_WIDTH-1:0] sequence_distance;
   logic                 start_accepted;
   logic                 start_behind;
@@ -143,6 +144,8 @@ module rxl_intake
 
   assign channel_range_error = (kind_full | kind_compressed) & (32'(channel) >= NUM_CHANNELS);
   assign own_error = (kind == KIND_RESERVED) | (kind_full & (s0_sof | last)) | channel_range_error;
+  // An early sof is charged to the flit that it cuts short. The sector still opens a new flit,
+  // which goes on when that charge makes no error event (replay wait, cut flit not accepted).
   assign frame_error = early_sof | missing_sof;
   assign frame_error_accepted = early_sof & flit_accepted;
 

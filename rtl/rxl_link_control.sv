@@ -100,8 +100,8 @@ module rxl_link_control
     end
   end
 
-  // credit fields of sectors 1 to 6, entry 0 unused
-  logic       has_link_field;
+  // credit fields of sectors 1 to 6
+  logic            has_link_field;
   logic [6:1]      credit_present;
   logic [6:1][2:0] credit_channel;
   logic [6:1]      credit_pool;
