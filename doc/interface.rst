@@ -96,10 +96,13 @@ port                         dir   width meaning
 ============================ ===== ===== ========================================================
 
 The port is an AHB-Lite slave. A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]``
-are high at a ``clk_fabric`` edge. IDLE and BUSY transfers get a zero-wait OKAY. Fabric-domain registers
-answer with no wait state. A read of a link-domain register waits (``ahb_hreadyout`` low) while the value
-is fetched across the clock boundary, usually five to seven ``clk_fabric`` cycles. An ERROR response
-takes two cycles, as AHB-Lite defines it. These transfers get an ERROR and have no effect:
+are high at a ``clk_fabric`` edge. IDLE and BUSY transfers get a zero-wait OKAY, and SEQ is taken like
+NONSEQ. Fabric-domain registers answer with no wait state. A read of a link-domain register waits
+(``ahb_hreadyout`` low) while the value is fetched across the clock boundary: its data phase lasts five
+``clk_fabric`` cycles alone, seven or eight when it follows another link-domain read, and seven in the
+first cycles after a fabric reset. ``ahb_hrdata`` holds the last read's data (0 after a fabric reset)
+through writes, errors and idle cycles. An ERROR response takes two cycles, as AHB-Lite defines it.
+These transfers get an ERROR and have no effect:
 
 - ``ahb_hsize`` other than word, or ``ahb_haddr[1:0]`` not zero;
 - an address that is not in the register map;
@@ -152,7 +155,9 @@ from 0x084 to 0x0A0 are 16 bits wide and stop at 0xFFFF. Link-domain registers a
 reset, and fabric-domain registers by ``ahb_hresetn``.
 
 ``STATUS`` bits: 0 link ready (``tx_rx_ready``), 1 replay wait, 15:4 expected sequence number,
-19:16 retry number.
+19:16 retry number. Since a link-domain register answers only while the link is ready, bit 0 reads 1
+whenever the read succeeds. For two or three ``clk_fabric`` cycles after ``tx_rx_ready`` rises,
+link-domain reads still end with ERROR, while the fabric's synchroniser catches up.
 
 The configuration registers (``RETRY_TIMEOUT``, ``RES_CREDITS``, ``SHARED_CREDITS``,
 ``BRIDGE_CREDITS``) take effect only at the configuration transfer after the next link reset. A read

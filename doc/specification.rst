@@ -375,7 +375,8 @@ flip-flops or data held stable under a four-phase handshake.
 ``rst_link_n`` is asserted asynchronously and released in step with ``clk_link`` by a reset
 synchroniser, the only asynchronous flip-flops in the block. ``test_mode`` forces its output inactive.
 ``ahb_hresetn`` is the AHB bus reset, already released in step with ``clk_fabric``, and resets the
-register port directly. It is also synchronised into the link domain. Control registers reset
+register port directly. It does not cross into the link domain: the link side of each handshake
+follows the fabric's request instead. Control registers reset
 synchronously, and data-path registers have no reset. Every clock gate whose registers hold a valid bit
 is also enabled by reset.
 
@@ -403,7 +404,10 @@ cleared. The fabric-domain registers keep their values.
 
 A reset of the fabric domain alone returns the configuration registers to their defaults and abandons
 any register read in progress. The link domain keeps its loaded configuration and its traffic, and
-drops its half of the handshake when it sees the fabric's request fall.
+drops its half of the handshake when it sees the fabric's request fall. Because that acknowledgement
+can still be high for up to two ``clk_fabric`` cycles after a short fabric reset, the register port
+ignores the acknowledgement in the first two cycles after ``ahb_hresetn`` rises and raises no new read
+request before the third edge.
 
 Minimum lengths and first accepted transfer
 -------------------------------------------
@@ -418,11 +422,19 @@ reset            minimum length                        first transfer accepted
                                                        edge at which ``ahb_hresetn`` is high
 ================ ==================================== ==================================================
 
-The link reset needs two edges to pass the synchroniser and one more to reset the control registers,
-which clears every pipeline stage at once. Both handshakes are four-phase, and each side waits for the
-other's signal to fall before it starts again, so no handshake needs the reset to last longer.
-``tx_rx_ready`` rises after the configuration transfer, about three ``clk_fabric`` cycles and four
-``clk_link`` cycles after the link reset ends, while ``ahb_hresetn`` is high.
+The reset synchroniser asserts ``link_reset`` as soon as ``rst_link_n`` falls, so the control registers
+are reset at the first ``clk_link`` edge, which clears every pipeline stage at once. It releases
+``link_reset`` after the second edge at which ``rst_link_n`` is high. A single cycle is therefore
+enough for the link domain, and the four-cycle minimum leaves margin for the reset's own timing. Both
+handshakes are four-phase, and each side waits for the other's signal to fall before it starts again.
+The one exception, an acknowledgement still high after a short fabric reset, is covered by the register
+port's two-cycle guard above, which the two-cycle minimum of ``ahb_hresetn`` matches.
+
+Counting ``clk_link`` edges from the first one after ``rst_link_n`` rises, the configuration request
+is registered at edge 3, and ``tx_rx_ready`` is high from edge 12, 13 or 14, by the phase of
+``clk_fabric`` (up to edge 16 when a synchroniser resolves late), provided ``ahb_hresetn`` is high and
+the acknowledgement of the previous transfer has fallen. A sector is accepted from the cycle after
+that edge.
 
 Scan
 ----
