@@ -189,8 +189,9 @@ A header may depend on the context written by the previous valid sector's header
 The new context is registered at the end of S2 and selected again in the next cycle, so that forward
 closes in one cycle. The context SRAM write at the end of S3 falls on the same clock edge as the read of
 the sector two behind, whose read therefore returns the old word. The context select in S2 takes, in
-this order, the S2 register (the sector one ahead, now in S3), the S3 register (the sector two ahead,
-just written), or the SRAM word. Only sectors that wrote a context are bypass sources. The valid bits
+this order, the S2 register (the sector one cycle ahead, now in S3), the S3 register (the sector two
+cycles ahead, just written), or the SRAM word. With bubbles between sectors, a sector further ahead has
+already written the SRAM before the read. Only sectors that wrote a context are bypass sources. The valid bits
 live in flip-flops, are written at the end of S2 and read in S2, so they need no bypass.
 
 The context memory is two banks by stream bit 7, each two macros wide (128 bits). All four macros are
@@ -243,8 +244,9 @@ per channel and pool, and leave on ``tx_credit_*`` one channel and pool per cycl
 in round-robin order over (channel, pool), lowest first after reset.
 
 Credit fields received in sectors 1 to 6 belong to this port's transmitter. They are taken only from
-committed flits, once each, and leave on ``tx_peer_credit_*`` one per cycle, in sector order, starting
-the cycle after the commit.
+committed flits, once each, and only where the sector has a link field and the field's valid bit is
+set. They leave on ``tx_peer_credit_*`` one per cycle, lowest sector first, starting the cycle after
+the commit; sectors without a return take no cycle.
 
 Output side
 -----------
@@ -291,6 +293,12 @@ These are format errors, found in S1 on the sector named:
 - an early ``phy_sof``: ``phy_sof`` on a sector while a flit has had fewer than eight sectors
   (the sector with ``phy_sof``).
 
+An early ``phy_sof`` is a format error of the flit that it cuts short, so in replay wait that flit's
+acceptance decides whether it is an error event. The sector also opens a new flit, which carries on
+normally when no error event results. A sector 0 with a full header or the reserved kind is still read
+for its sequence number and echo. A credit error can come only from a message that takes an entry, so
+only from an accepted flit.
+
 Outcome
 -------
 
@@ -317,19 +325,23 @@ An error event takes effect when the failing sector reaches S3, so every older s
 writes. In that cycle it:
 
 - rolls back the flit (the failing sector's own allocation included);
-- squashes every younger sector in S0 to S2, with their context, valid-bit and queue writes;
+- squashes every younger sector in S0 to S2 and the one at the pins in that cycle, with their context,
+  valid-bit and queue writes (the failing sector's own context write still happens, and is harmless
+  because its valid bit is cleared);
 - clears all 256 valid bits (a valid-bit write in the same cycle loses);
 - increments the retry number (modulo 16), and pulses ``tx_retry_req`` in the next cycle with the new
   ``tx_retry_id``;
 - enters replay wait (or stays in it) and restarts the timeout;
-- makes the intake discard every sector up to the next one with ``phy_sof``.
+- makes the intake discard, from the next cycle on, every sector up to the next one with ``phy_sof``.
 
 It is counted once, under the first of these causes that applies: format error, credit error, bad CRC,
 sequence (a good CRC with a number ahead of the expected one or a stale echo).
 
-In replay wait the timeout counts ``clk_link`` cycles. When it reaches ``RETRY_TIMEOUT`` with no
-commit, ``tx_retry_req`` pulses again with the same ``tx_retry_id`` and the count restarts. A commit
-ends replay wait. A ``RETRY_TIMEOUT`` of 0 turns the repeat off.
+In replay wait the timeout counts ``clk_link`` cycles from the error event. When it reaches
+``RETRY_TIMEOUT`` with no commit, ``tx_retry_req`` pulses again with the same ``tx_retry_id`` and the
+count restarts, so repeats come every ``RETRY_TIMEOUT`` cycles. A commit ends replay wait, and cancels
+a repeat due in the same cycle; an error event in that cycle takes precedence over the repeat. A
+``RETRY_TIMEOUT`` of 0 turns the repeat off.
 
 The replay echo closes a hazard of repeated requests. A flit that the far end encoded before it
 received the latest request still carries the previous number, so it is discarded in replay wait even
@@ -345,8 +357,9 @@ transmitter sends ``tx_ack_seq``, the retry request and ``tx_retry_id`` to the f
 fields of its own flits.
 
 The far end's own replay state arrives in sector 0 of its flits. It is taken from every flit that was
-framed (it began with ``phy_sof`` and had eight sectors) and has a good CRC, in any state and whether or
-not the flit is accepted, so that two ends in replay wait still hear each other. The receiver presents
+framed (it began with ``phy_sof`` and its sector 7 reached S3) and has a good CRC, in any state, whether
+or not the flit is accepted, and even when sector 7 itself causes an error event, so that two ends in
+replay wait still hear each other. A flit cut short by an earlier error event gives none. The receiver presents
 it on ``tx_peer_valid``, ``tx_peer_ack_seq``, ``tx_peer_retry_req`` and ``tx_peer_retry_id`` in the
 cycle after the flit's sector 7 leaves S3.
 
