@@ -11,6 +11,10 @@ module dalesman_rxl_tb;
   localparam int CREDIT_RETURN_DELAY = 44;
   localparam int REVERSE_WIRE_DELAY = 16;
 
+  // clk_fabric cycles after tx_rx_ready rises in which a link-domain access may still get
+  // ERROR; the specification says only that the fabric sees the link ready through a synchroniser
+  localparam int LINK_READ_SETTLE = 20;
+
   // register map
   localparam logic [11:0] ADDRESS_ID = 12'h000;
   localparam logic [11:0] ADDRESS_RETRY_TIMEOUT = 12'h004;
@@ -55,6 +59,12 @@ module dalesman_rxl_tb;
     logic [3:0]  echo;
     logic        lost;
   } reverse_t;
+
+  typedef struct packed {
+    int     replay_count;
+    int     offset;
+    fault_t kind;
+  } armed_fault_t;
 
   typedef struct packed {
     longint     arrival;
@@ -217,6 +227,8 @@ module dalesman_rxl_tb;
   int fault_percent = 0;
   fault_t fault_menu[$];
   fault_t fault_next = FAULT_NONE;
+  armed_fault_t armed[$];
+  bit lose_next_reverse = 0;
   logic [639:0] history[4][8];
   int history_count = 0;
   int flits_sent = 0;
@@ -231,6 +243,7 @@ module dalesman_rxl_tb;
   longint bridge_offered[CHANNEL_SLOTS];
   longint bridge_due_at[CHANNEL_SLOTS][$];
   int bridge_held[CHANNEL_SLOTS];
+  int bridge_extra[CHANNEL_SLOTS];
   longint delivered[CHANNEL_SLOTS];
   longint delivered_total = 0;
   bit previous_valid = 0;
@@ -313,6 +326,7 @@ module dalesman_rxl_tb;
       dut_returned[c][1] = 0;
       bridge_due_at[c].delete();
       bridge_held[c] = 0;
+      bridge_extra[c] = 0;
       bridge_offered[c] = 0;
       bridge_given[c] = 0;
     end

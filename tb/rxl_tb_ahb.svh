@@ -12,6 +12,7 @@
   int fabric_reset_left = FABRIC_RESET_CYCLES + 1;
   bit fabric_checks = 0;
   bit ahb_pipelined = 1;
+  longint fabric_release_cycle = 0;
 
   function automatic int register_kind(logic [11:0] address);
     if (address == ADDRESS_ID) return REGISTER_ID;
@@ -98,6 +99,7 @@
       ahb_hsel = 0;
       ahb_htrans = 2'b00;
     end else begin
+      if (!ahb_hresetn) fabric_release_cycle = fabric_cycle;
       ahb_hresetn = 1;
       drive_ahb();
     end

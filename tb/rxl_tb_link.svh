@@ -14,6 +14,16 @@
 
   function automatic fault_t pick_fault();
     fault_t fault = FAULT_NONE;
+    for (int i = 0; i < armed.size(); i++) begin
+      if (armed[i].replay_count == far_tx.replays) begin
+        if (armed[i].offset == 0) begin
+          fault = armed[i].kind;
+          armed.delete(i);
+          return fault;
+        end
+        armed[i].offset--;
+      end
+    end
     if (fault_next != FAULT_NONE) begin
       fault = fault_next;
       fault_next = FAULT_NONE;
@@ -204,9 +214,10 @@
       r.echo = our_echo;
       r.arrival = link_cycle + 8 + REVERSE_WIRE_DELAY;
       r.lost = reverse_loss_percent > 0 && $urandom_range(99) < reverse_loss_percent;
-      if (our_retry_flag && lose_next_retry) begin
+      if ((our_retry_flag && lose_next_retry) || lose_next_reverse) begin
         r.lost = 1;
-        lose_next_retry = 0;
+        if (our_retry_flag) lose_next_retry = 0;
+        lose_next_reverse = 0;
       end
       reverse_link.push_back(r);
       if (our_retry_flag && duplicate_next_retry) begin
@@ -269,6 +280,11 @@
       return;
     end
     for (int c = 0; c < NUM_CHANNELS; c++) begin
+      if (bridge_extra[c] > 0) begin
+        bridge_extra[c]--;
+        br_credit[c] = 1;
+        continue;
+      end
       if (bridge_hold[c]) continue;
       if (bridge_held[c] > 0) begin
         bridge_held[c]--;
@@ -339,6 +355,7 @@
     due = use_timeout != 0 && (expect_wait || link_cycle - wait_end_cycle <= 3) &&
           link_cycle >= retry_anchor + use_timeout - 2 && link_cycle <= retry_anchor + use_timeout + 3;
     late = use_timeout != 0 && expect_wait && link_cycle > retry_anchor + use_timeout + 3;
+    if (tx_retry_req === 1'b1 && model.trace) $display("cycle %0d: tx_retry_req id %0d", link_cycle, tx_retry_id);
     if (tx_retry_req === 1'b1) begin
       if (exact) begin
         retry_anchor = link_cycle;
@@ -436,7 +453,9 @@
     int channel;
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       if (br_credit[c]) bridge_given[c]++;
+      if (br_credit[c] && model.trace) $display("cycle %0d: br_credit %0d, %0d given", link_cycle, c, bridge_given[c]);
     end
+    if (br_valid === 1'b1 && (!previous_valid || previous_ready) && model.trace) $display("cycle %0d: offer on channel %0d", link_cycle, br_channel);
     if (previous_valid && !previous_ready) begin
       if (br_valid !== 1'b1) fail("br_valid falls while br_ready is low");
       else if (br_data !== previous_data || br_channel !== previous_channel) fail("br_data or br_channel changes while br_ready is low");

@@ -196,6 +196,10 @@ package rxl_tb_pkg;
     longint      counter_change_at[$];
     int          counter_change_index[$];
     longint      last_commit_cycle;
+    bit          free_list_check;
+    bit          trace;
+    int          queued[CHANNEL_SLOTS];
+    int          speculative;
     bit          record_flit_end;
     longint      flit_end_of[int unsigned];
     longint      last_event_cycle;
@@ -208,6 +212,7 @@ package rxl_tb_pkg;
 
     function new(int channels);
       num_channels = channels;
+      events = 0;
       restart();
     endfunction
 
@@ -247,10 +252,22 @@ package rxl_tb_pkg;
       flit_end_of.delete();
       last_commit_cycle = -1000;
       last_event_cycle = -1000;
+      free_list_check = 0;
+      for (int c = 0; c < CHANNEL_SLOTS; c++) queued[c] = 0;
       events = 0;
     endfunction
 
+    // with every bridge credit withheld and flits far apart, each channel holds four
+    // entries in staging and the rest in the queue
+    function bit free_list_empty();
+      int used = speculative;
+      if (!free_list_check) return 0;
+      for (int c = 0; c < num_channels; c++) used += (queued[c] > 4) ? queued[c] - 4 : 0;
+      return used >= 128;
+    endfunction
+
     function void clear_flit();
+      speculative = 0;
       pending_data.delete();
       pending_channel.delete();
       pending_credit.delete();
@@ -275,6 +292,7 @@ package rxl_tb_pkg;
     // error event at the failing sector, at the pins in cycle t
     function void error_event(longint t, int cause);
       longint t_event = t + 3;
+      if (trace) $display("model: error event cause %0d at sector in cycle %0d, flit %0d, expected %0d, retry %0d", cause, t, flit_number, expected, retry_number + 1);
       retry_number = (retry_number + 1) % 16;
       retry_pulse_at[t_event + 1] = 1;
       retry_id_at[t_event + 1] = retry_number;
@@ -303,6 +321,7 @@ package rxl_tb_pkg;
       logic [31:0] serial;
       header_t h;
       longint t_out = t7 + 4;
+      if (trace) $display("model: commit flit %0d at sector 7 in cycle %0d with %0d messages", flit_number, t7, pending_data.size());
       expected = (flit_number + 1) % SEQUENCE_MODULO;
       ack = flit_number;
       ack_at[t_out] = flit_number;
@@ -314,6 +333,7 @@ package rxl_tb_pkg;
         serial = message_serial(pending_data[i]);
         h = pending_data[i][639:512];
         deliver[channel].push_back(pending_data[i]);
+        queued[channel]++;
         due[channel][h.pool]++;
         if (order[channel].size() == 0) begin
           fail($sformatf("flit %0d commits message %0d on channel %0d that was never sent", flit_number, serial, channel));
@@ -417,10 +437,11 @@ package rxl_tb_pkg;
           context_valid[h.stream] = 1;
           pending_data.push_back(data);
           pending_channel.push_back(h.channel);
-          if (credit_error) begin
+          if (credit_error || free_list_empty()) begin
             error_event(t, CAUSE_CREDIT);
             return;
           end
+          speculative++;
         end else if (kind == KIND_COMPRESSED) begin
           c = slot[127:64];
           if (context_valid[c.stream]) begin
@@ -428,10 +449,11 @@ package rxl_tb_pkg;
             context_header[c.stream] = h;
             pending_data.push_back({h, data[511:0]});
             pending_channel.push_back(c.channel);
-            if (credit_error) begin
+            if (credit_error || free_list_empty()) begin
               error_event(t, CAUSE_CREDIT);
               return;
             end
+            speculative++;
           end else begin
             if (credit_error) fail("credit error generated on a dropped header");
             pending_dropped[c.channel][c.pool]++;
@@ -497,6 +519,7 @@ package rxl_tb_pkg;
     int          echo;
     int          last_request;
     bit          request_seen;
+    bit          request_open;
     int          replays;
 
     // traffic settings
@@ -566,6 +589,7 @@ package rxl_tb_pkg;
       echo = 0;
       last_request = 0;
       request_seen = 0;
+      request_open = 0;
       replays = 0;
       overspend_left = 0;
     endfunction
@@ -583,7 +607,7 @@ package rxl_tb_pkg;
     endfunction
 
     function bit has_replay();
-      return send_number < next_number || pending.size() > 0;
+      return send_number < next_number || pending.size() > 0 || have_fresh || request_open;
     endfunction
 
     function void credit_return(int channel, int pool, int count);
@@ -618,6 +642,8 @@ package rxl_tb_pkg;
       release_to(number);
       if (!retry) return;
       replays++;
+      // a request always gets a flit, even when nothing is left to replay
+      request_open = 1;
       if (request_seen && retry_id == last_request) begin
         // a repeated request: the buffered layout still matches the receiver's contexts
         send_number = acked + 1;
@@ -646,7 +672,7 @@ package rxl_tb_pkg;
         return workload_channel;
       end
       for (int c = 0; c < num_channels; c++) begin
-        if (channel_mask[c] && (reserved_credit[c] > 0 || shared_credit > 0)) choices.push_back(c);
+        if (channel_mask[c] && (reserved_credit[c] > 0 || shared_credit > 0 || (c == overspend_channel && overspend_left > 0))) choices.push_back(c);
       end
       if (choices.size() == 0) return -1;
       return choices[$urandom_range(choices.size() - 1)];
@@ -797,6 +823,7 @@ package rxl_tb_pkg;
         f = layout(want_messages);
       end
       send_number++;
+      request_open = 0;
       return f;
     endfunction
 

@@ -19,11 +19,13 @@
     end
   endtask
 
+  // link-domain registers answer ERROR until the fabric side has seen the link ready
   task automatic link_reset(int cycles);
     @(posedge clk_link);
     link_reset_left = cycles;
     wait_link(cycles + 1);
     wait_ready();
+    wait_fabric(LINK_READ_SETTLE);
   endtask
 
   task automatic fabric_reset(int cycles);
@@ -128,6 +130,7 @@
   task automatic start_up();
     set_default_registers();
     wait_ready();
+    wait_fabric(LINK_READ_SETTLE);
     while (!fabric_checks) @(negedge clk_fabric);
   endtask
 
@@ -281,6 +284,494 @@
     end
   endtask
 
+
+  task automatic configure(int timeout, int reserved[CHANNEL_SLOTS], int shared, int bridge[CHANNEL_SLOTS]);
+    write_register(ADDRESS_RETRY_TIMEOUT, timeout);
+    write_register(ADDRESS_SHARED, shared);
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      write_register(ADDRESS_RESERVED + 12'(4 * c), reserved[c]);
+      write_register(ADDRESS_BRIDGE + 12'(4 * c), bridge[c]);
+    end
+  endtask
+
+  task automatic configure_defaults(int timeout);
+    int reserved[CHANNEL_SLOTS];
+    int bridge[CHANNEL_SLOTS];
+    for (int c = 0; c < CHANNEL_SLOTS; c++) begin
+      reserved[c] = 16;
+      bridge[c] = 16;
+    end
+    configure(timeout, reserved, 128 - 16 * NUM_CHANNELS, bridge);
+  endtask
+
+  task automatic quiet_settings();
+    fault_percent = 0;
+    fault_menu.delete();
+    reverse_loss_percent = 0;
+    gap_percent = 0;
+    ready_percent = 100;
+    far_tx.drop_percent = 0;
+    far_tx.channel_mask = (1 << NUM_CHANNELS) - 1;
+    far_tx.sector_mask = 8'hFF;
+    far_tx.flit_budget = -1;
+    for (int c = 0; c < NUM_CHANNELS; c++) bridge_hold[c] = 0;
+  endtask
+
+  // directed: one fault on the next flit, then recovery
+  task automatic one_fault(fault_t kind, int cycles);
+    fault_next = kind;
+    run_traffic(cycles);
+    drain($sformatf("fault %s", kind.name()));
+  endtask
+
+  // CRC errors, corrupted sequence numbers, gaps, errors back to back and in replay wait,
+  // lost retry requests
+  task automatic test_crc();
+    int previous_count;
+    start_up();
+    configure_defaults(300);
+    link_reset(LINK_RESET_CYCLES);
+    set_channel_traffic(60, 12, 70);
+    far_tx.drop_percent = 2;
+    gap_percent = 10;
+    ready_percent = 85;
+
+    // a flipped bit in the sequence number with a bad CRC is an error event, never a duplicate
+    for (int i = 0; i < 6; i++) begin
+      previous_count = model.counter[COUNT_CRC];
+      one_fault(FAULT_FLIP_SEQUENCE, 100);
+      if (model.counter[COUNT_CRC] != previous_count + 1 || model.counter[COUNT_DUPLICATES] != 0) fail("corrupted sequence number not counted as one CRC error");
+    end
+    check_link_registers("after corrupted sequence numbers");
+
+    // a lost retry request is repeated by the timeout
+    previous_count = repeats_seen;
+    lose_next_retry = 1;
+    one_fault(FAULT_FLIP, 100);
+    if (repeats_seen == previous_count) fail("no timeout repeat after a lost retry request");
+    check_link_registers("after a lost retry request");
+
+    // errors in the flit right behind another and in replay wait
+    fault_menu = '{FAULT_FLIP, FAULT_FLIP_SEQUENCE, FAULT_DROP_FLIT, FAULT_STALE_ECHO, FAULT_DUPLICATE};
+    fault_percent = 50;
+    run_traffic(3000);
+    drain("dense errors");
+    check_link_registers("after dense errors");
+
+    fault_percent = 6;
+    reverse_loss_percent = 3;
+    for (int i = 0; i < 6; i++) begin
+      run_traffic(3000);
+      check_counter_in_traffic(COUNT_CRC);
+    end
+    drain("sparse errors");
+    check_link_registers("after sparse errors");
+  endtask
+
+  // every kind of format error, sequence gaps and duplicates, in normal operation and in replay wait
+  task automatic test_format();
+    fault_t kinds[$] = '{FAULT_RESERVED_KIND, FAULT_FULL_IN_0, FAULT_FULL_IN_7, FAULT_BAD_CHANNEL, FAULT_BAD_CHANNEL_7,
+                         FAULT_EARLY_SOF, FAULT_MISSING_SOF, FAULT_EXTRA_SECTOR, FAULT_DROP_SECTOR, FAULT_INSERT_SECTOR,
+                         FAULT_STALE_ECHO, FAULT_DROP_FLIT, FAULT_DUPLICATE};
+    armed_fault_t a;
+    start_up();
+    configure_defaults(400);
+    link_reset(LINK_RESET_CYCLES);
+    set_channel_traffic(70, 10, 60);
+    gap_percent = 5;
+    foreach (kinds[i]) begin
+      for (int j = 0; j < 4; j++) one_fault(kinds[i], 60 + 20 * j);
+    end
+    check_link_registers("after each format error");
+    if (model.counter[COUNT_FORMAT] < 30 || model.counter[COUNT_SEQUENCE] < 4 || model.counter[COUNT_DUPLICATES] < 4) begin
+      fail("the directed format, sequence and duplicate cases did not all happen");
+    end
+
+    // format errors on the first flit of a replay and on a discarded flit in replay wait
+    foreach (kinds[i]) begin
+      if (kinds[i] inside {FAULT_RESERVED_KIND, FAULT_FULL_IN_7, FAULT_BAD_CHANNEL, FAULT_BAD_CHANNEL_7}) begin
+        a.replay_count = far_tx.replays + 1;
+        a.offset = 0;
+        a.kind = kinds[i];
+        armed.push_back(a);
+        a.offset = 2;
+        armed.push_back(a);
+        one_fault(FAULT_FLIP, 200);
+        armed.delete();
+      end
+    end
+    check_link_registers("after format errors in replay wait");
+
+    fault_menu = kinds;
+    fault_percent = 10;
+    run_traffic(12000);
+    drain("mixed format errors");
+    check_link_registers("after mixed format errors");
+  endtask
+
+  // the three directed cases of retry over the link, and dropped compressed headers
+  task automatic test_replay();
+    armed_fault_t a;
+    int base;
+    start_up();
+    configure_defaults(500);
+    link_reset(LINK_RESET_CYCLES);
+    set_channel_traffic(80, 6, 80);
+
+    // a corrupted flit 0 right after a link reset
+    fault_next = FAULT_FLIP;
+    base = far_tx.replays;
+    run_traffic(300);
+    drain("corrupted flit 0");
+    if (far_tx.replays == base) fail("no replay after a corrupted flit 0");
+    check_link_registers("after a corrupted flit 0");
+
+    // both ends in replay wait: the far end's request arrives in flits that this receiver discards
+    for (int i = 0; i < 6; i++) begin
+      fault_next = FAULT_FLIP;
+      traffic_on = 1;
+      while (!model.replay_wait) @(negedge clk_link);
+      lose_next_reverse = 1;
+      wait_link(400);
+      drain("both ends in replay wait");
+    end
+    check_link_registers("after both ends in replay wait");
+
+    // a repeated replay: the request reaches the far end twice; the second flit of the first
+    // replay and the first flit of the repeat are corrupted, so the repeat's flit with the
+    // expected number carries the previous echo and must be discarded
+    for (int i = 0; i < 3; i++) begin
+      base = far_tx.replays;
+      duplicate_next_retry = 1;
+      a.replay_count = base + 1;
+      a.offset = 1;
+      a.kind = FAULT_FLIP;
+      armed.push_back(a);
+      a.replay_count = base + 2;
+      a.offset = 0;
+      armed.push_back(a);
+      base = model.counter[COUNT_CRC];
+      one_fault(FAULT_FLIP, 400);
+      armed.delete();
+      if (model.counter[COUNT_CRC] < base + 2) fail("the repeated replay case did not happen as planned");
+    end
+    check_link_registers("after repeated replays");
+
+    // compressed headers for invalid streams are dropped, counted and their credits returned
+    far_tx.drop_percent = 15;
+    fault_menu = '{FAULT_FLIP, FAULT_DROP_FLIT};
+    fault_percent = 5;
+    reverse_loss_percent = 2;
+    run_traffic(15000);
+    drain("dropped headers");
+    if (model.counter[COUNT_DROPPED] == 0) fail("no compressed header was dropped");
+    check_link_registers("after dropped headers");
+  endtask
+
+  // bridge back-pressure, per-channel starvation and credit errors
+  task automatic test_bridge();
+    int reserved[CHANNEL_SLOTS];
+    int bridge[CHANNEL_SLOTS];
+    longint delivered_before[CHANNEL_SLOTS];
+    start_up();
+    set_channel_traffic(70, 10, 70);
+
+    // back-pressure
+    ready_percent = 40;
+    run_traffic(4000);
+    ready_percent = 100;
+    drain("back-pressure");
+
+    // a channel without bridge credit does not block the others
+    for (int held = 0; held < NUM_CHANNELS; held++) begin
+      bridge_hold[held] = 1;
+      for (int c = 0; c < NUM_CHANNELS; c++) delivered_before[c] = delivered[c];
+      run_traffic(2000);
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        if (c != held && delivered[c] - delivered_before[c] < 40) fail($sformatf("channel %0d delivers %0d messages while channel %0d has no bridge credit", c, delivered[c] - delivered_before[c], held));
+      end
+      bridge_hold[held] = 0;
+      drain("starved channel");
+    end
+    check_link_registers("after starvation");
+
+    // credit error: channel 1 holds its reserved credits in the queue and the far end sends one more
+    for (int c = 0; c < CHANNEL_SLOTS; c++) begin
+      reserved[c] = 16;
+      bridge[c] = 16;
+    end
+    reserved[1] = 4;
+    bridge[1] = 0;
+    configure(600, reserved, 0, bridge);
+    link_reset(LINK_RESET_CYCLES);
+    far_tx.channel_mask = 2;
+    far_tx.message_percent = 50;
+    run_traffic(200);
+    wait_link(200);
+    if (far_tx.reserved_credit[1] != 0 || bridge_offered[1] != 0) fail("channel 1 is not at its credit limit");
+    far_tx.overspend_channel = 1;
+    far_tx.overspend_left = 1;
+    traffic_on = 1;
+    for (int i = 0; i < 200 && model.counter[COUNT_CREDIT] == 0; i++) @(negedge clk_link);
+    if (model.counter[COUNT_CREDIT] != 1) fail("the credit error was not predicted");
+    bridge_extra[1] = 200;
+    far_tx.channel_mask = (1 << NUM_CHANNELS) - 1;
+    run_traffic(1000);
+    drain("credit error");
+    check_link_registers("after a credit error");
+
+    // free list empty: the pools add up to more than the queue
+    for (int c = 0; c < CHANNEL_SLOTS; c++) begin
+      reserved[c] = 32;
+      bridge[c] = 0;
+    end
+    configure(600, reserved, 32, bridge);
+    link_reset(LINK_RESET_CYCLES);
+    model.free_list_check = 1;
+    far_tx.message_percent = 100;
+    while (model.counter[COUNT_CREDIT] == 0 && link_cycle < watchdog_cycles - 5000) begin
+      far_tx.flit_budget = 1;
+      traffic_on = 1;
+      wait_link(24);
+    end
+    traffic_on = 0;
+    far_tx.flit_budget = -1;
+    model.free_list_check = 0;
+    for (int c = 0; c < NUM_CHANNELS; c++) bridge_extra[c] = 250;
+    wait_link(300);
+    for (int c = 0; c < NUM_CHANNELS; c++) bridge_extra[c] = 250;
+    drain("free list empty");
+    check_link_registers("after the free list ran empty");
+
+    configure_defaults(16'h400);
+    link_reset(LINK_RESET_CYCLES);
+    ready_percent = 70;
+    run_traffic(3000);
+    drain("after the credit tests");
+  endtask
+
+  // resets alone, together, in traffic, at their minimum length and across the crossings
+  task automatic test_reset();
+    logic [31:0] data;
+    bit response;
+    logic [31:0] status_before;
+    ahb_request_c request;
+    int reserved[CHANNEL_SLOTS];
+    int bridge[CHANNEL_SLOTS];
+    longint mark;
+
+    junk_in_reset = !$test$plusargs("nojunk");
+    start_up();
+    set_channel_traffic(60, 8, 70);
+    ready_percent = 80;
+
+    // link reset alone, in traffic, at its minimum length; the first sector goes in the
+    // first ready cycle
+    for (int i = 0; i < 3; i++) begin
+      traffic_on = 1;
+      wait_link(300 + 37 * i);
+      link_reset(LINK_RESET_CYCLES);
+      if (link_ready_cycle != link_cycle && !traffic_on) fail("traffic stopped");
+      wait_link(300);
+      drain("link reset in traffic");
+      check_link_registers("after a link reset in traffic");
+    end
+
+    // fabric reset alone, in traffic: the link keeps its configuration and its traffic
+    write_register(ADDRESS_RETRY_TIMEOUT, 32'h0123);
+    traffic_on = 1;
+    wait_link(200);
+    fabric_reset(FABRIC_RESET_CYCLES);
+    expect_register(ADDRESS_RETRY_TIMEOUT, 32'h400, "RETRY_TIMEOUT after a fabric reset");
+    wait_link(200);
+    drain("fabric reset in traffic");
+    check_link_registers("after a fabric reset in traffic");
+
+    // a write in the first cycle after the fabric reset
+    request = new(1, ADDRESS_RETRY_TIMEOUT, 32'h0777);
+    @(posedge clk_fabric);
+    fabric_reset_left = FABRIC_RESET_CYCLES;
+    wait_fabric(1);
+    ahb_queue.push_back(request);
+    while (!request.done) @(negedge clk_fabric);
+    if (request.response || request.issue_cycle != fabric_release_cycle) fail("the write was not issued in the first cycle after the fabric reset");
+    expect_register(ADDRESS_RETRY_TIMEOUT, 32'h0777, "write in the first cycle after the fabric reset");
+    write_register(ADDRESS_RETRY_TIMEOUT, 32'h400);
+
+    // both resets together, in traffic
+    traffic_on = 1;
+    wait_link(250);
+    @(posedge clk_fabric);
+    fabric_reset_left = FABRIC_RESET_CYCLES;
+    link_reset_left = LINK_RESET_CYCLES;
+    wait_ready();
+    wait_fabric(LINK_READ_SETTLE);
+    wait_link(200);
+    drain("both resets");
+    check_link_registers("after both resets");
+
+    // link reset while a message is held against br_ready low
+    ready_percent = 0;
+    traffic_on = 1;
+    while (!br_valid) @(negedge clk_link);
+    wait_link(5);
+    link_reset(LINK_RESET_CYCLES);
+    ready_percent = 100;
+    wait_link(100);
+    drain("link reset with br_ready low");
+
+    // a bridge credit in the first ready cycle counts
+    for (int c = 0; c < CHANNEL_SLOTS; c++) begin
+      reserved[c] = 16;
+      bridge[c] = 16;
+    end
+    bridge[3] = 1;
+    configure(16'h400, reserved, 128 - 16 * NUM_CHANNELS, bridge);
+    traffic_on = 0;
+    @(posedge clk_link);
+    link_reset_left = LINK_RESET_CYCLES;
+    bridge_hold[3] = 1;
+    while (!link_in_reset) @(negedge clk_link);
+    while (!link_ready) begin
+      @(posedge clk_link);
+      #(drive_delay_ns / 2.0);
+      if (tx_rx_ready === 1'b1) begin
+        bridge_extra[3] = 1;
+        break;
+      end
+    end
+    far_tx.channel_mask = 8;
+    run_traffic(300);
+    wait_link(100);
+    if (bridge_offered[3] != 2) fail($sformatf("channel 3 offers %0d messages with one configured bridge credit and one returned in the first ready cycle, 2 expected", bridge_offered[3]));
+    bridge_hold[3] = 0;
+    far_tx.channel_mask = (1 << NUM_CHANNELS) - 1;
+    drain("bridge credit in the first ready cycle");
+
+    // configuration written during traffic takes effect only after the next link reset
+    configure_defaults(16'h400);
+    link_reset(LINK_RESET_CYCLES);
+    traffic_on = 1;
+    wait_link(300);
+    reserved[0] = 2;
+    reserved[1] = 40;
+    bridge[0] = 1;
+    bridge[3] = 16;
+    configure(30, reserved, 20, bridge);
+    fault_next = FAULT_FLIP;
+    wait_link(3000);
+    drain("configuration written in traffic");
+    link_reset(LINK_RESET_CYCLES);
+    if (use_reserved[0] != 2 || use_timeout != 30) fail("bench did not load the new configuration");
+    bridge_hold[0] = 1;
+    lose_next_retry = 1;
+    fault_next = FAULT_FLIP;
+    run_traffic(1500);
+    if (bridge_offered[0] > 1) fail("channel 0 offered more than its one bridge credit");
+    bridge_hold[0] = 0;
+    drain("new configuration");
+    configure_defaults(16'h400);
+    link_reset(LINK_RESET_CYCLES);
+
+    // link reset in each cycle of a link-register read
+    for (int k = 0; k < 14; k++) begin
+      request = new(0, ADDRESS_STATUS, 0);
+      status_before = status_expected();
+      ahb_queue.push_back(request);
+      while (request.issue_cycle == 0) @(posedge clk_fabric);
+      mark = fabric_cycle;
+      while (fabric_cycle < request.issue_cycle + k) @(posedge clk_fabric);
+      @(posedge clk_link);
+      link_reset_left = LINK_RESET_CYCLES;
+      while (!request.done) @(negedge clk_fabric);
+      if (!request.response && request.read_data !== status_before) fail($sformatf("STATUS read cut by a link reset returns %h, %h or ERROR expected", request.read_data, status_before));
+      wait_ready();
+      wait_fabric(LINK_READ_SETTLE);
+      expect_register(ADDRESS_STATUS, status_expected(), "STATUS after a link reset during a read");
+      expect_register(ADDRESS_STATUS, status_expected(), "second STATUS after a link reset during a read");
+    end
+
+    // fabric reset in each cycle of a link-register read
+    traffic_on = 1;
+    for (int k = 0; k < 14; k++) begin
+      request = new(0, ADDRESS_COUNTERS, 0);
+      ahb_queue.push_back(request);
+      while (request.issue_cycle == 0) @(posedge clk_fabric);
+      while (fabric_cycle < request.issue_cycle + k) @(posedge clk_fabric);
+      fabric_reset_left = FABRIC_RESET_CYCLES;
+      wait_fabric(FABRIC_RESET_CYCLES + 1);
+      check_counter_in_traffic(COUNT_FLITS);
+    end
+    drain("fabric resets during reads");
+    check_link_registers("after fabric resets during reads");
+
+    // fabric reset in each cycle of the configuration transfer
+    for (int k = 0; k < 16; k++) begin
+      @(posedge clk_link);
+      link_reset_left = LINK_RESET_CYCLES;
+      while (rst_link_n) @(posedge clk_link);
+      while (!rst_link_n) @(posedge clk_link);
+      repeat (k) @(posedge clk_link);
+      @(posedge clk_fabric);
+      fabric_reset_left = FABRIC_RESET_CYCLES;
+      wait_ready();
+      run_traffic(150);
+      drain("fabric reset during the configuration transfer");
+    end
+
+    // link reset in each cycle of the configuration transfer
+    for (int k = 0; k < 12; k++) begin
+      @(posedge clk_link);
+      link_reset_left = LINK_RESET_CYCLES;
+      while (rst_link_n) @(posedge clk_link);
+      while (!rst_link_n) @(posedge clk_link);
+      repeat (k) @(posedge clk_link);
+      link_reset_left = LINK_RESET_CYCLES;
+      wait_ready();
+      run_traffic(150);
+      drain("link reset during the configuration transfer");
+    end
+
+    // link-domain registers answer ERROR while the link is in reset
+    @(posedge clk_link);
+    link_reset_left = 60;
+    wait_link(10);
+    expect_error(0, ADDRESS_STATUS, 3'b010, "STATUS read during a link reset");
+    expect_error(0, ADDRESS_COUNTERS, 3'b010, "counter read during a link reset");
+    expect_register(ADDRESS_ID, ID_VALUE, "ID during a link reset");
+    wait_ready();
+    wait_fabric(LINK_READ_SETTLE);
+    check_link_registers("after the last link reset");
+  endtask
+
+  // everything at once, with seeds
+  task automatic test_random();
+    fault_t kinds[$] = '{FAULT_FLIP, FAULT_FLIP_SEQUENCE, FAULT_DROP_FLIT, FAULT_DROP_SECTOR, FAULT_INSERT_SECTOR,
+                         FAULT_EARLY_SOF, FAULT_MISSING_SOF, FAULT_EXTRA_SECTOR, FAULT_RESERVED_KIND, FAULT_FULL_IN_0,
+                         FAULT_FULL_IN_7, FAULT_BAD_CHANNEL, FAULT_BAD_CHANNEL_7, FAULT_STALE_ECHO, FAULT_DUPLICATE};
+    start_up();
+    configure_defaults(200 + $urandom_range(400));
+    link_reset(LINK_RESET_CYCLES);
+    for (int round = 0; round < 8; round++) begin
+      set_channel_traffic(30 + $urandom_range(70), 1 + $urandom_range(30), $urandom_range(100));
+      far_tx.drop_percent = $urandom_range(5);
+      far_tx.credit_field_percent = $urandom_range(60);
+      gap_percent = $urandom_range(30);
+      ready_percent = 40 + $urandom_range(60);
+      fault_menu = kinds;
+      fault_percent = $urandom_range(12);
+      reverse_loss_percent = $urandom_range(4);
+      bridge_hold[$urandom_range(NUM_CHANNELS - 1)] = $urandom_range(1);
+      traffic_on = 1;
+      wait_link(1500);
+      for (int c = 0; c < NUM_CHANNELS; c++) bridge_hold[c] = 0;
+      wait_link(1500);
+      drain($sformatf("random round %0d", round));
+      check_link_registers($sformatf("after random round %0d", round));
+      if ($urandom_range(2) == 0) link_reset(LINK_RESET_CYCLES);
+    end
+  endtask
+
   initial begin
     model = new(NUM_CHANNELS);
     far_tx = new(NUM_CHANNELS, model);
@@ -290,6 +781,7 @@
       delivered[c] = 0;
     end
     void'($value$plusargs("test=%s", test_name));
+    model.trace = $test$plusargs("trace");
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     $display("test %s seed %0d, clk_link period %0.3f ns", test_name, seed, period_link_ns);
     case (test_name)
@@ -300,6 +792,30 @@
       "latency": begin
         watchdog_cycles = 30000;
         test_latency();
+      end
+      "crc": begin
+        watchdog_cycles = 120000;
+        test_crc();
+      end
+      "format": begin
+        watchdog_cycles = 120000;
+        test_format();
+      end
+      "replay": begin
+        watchdog_cycles = 120000;
+        test_replay();
+      end
+      "bridge": begin
+        watchdog_cycles = 120000;
+        test_bridge();
+      end
+      "reset": begin
+        watchdog_cycles = 150000;
+        test_reset();
+      end
+      "random": begin
+        watchdog_cycles = 120000;
+        test_random();
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));
