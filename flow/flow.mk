@@ -1,0 +1,62 @@
+FLOW_THREADS ?= 4
+FLOW_DIR := build/flow
+DESIGN_JSON ?= design.json
+OPENROAD ?= openroad
+
+# dont_use list for synthesis and every later stage; the platform's own list bars scan flops and
+# clock gates, and DFFHQx4 has no scan twin
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*
+FLOW_VT := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' flow/config.mk)
+
+ORFS_WORK := $(abspath $(FLOW_DIR)/orfs)
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/dalesman_rxl/base
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(ORFS_WORK) NUM_CORES=$(FLOW_THREADS) DESIGN_JSON=$(abspath $(DESIGN_JSON)) \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+FLOW_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
+FLOW_SDC := constraints/dalesman_rxl.sdc constraints/dalesman_rxl_interface.sdc
+
+# Stages depend on content stamps, which are rewritten only when a file's content changes, so
+# a touched but unchanged input (or a stage that wrote the same database again) reruns nothing.
+flow_stamp = $(patsubst %,$(FLOW_DIR)/stamps/%.md5,$(1))
+
+$(FLOW_DIR)/stamps/%.md5: % flow-force
+	@mkdir -p $(@D)
+	@md5sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: flow-force
+flow-force:
+
+# every openroad stage runs alike: settings in the environment, log and exit code kept
+flow_openroad = mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports && \
+  FLOW_DIR=$(FLOW_DIR) FLOW_THREADS=$(FLOW_THREADS) FLOW_VT='$(FLOW_VT)' FLOW_DONT_USE='$(FLOW_DONT_USE)' \
+  FLOW_SDC='$(FLOW_SDC)' $(OPENROAD) -no_init -exit -threads $(FLOW_THREADS) $(1) > $(FLOW_DIR)/logs/$(2).log 2>&1 || \
+  { tail -40 $(FLOW_DIR)/logs/$(2).log; echo "$(2) failed, see $(FLOW_DIR)/logs/$(2).log"; exit 1; }
+
+# synthesis
+.PHONY: synth
+synth: $(FLOW_DIR)/1_synth.v
+
+$(FLOW_DIR)/1_synth.v: $(call flow_stamp,$(FLOW_RTL) $(DESIGN_JSON) flow/config.mk constraints/dalesman_rxl.sdc)
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	$(ORFS) clean_synth > /dev/null
+	$(ORFS) synth > $(FLOW_DIR)/logs/1_synth.log 2>&1 || { tail -40 $(FLOW_DIR)/logs/1_synth.log; exit 1; }
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(ORFS_WORK)/reports/asap7/dalesman_rxl/base/synth_stat.txt $(FLOW_DIR)/reports/1_synth_stat.txt
+
+# floorplan: outline, macros, pins and taps, then the scan swap and the power grid
+FLOW_COMMON := flow/load.tcl flow/settings.tcl $(FLOW_SDC)
+
+.PHONY: floorplan
+floorplan: $(FLOW_DIR)/2_3_pdn.odb
+
+$(FLOW_DIR)/2_1_floorplan.odb: $(call flow_stamp,$(FLOW_DIR)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON))
+	$(call flow_openroad,flow/floorplan.tcl,2_1_floorplan)
+
+$(FLOW_DIR)/2_2_scan_swap.odb: $(call flow_stamp,$(FLOW_DIR)/2_1_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON))
+	$(call flow_openroad,flow/scan_swap.tcl,2_2_scan_swap)
+
+$(FLOW_DIR)/2_3_pdn.odb: $(call flow_stamp,$(FLOW_DIR)/2_2_scan_swap.odb flow/pdn.tcl $(FLOW_COMMON))
+	$(call flow_openroad,flow/pdn.tcl,2_3_pdn)
