@@ -25,3 +25,11 @@ set_timing_derate -late 1.05 -net_delay
 # the SRAM macro has only a typical view, so it carries twice the cell derate
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# scan ports
+# With scan_en low nothing is shifted, so the chain ends carry no functional data; they are
+# bounded to one link period like an asynchronous port, with no hold check.
+set_max_delay 800 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay 800 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
+set_false_path -hold -to [get_ports {scan_out[*]}]

@@ -1,5 +1,5 @@
 FLOW_THREADS ?= 4
-FLOW_DIR := build/flow
+FLOW_DIR ?= build/flow
 DESIGN_JSON ?= design.json
 OPENROAD ?= openroad
 
@@ -39,7 +39,7 @@ flow_openroad = mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports && \
 .PHONY: synth
 synth: $(FLOW_DIR)/1_synth.v
 
-$(FLOW_DIR)/1_synth.v: $(call flow_stamp,$(FLOW_RTL) $(DESIGN_JSON) flow/config.mk constraints/dalesman_rxl.sdc)
+$(FLOW_DIR)/1_synth.v: $(call flow_stamp,$(FLOW_RTL) $(DESIGN_JSON) flow/config.mk)
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
 	$(ORFS) clean_synth > /dev/null
 	$(ORFS) synth > $(FLOW_DIR)/logs/1_synth.log 2>&1 || { tail -40 $(FLOW_DIR)/logs/1_synth.log; exit 1; }
@@ -60,3 +60,44 @@ $(FLOW_DIR)/2_2_scan_swap.odb: $(call flow_stamp,$(FLOW_DIR)/2_1_floorplan.odb f
 
 $(FLOW_DIR)/2_3_pdn.odb: $(call flow_stamp,$(FLOW_DIR)/2_2_scan_swap.odb flow/pdn.tcl $(FLOW_COMMON))
 	$(call flow_openroad,flow/pdn.tcl,2_3_pdn)
+
+# placement: global placement, scan stitching by location, port buffering and electrical
+# repair, detailed placement, then timing at SS
+.PHONY: place
+place: $(FLOW_DIR)/reports/3_5_timing.rpt
+
+$(FLOW_DIR)/3_1_global_place.odb: $(call flow_stamp,$(FLOW_DIR)/2_3_pdn.odb flow/global_place.tcl scripts/window_density.tcl $(FLOW_COMMON))
+	$(call flow_openroad,flow/global_place.tcl,3_1_global_place)
+
+$(FLOW_DIR)/3_2_scan_stitch.odb: $(call flow_stamp,$(FLOW_DIR)/3_1_global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON))
+	$(call flow_openroad,flow/scan_stitch.tcl,3_2_scan_stitch)
+
+$(FLOW_DIR)/3_3_resize.odb: $(call flow_stamp,$(FLOW_DIR)/3_2_scan_stitch.odb flow/resize.tcl $(FLOW_COMMON))
+	$(call flow_openroad,flow/resize.tcl,3_3_resize)
+
+$(FLOW_DIR)/3_4_detail_place.odb: $(call flow_stamp,$(FLOW_DIR)/3_3_resize.odb flow/detail_place.tcl scripts/window_density.tcl $(FLOW_COMMON))
+	$(call flow_openroad,flow/detail_place.tcl,3_4_detail_place)
+
+$(FLOW_DIR)/reports/3_5_timing.rpt: $(call flow_stamp,$(FLOW_DIR)/3_4_detail_place.odb flow/report_timing.tcl $(FLOW_COMMON))
+	$(call flow_openroad,flow/report_timing.tcl,3_5_timing)
+
+# floorplan and scan targets on the placed design
+flow_check = CHECK_PLACED_DB=$(1) CHECK_FLOORPLAN_DB=$(FLOW_DIR)/2_2_scan_swap.odb \
+  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(2) 2>&1
+
+.PHONY: check-floorplan check-floorplan-faults
+check-floorplan: $(FLOW_DIR)/3_4_detail_place.odb
+	@$(call flow_check,$(FLOW_DIR)/3_4_detail_place.odb,$(FLOW_DIR)/reports/check_floorplan.txt); status=$$?; \
+	  grep -E '^(PASS|FAIL|check_floorplan)|rror' $(FLOW_DIR)/reports/check_floorplan.txt; exit $$status
+
+# The checker must fail on a rotated macro and on a pin moved to the wrong edge.
+check-floorplan-faults: $(FLOW_DIR)/3_4_detail_place.odb
+	@mkdir -p $(FLOW_DIR)/faults
+	@for case in macro_rotated:macro_orientation pin_moved:pin_sides; do \
+	  fault=$${case%%:*}; item=$${case##*:}; \
+	  FAULT=$$fault FAULT_INPUT_DB=$(FLOW_DIR)/3_4_detail_place.odb FAULT_OUTPUT_DB=$(FLOW_DIR)/faults/$$fault.odb \
+	    $(OPENROAD) -no_init -exit scripts/floorplan_fault.tcl > $(FLOW_DIR)/faults/$$fault.log 2>&1 || exit 1; \
+	  if $(call flow_check,$(FLOW_DIR)/faults/$$fault.odb,$(FLOW_DIR)/faults/$$fault.txt); then \
+	    echo "check_floorplan passed a database with fault $$fault"; exit 1; fi; \
+	  grep "^FAIL $$item " $(FLOW_DIR)/faults/$$fault.txt || { echo "fault $$fault did not fail $$item"; exit 1; }; \
+	done; echo "check_floorplan failed each planted fault as expected"

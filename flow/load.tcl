@@ -99,3 +99,10 @@ proc check_macros {} {
   }
   return [expr {[llength $boxes] / 2}]
 }
+
+source scripts/window_density.tcl
+proc density_report {} {
+  global density_window density_window_step
+  lassign [densest_window $density_window $density_window_step] density x y
+  return [format "densest %.0f um window %.1f%% at (%.1f, %.1f) um" $density_window [expr {100 * $density}] $x $y]
+}

@@ -29,6 +29,15 @@ foreach inst $flops {
     [$scan_flop findITerm $pin] connect $net
   }
   [$scan_flop findITerm SE] connect $scan_enable
+
+  # Until the chains are stitched after placement, each scan input takes the flop's own
+  # output, so that no input floats and every timing check stays constrained.
+  set output [[$scan_flop findITerm QN] getNet]
+  if {$output eq "NULL"} {
+    set output [odb::dbNet_create $block "${name}_scan_out"]
+    [$scan_flop findITerm QN] connect $output
+  }
+  [$scan_flop findITerm SI] connect $output
   incr swapped
 }
 
