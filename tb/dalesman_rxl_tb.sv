@@ -11,9 +11,8 @@ module dalesman_rxl_tb;
   localparam int CREDIT_RETURN_DELAY = 44;
   localparam int REVERSE_WIRE_DELAY = 16;
 
-  // clk_fabric cycles after tx_rx_ready rises in which a link-domain access may still get
-  // ERROR; the specification says only that the fabric sees the link ready through a synchroniser
-  localparam int LINK_READ_SETTLE = 20;
+  // clk_fabric cycles after tx_rx_ready rises in which a link-domain access may still get ERROR
+  localparam int LINK_READ_SETTLE = 3;
 
   // register map
   localparam logic [11:0] ADDRESS_ID = 12'h000;
@@ -193,6 +192,7 @@ module dalesman_rxl_tb;
   int link_reset_left = LINK_RESET_CYCLES + 2;
   bit link_in_reset = 1;
   longint link_reset_cycle = 0;
+  longint link_release_cycle = 0;
   bit link_ready = 0;
   longint link_ready_cycle = -1;
   bit link_checks = 0;

@@ -12,6 +12,8 @@
   int fabric_reset_left = FABRIC_RESET_CYCLES + 1;
   bit fabric_checks = 0;
   bit ahb_pipelined = 1;
+  logic [31:0] read_data_held = '0;
+  longint link_read_end = -100;
   longint fabric_release_cycle = 0;
 
   function automatic int register_kind(logic [11:0] address);
@@ -93,6 +95,7 @@
     if (fabric_reset_left > 0) begin
       if (ahb_hresetn) abandon_transfers();
       ahb_hresetn = 0;
+      read_data_held = '0;
       fabric_reset_left--;
       set_default_registers();
       ahb_ready_seen = 1;
@@ -116,6 +119,23 @@
           data_phase.response = ahb_hresp;
           data_phase.read_data = ahb_hrdata;
           data_phase.done = 1;
+          if (!data_phase.write && !ahb_hresp) begin
+            read_data_held = ahb_hrdata;
+            if (register_kind(data_phase.address) == REGISTER_LINK) begin
+              // five cycles alone; seven or eight behind another link read or just after a fabric reset
+              if (data_phase.waits + 1 < 5 || data_phase.waits + 1 > 8) begin
+                fail($sformatf("link-domain read of %h has a data phase of %0d cycles", data_phase.address, data_phase.waits + 1));
+              end else if (data_phase.waits + 1 != 5 && data_phase.issue_cycle - link_read_end > 4 &&
+                           data_phase.issue_cycle - fabric_release_cycle > 4) begin
+                fail($sformatf("link-domain read of %h alone has a data phase of %0d cycles, 5 expected", data_phase.address, data_phase.waits + 1));
+              end
+              link_read_end = fabric_cycle;
+            end else if (data_phase.waits != 0) begin
+              fail($sformatf("fabric-domain read of %h waits %0d cycles", data_phase.address, data_phase.waits));
+            end
+          end else if (!ahb_hresp && data_phase.waits != 0) begin
+            fail($sformatf("write to %h waits %0d cycles", data_phase.address, data_phase.waits));
+          end
           if (!data_phase.response && data_phase.write && register_kind(data_phase.address) == REGISTER_FABRIC) begin
             write_fabric_register(data_phase.address, data_phase.write_data);
           end
@@ -140,6 +160,11 @@
       end else begin
         if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) fail("register port is not idle OKAY outside its own transfers");
         if (data_phase != null) data_phase.done = 1;
+      end
+      if (!(data_phase != null && data_phase.done && !data_phase.write && !data_phase.response && data_phase.trans[1] && data_phase.select) &&
+          ahb_hrdata !== read_data_held) begin
+        fail($sformatf("ahb_hrdata changes to %h outside a read, %h held", ahb_hrdata, read_data_held));
+        read_data_held = ahb_hrdata;
       end
       ahb_ready_seen = ahb_hreadyout === 1'b1;
     end

@@ -32,9 +32,7 @@
     if (fault_menu.size() == 0 || $urandom_range(99) >= fault_percent) return FAULT_NONE;
     fault = fault_menu[$urandom_range(fault_menu.size() - 1)];
     // framing faults only in normal operation, where the specification defines them
-    if (model.replay_wait && fault inside {FAULT_DROP_SECTOR, FAULT_INSERT_SECTOR, FAULT_EARLY_SOF,
-                                           FAULT_MISSING_SOF, FAULT_EXTRA_SECTOR, FAULT_FULL_IN_0,
-                                           FAULT_DUPLICATE}) begin
+    if (model.replay_wait && fault inside {FAULT_INSERT_SECTOR, FAULT_MISSING_SOF, FAULT_EXTRA_SECTOR}) begin
       fault = FAULT_FLIP;
     end
     return fault;
@@ -94,7 +92,6 @@
         sectors[0][512 + picked] = ~sectors[0][512 + picked];
       end
       FAULT_RESERVED_KIND: begin
-        if (k == 0 && model.replay_wait) k = 1;
         sectors[k][639:638] = KIND_RESERVED;
         sectors[7][543:512] = flit_crc(sectors);
         if (k == 7) sectors[7][512] = ~sectors[7][512];
@@ -124,6 +121,8 @@
     case (fault)
       FAULT_DROP_FLIT: ;
       FAULT_DROP_SECTOR: begin
+        // without sector 0 the rest would be sectors with no sof, defined only in normal operation
+        if (k == 0 && model.replay_wait) k = 1;
         for (int s = 0; s < 8; s++) if (s != k) push_sector(sectors[s], s == 0, overspent[s]);
       end
       FAULT_INSERT_SECTOR: begin
@@ -297,6 +296,7 @@
   endtask
 
   task automatic drive_link_reset();
+    if (link_reset_left == 0 && !rst_link_n) link_release_cycle = link_cycle;
     if (link_reset_left > 0) begin
       if (rst_link_n) begin
         link_reset_cycle = link_cycle;
@@ -352,9 +352,8 @@
     end
     if (model.retry_id_at.exists(link_cycle)) expect_retry_id = model.retry_id_at[link_cycle];
     exact = model.retry_pulse_at.exists(link_cycle);
-    due = use_timeout != 0 && (expect_wait || link_cycle - wait_end_cycle <= 3) &&
-          link_cycle >= retry_anchor + use_timeout - 2 && link_cycle <= retry_anchor + use_timeout + 3;
-    late = use_timeout != 0 && expect_wait && link_cycle > retry_anchor + use_timeout + 3;
+    due = use_timeout != 0 && expect_wait && link_cycle == retry_anchor + use_timeout;
+    late = use_timeout != 0 && expect_wait && link_cycle > retry_anchor + use_timeout;
     if (tx_retry_req === 1'b1 && model.trace) $display("cycle %0d: tx_retry_req id %0d", link_cycle, tx_retry_id);
     if (tx_retry_req === 1'b1) begin
       if (exact) begin

@@ -380,7 +380,11 @@ package rxl_tb_pkg;
 
       format_error = 0;
       if (sof) begin
-        if (in_flit && sector_count < 8) format_error = 1;
+        // an early sof is a format error of the flit that it cuts short
+        if (in_flit && sector_count < 8 && (!replay_wait || flit_accepted)) begin
+          error_event(t, CAUSE_FORMAT);
+          return;
+        end
         in_flit = 1;
         sector_count = 0;
         framed = 1;
@@ -389,12 +393,8 @@ package rxl_tb_pkg;
         flit_accepted = 0;
         clear_flit();
       end else if (!in_flit) begin
-        format_error = 1;
-      end
-
-      if (format_error) begin
-        // framing errors are only generated in normal operation
-        if (replay_wait) fail("framing error generated in replay wait");
+        // missing sof is only generated in normal operation
+        if (replay_wait) fail("missing sof generated in replay wait");
         error_event(t, CAUSE_FORMAT);
         return;
       end
@@ -413,8 +413,7 @@ package rxl_tb_pkg;
       if (index == 0) begin
         flit_link0 = slot[63:0];
         flit_number = flit_link0.sequence_number;
-        if (kind == KIND_FULL) flit_accepted = 0;
-        else flit_accepted = (flit_number == expected) && (flit_link0.echo == retry_number);
+        flit_accepted = (flit_number == expected) && (flit_link0.echo == retry_number);
       end
 
       if (index == 7) begin

@@ -21,10 +21,13 @@
 
   // link-domain registers answer ERROR until the fabric side has seen the link ready
   task automatic link_reset(int cycles);
+    int edges;
     @(posedge clk_link);
     link_reset_left = cycles;
     wait_link(cycles + 1);
     wait_ready();
+    edges = int'(link_ready_cycle - link_release_cycle);
+    if (edges < 12 || edges > 16) fail($sformatf("tx_rx_ready rises at edge %0d after the link reset, 12 to 16 expected", edges));
     wait_fabric(LINK_READ_SETTLE);
   endtask
 
@@ -196,7 +199,12 @@
     far_tx.channel_mask = (1 << NUM_CHANNELS) - 1;
     drain("latency");
     check_link_registers("after the latency flits");
+  endtask
+
+  task automatic test_registers_run();
+    start_up();
     test_registers();
+    test_configuration();
   endtask
 
   // every register: reset value, write and read back, errors
@@ -326,11 +334,35 @@
 
   // CRC errors, corrupted sequence numbers, gaps, errors back to back and in replay wait,
   // lost retry requests
-  task automatic test_crc();
+  task automatic test_errors();
     int previous_count;
     start_up();
     configure_defaults(300);
     link_reset(LINK_RESET_CYCLES);
+
+    // a corrupted flit 0 right after a link reset is replayed from flit 0
+    set_channel_traffic(80, 6, 80);
+    previous_count = far_tx.replays;
+    one_fault(FAULT_FLIP, 300);
+    if (far_tx.replays == previous_count) fail("no replay after a corrupted flit 0");
+
+    // a flit whose only message is in sector 7, then idle
+    for (int i = 0; i < 4; i++) begin
+      far_tx.channel_mask = 1 << i;
+      far_tx.sector_mask = 8'h02;
+      far_tx.flit_budget = 1;
+      run_traffic(12);
+      wait_link(40);
+      far_tx.sector_mask = 8'h80;
+      far_tx.flit_budget = 1;
+      run_traffic(12);
+      wait_link(60);
+      if (model.deliver[i].size() != 0) fail("the message of a flit with only sector 7 is not delivered");
+    end
+    quiet_settings();
+    drain("sector 7 alone");
+    check_link_registers("after a corrupted flit 0 and sector 7 alone");
+
     set_channel_traffic(60, 12, 70);
     far_tx.drop_percent = 2;
     gap_percent = 10;
@@ -418,14 +450,6 @@
     link_reset(LINK_RESET_CYCLES);
     set_channel_traffic(80, 6, 80);
 
-    // a corrupted flit 0 right after a link reset
-    fault_next = FAULT_FLIP;
-    base = far_tx.replays;
-    run_traffic(300);
-    drain("corrupted flit 0");
-    if (far_tx.replays == base) fail("no replay after a corrupted flit 0");
-    check_link_registers("after a corrupted flit 0");
-
     // both ends in replay wait: the far end's request arrives in flits that this receiver discards
     for (int i = 0; i < 6; i++) begin
       fault_next = FAULT_FLIP;
@@ -456,6 +480,23 @@
       if (model.counter[COUNT_CRC] < base + 2) fail("the repeated replay case did not happen as planned");
     end
     check_link_registers("after repeated replays");
+
+  endtask
+
+
+  // header rebuild over many streams and bypass distances, dropped compressed headers
+  task automatic test_contexts();
+    start_up();
+    configure_defaults(500);
+    link_reset(LINK_RESET_CYCLES);
+    for (int round = 0; round < 6; round++) begin
+      set_channel_traffic(50 + 10 * round, (round % 2) ? 2 : 64, 50 + 10 * round);
+      far_tx.stream_base = (round * 97) % 190;
+      gap_percent = 10 * (round % 3);
+      run_traffic(2000);
+    end
+    drain("streams");
+    check_link_registers("after many streams");
 
     // compressed headers for invalid streams are dropped, counted and their credits returned
     far_tx.drop_percent = 15;
@@ -550,8 +591,8 @@
     drain("after the credit tests");
   endtask
 
-  // resets alone, together, in traffic, at their minimum length and across the crossings
-  task automatic test_reset();
+  // link resets alone and with the fabric reset, in traffic, at the minimum length and across the crossings
+  task automatic test_link_reset();
     logic [31:0] data;
     bit response;
     logic [31:0] status_before;
@@ -576,27 +617,6 @@
       drain("link reset in traffic");
       check_link_registers("after a link reset in traffic");
     end
-
-    // fabric reset alone, in traffic: the link keeps its configuration and its traffic
-    write_register(ADDRESS_RETRY_TIMEOUT, 32'h0123);
-    traffic_on = 1;
-    wait_link(200);
-    fabric_reset(FABRIC_RESET_CYCLES);
-    expect_register(ADDRESS_RETRY_TIMEOUT, 32'h400, "RETRY_TIMEOUT after a fabric reset");
-    wait_link(200);
-    drain("fabric reset in traffic");
-    check_link_registers("after a fabric reset in traffic");
-
-    // a write in the first cycle after the fabric reset
-    request = new(1, ADDRESS_RETRY_TIMEOUT, 32'h0777);
-    @(posedge clk_fabric);
-    fabric_reset_left = FABRIC_RESET_CYCLES;
-    wait_fabric(1);
-    ahb_queue.push_back(request);
-    while (!request.done) @(negedge clk_fabric);
-    if (request.response || request.issue_cycle != fabric_release_cycle) fail("the write was not issued in the first cycle after the fabric reset");
-    expect_register(ADDRESS_RETRY_TIMEOUT, 32'h0777, "write in the first cycle after the fabric reset");
-    write_register(ADDRESS_RETRY_TIMEOUT, 32'h400);
 
     // both resets together, in traffic
     traffic_on = 1;
@@ -648,30 +668,24 @@
     far_tx.channel_mask = (1 << NUM_CHANNELS) - 1;
     drain("bridge credit in the first ready cycle");
 
-    // configuration written during traffic takes effect only after the next link reset
-    configure_defaults(16'h400);
-    link_reset(LINK_RESET_CYCLES);
-    traffic_on = 1;
-    wait_link(300);
-    reserved[0] = 2;
-    reserved[1] = 40;
-    bridge[0] = 1;
-    bridge[3] = 16;
-    configure(30, reserved, 20, bridge);
-    fault_next = FAULT_FLIP;
-    wait_link(3000);
-    drain("configuration written in traffic");
-    link_reset(LINK_RESET_CYCLES);
-    if (use_reserved[0] != 2 || use_timeout != 30) fail("bench did not load the new configuration");
-    bridge_hold[0] = 1;
-    lose_next_retry = 1;
-    fault_next = FAULT_FLIP;
-    run_traffic(1500);
-    if (bridge_offered[0] > 1) fail("channel 0 offered more than its one bridge credit");
-    bridge_hold[0] = 0;
-    drain("new configuration");
-    configure_defaults(16'h400);
-    link_reset(LINK_RESET_CYCLES);
+    // link-domain reads from the cycle tx_rx_ready rises
+    for (int k = 0; k < 3; k++) begin
+      longint rise;
+      longint first_okay = -1;
+      @(posedge clk_link);
+      link_reset_left = LINK_RESET_CYCLES;
+      wait_link(LINK_RESET_CYCLES + 1);
+      while (tx_rx_ready !== 1'b1) @(posedge clk_fabric);
+      rise = fabric_cycle;
+      for (int i = 0; i < 30 && first_okay < 0; i++) begin
+        request = new(0, ADDRESS_STATUS, 0);
+        ahb_run(request);
+        if (!request.response) first_okay = request.issue_cycle;
+        else if (request.issue_cycle - rise >= LINK_READ_SETTLE) fail($sformatf("STATUS read %0d clk_fabric cycles after tx_rx_ready rose gets ERROR", request.issue_cycle - rise));
+      end
+      $display("first OKAY link-domain read issued %0d clk_fabric cycles after tx_rx_ready rose", first_okay - rise);
+      wait_ready();
+    end
 
     // link reset in each cycle of a link-register read
     for (int k = 0; k < 14; k++) begin
@@ -687,9 +701,69 @@
       if (!request.response && request.read_data !== status_before) fail($sformatf("STATUS read cut by a link reset returns %h, %h or ERROR expected", request.read_data, status_before));
       wait_ready();
       wait_fabric(LINK_READ_SETTLE);
-      expect_register(ADDRESS_STATUS, status_expected(), "STATUS after a link reset during a read");
-      expect_register(ADDRESS_STATUS, status_expected(), "second STATUS after a link reset during a read");
+      expect_register(ADDRESS_STATUS, status_expected(), $sformatf("STATUS %0d fabric cycles after tx_rx_ready rose, after a link reset %0d cycles into a read", LINK_READ_SETTLE, k));
     end
+
+    // link reset in each cycle of the configuration transfer
+    for (int k = 0; k < 12; k++) begin
+      @(posedge clk_link);
+      link_reset_left = LINK_RESET_CYCLES;
+      while (rst_link_n) @(posedge clk_link);
+      while (!rst_link_n) @(posedge clk_link);
+      repeat (k) @(posedge clk_link);
+      link_reset_left = LINK_RESET_CYCLES;
+      wait_ready();
+      run_traffic(150);
+      drain("link reset during the configuration transfer");
+    end
+
+    // link-domain registers answer ERROR while the link is in reset
+    @(posedge clk_link);
+    link_reset_left = 60;
+    wait_link(10);
+    expect_error(0, ADDRESS_STATUS, 3'b010, "STATUS read during a link reset");
+    expect_error(0, ADDRESS_COUNTERS, 3'b010, "counter read during a link reset");
+    expect_register(ADDRESS_ID, ID_VALUE, "ID during a link reset");
+    wait_ready();
+    wait_fabric(LINK_READ_SETTLE);
+    check_link_registers("after the last link reset");
+  endtask
+
+  // fabric resets in traffic, in the first cycle after one, and across the crossings
+  task automatic test_fabric_reset();
+    logic [31:0] data;
+    bit response;
+    logic [31:0] status_before;
+    ahb_request_c request;
+    int reserved[CHANNEL_SLOTS];
+    int bridge[CHANNEL_SLOTS];
+    longint mark;
+
+    junk_in_reset = !$test$plusargs("nojunk");
+    start_up();
+    set_channel_traffic(60, 8, 70);
+    ready_percent = 80;
+
+    // fabric reset alone, in traffic: the link keeps its configuration and its traffic
+    write_register(ADDRESS_RETRY_TIMEOUT, 32'h0123);
+    traffic_on = 1;
+    wait_link(200);
+    fabric_reset(FABRIC_RESET_CYCLES);
+    expect_register(ADDRESS_RETRY_TIMEOUT, 32'h400, "RETRY_TIMEOUT after a fabric reset");
+    wait_link(200);
+    drain("fabric reset in traffic");
+    check_link_registers("after a fabric reset in traffic");
+
+    // a write in the first cycle after the fabric reset
+    request = new(1, ADDRESS_RETRY_TIMEOUT, 32'h0777);
+    @(posedge clk_fabric);
+    fabric_reset_left = FABRIC_RESET_CYCLES;
+    wait_fabric(1);
+    ahb_queue.push_back(request);
+    while (!request.done) @(negedge clk_fabric);
+    if (request.response || request.issue_cycle != fabric_release_cycle) fail("the write was not issued in the first cycle after the fabric reset");
+    expect_register(ADDRESS_RETRY_TIMEOUT, 32'h0777, "write in the first cycle after the fabric reset");
+    write_register(ADDRESS_RETRY_TIMEOUT, 32'h400);
 
     // fabric reset in each cycle of a link-register read
     traffic_on = 1;
@@ -719,29 +793,52 @@
       drain("fabric reset during the configuration transfer");
     end
 
-    // link reset in each cycle of the configuration transfer
-    for (int k = 0; k < 12; k++) begin
-      @(posedge clk_link);
-      link_reset_left = LINK_RESET_CYCLES;
-      while (rst_link_n) @(posedge clk_link);
-      while (!rst_link_n) @(posedge clk_link);
-      repeat (k) @(posedge clk_link);
-      link_reset_left = LINK_RESET_CYCLES;
-      wait_ready();
-      run_traffic(150);
-      drain("link reset during the configuration transfer");
-    end
+  endtask
 
-    // link-domain registers answer ERROR while the link is in reset
-    @(posedge clk_link);
-    link_reset_left = 60;
-    wait_link(10);
-    expect_error(0, ADDRESS_STATUS, 3'b010, "STATUS read during a link reset");
-    expect_error(0, ADDRESS_COUNTERS, 3'b010, "counter read during a link reset");
-    expect_register(ADDRESS_ID, ID_VALUE, "ID during a link reset");
-    wait_ready();
-    wait_fabric(LINK_READ_SETTLE);
-    check_link_registers("after the last link reset");
+  // configuration written during traffic
+  task automatic test_configuration();
+    logic [31:0] data;
+    bit response;
+    logic [31:0] status_before;
+    ahb_request_c request;
+    int reserved[CHANNEL_SLOTS];
+    int bridge[CHANNEL_SLOTS];
+    longint mark;
+
+    junk_in_reset = !$test$plusargs("nojunk");
+    start_up();
+    set_channel_traffic(60, 8, 70);
+    ready_percent = 80;
+
+    // configuration written during traffic takes effect only after the next link reset
+    configure_defaults(16'h400);
+    link_reset(LINK_RESET_CYCLES);
+    traffic_on = 1;
+    wait_link(300);
+    for (int c = 0; c < CHANNEL_SLOTS; c++) begin
+      reserved[c] = 16;
+      bridge[c] = 16;
+    end
+    reserved[0] = 2;
+    reserved[1] = 40;
+    bridge[0] = 1;
+    bridge[3] = 16;
+    configure(30, reserved, 20, bridge);
+    fault_next = FAULT_FLIP;
+    wait_link(3000);
+    drain("configuration written in traffic");
+    link_reset(LINK_RESET_CYCLES);
+    if (use_reserved[0] != 2 || use_timeout != 30) fail("bench did not load the new configuration");
+    bridge_hold[0] = 1;
+    lose_next_retry = 1;
+    fault_next = FAULT_FLIP;
+    run_traffic(1500);
+    if (bridge_offered[0] > 1) fail("channel 0 offered more than its one bridge credit");
+    bridge_hold[0] = 0;
+    drain("new configuration");
+    configure_defaults(16'h400);
+    link_reset(LINK_RESET_CYCLES);
+
   endtask
 
   // everything at once, with seeds
@@ -793,9 +890,13 @@
         watchdog_cycles = 30000;
         test_latency();
       end
-      "crc": begin
+      "errors": begin
         watchdog_cycles = 120000;
-        test_crc();
+        test_errors();
+      end
+      "contexts": begin
+        watchdog_cycles = 120000;
+        test_contexts();
       end
       "format": begin
         watchdog_cycles = 120000;
@@ -809,9 +910,17 @@
         watchdog_cycles = 120000;
         test_bridge();
       end
-      "reset": begin
+      "link_reset": begin
         watchdog_cycles = 150000;
-        test_reset();
+        test_link_reset();
+      end
+      "fabric_reset": begin
+        watchdog_cycles = 150000;
+        test_fabric_reset();
+      end
+      "registers": begin
+        watchdog_cycles = 60000;
+        test_registers_run();
       end
       "random": begin
         watchdog_cycles = 120000;
