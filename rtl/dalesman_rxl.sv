@@ -1,5 +1,5 @@
 module dalesman_rxl #(
-  parameter int NUM_CHANNELS = 4,
+  parameter int NUM_CHANNELS = 3,
   localparam int CHANNEL_ID_WIDTH = $clog2(NUM_CHANNELS)
 ) (
   input  logic                         clk_link,

@@ -3,7 +3,7 @@
 module dalesman_rxl_tb;
   import rxl_tb_pkg::*;
 
-  localparam int NUM_CHANNELS = 4;
+  localparam int NUM_CHANNELS = 3;
   localparam int CHANNEL_ID_WIDTH = $clog2(NUM_CHANNELS);
   localparam int ID_VALUE = 32'h5258_4C00 + NUM_CHANNELS;
   localparam int LINK_RESET_CYCLES = 4;
