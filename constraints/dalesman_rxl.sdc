@@ -26,10 +26,54 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
+source /opt/signoff/sdc.tcl
+set link [at_mean_arrival clk_link]
+set fabric [at_mean_arrival clk_fabric]
+
+# phy sector input
+set phy_inputs [get_ports {phy_data[*] phy_valid phy_sof}]
+set_input_delay {*}$link -max 280 $phy_inputs
+set_input_delay {*}$link -min 0 $phy_inputs
+
+# bridge
+set bridge_inputs [get_ports {br_ready br_credit[*]}]
+set bridge_outputs [get_ports {br_valid br_data[*] br_channel[*]}]
+set_input_delay {*}$link -max 400 $bridge_inputs
+set_input_delay {*}$link -min 0 $bridge_inputs
+set_output_delay {*}$link -max 400 $bridge_outputs
+set_output_delay {*}$link -min 0 $bridge_outputs
+
+# transmit side
+set_output_delay {*}$link -max 360 [get_ports tx_*]
+set_output_delay {*}$link -min 0 [get_ports tx_*]
+
+# register port
+set ahb_inputs [get_ports {ahb_hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set ahb_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
+set_input_delay {*}$fabric -max 1000 $ahb_inputs
+set_input_delay {*}$fabric -min 0 $ahb_inputs
+set_output_delay {*}$fabric -max 1000 $ahb_outputs
+set_output_delay {*}$fabric -min 0 $ahb_outputs
+
+# link reset
+# rst_link_n is asserted asynchronously and only reaches the reset synchroniser, so its
+# recovery path is bounded to one link period and its removal check is left to the synchroniser
+set_max_delay 800 -ignore_clock_latency -from [get_ports rst_link_n]
+set_false_path -hold -from [get_ports rst_link_n]
+
+# clock domain crossings
+# every path between the clocks ends in a two-flop synchroniser or in a register that samples
+# handshake data held stable, so each is bounded to one link period, datapath only
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_link] -to [get_clocks clk_fabric]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_link]
+# the clocks are asynchronous, so hold between them has no meaning
+set_false_path -hold -from [get_clocks clk_link] -to [get_clocks clk_fabric]
+set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_link]
+
 # scan ports
-# With scan_en low nothing is shifted, so the chain ends carry no functional data; they are
-# bounded to one link period like an asynchronous port, with no hold check.
-set_max_delay 800 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+# The scan inputs are tied low in functional use, like scan_en, so they reach no register.
+set_case_analysis 0 [get_ports {scan_in[*]}]
+# With scan_en low nothing is shifted out, so the chain ends carry no functional data; they
+# are bounded to one link period like an asynchronous port, with no hold check.
 set_max_delay 800 -ignore_clock_latency -to [get_ports {scan_out[*]}]
-set_false_path -hold -from [get_ports {scan_in[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]

@@ -15,7 +15,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ab
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 FLOW_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
-FLOW_SDC := constraints/dalesman_rxl.sdc constraints/dalesman_rxl_interface.sdc
+FLOW_SDC := constraints/dalesman_rxl.sdc
 
 # Stages depend on content stamps, which are rewritten only when a file's content changes, so
 # a touched but unchanged input (or a stage that wrote the same database again) reruns nothing.

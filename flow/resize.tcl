@@ -5,10 +5,10 @@ check_constraints
 file delete $flow_dir/reports/3_3_resize.rpt
 estimate_parasitics -placement
 
-# Scan enable and test mode are constant in both modes, so the port buffering and the
-# electrical repair would leave their nets alone, and scan enable reaches every flop.
-# They are buffered and repaired as switching nets, then held again.
-set test_ports [get_ports {scan_en test_mode}]
+# The test inputs are held constant in the functional constraints, so the port buffering
+# and the electrical repair would leave their nets alone, and scan enable reaches every
+# flop. They are buffered and repaired as switching nets, then held again.
+set test_ports [get_ports {scan_en test_mode scan_in[*]}]
 unset_case_analysis $test_ports
 buffer_ports -inputs -outputs
 repair_design

@@ -2,7 +2,7 @@ source flow/load.tcl
 load_database 3_1_global_place
 file delete $flow_dir/reports/3_2_scan_stitch.rpt
 set block [ord::get_db_block]
-set dbu [double [$block getDbUnitsPerMicron]]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
 # clock domain of a clock pin: back through clock gates and buffers to the clock port
 proc clock_source {net} {

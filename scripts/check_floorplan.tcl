@@ -19,7 +19,7 @@ proc microns {value} {
 }
 
 proc cell_area {block} {
-  set dbu [double [$block getDbUnitsPerMicron]]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -34,7 +34,7 @@ set floorplan_db [odb::dbDatabase_create]
 odb::read_db $floorplan_db $floorplan
 set floorplan_block [[$floorplan_db getChip] getBlock]
 set core [$floorplan_block getCoreArea]
-set dbu [double [$floorplan_block getDbUnitsPerMicron]]
+set dbu [expr {double([$floorplan_block getDbUnitsPerMicron])}]
 set core_area [expr {[$core dx] * [$core dy] / ($dbu * $dbu)}]
 set utilisation [expr {[cell_area $floorplan_block] / $core_area}]
 item [expr {abs($utilisation - $core_utilisation) <= $utilisation_tolerance}] utilisation \

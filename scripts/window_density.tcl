@@ -3,7 +3,7 @@
 # densest window, its lower-left corner in um.
 proc densest_window {window step} {
   set block [ord::get_db_block]
-  set dbu [double [$block getDbUnitsPerMicron]]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
   set core [$block getCoreArea]
   set x0 [expr {[$core xMin] / $dbu}]
   set y0 [expr {[$core yMin] / $dbu}]
