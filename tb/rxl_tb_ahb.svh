@@ -1,5 +1,3 @@
-// register port: an AHB-Lite master driving shortly after each clk_fabric edge
-
   localparam int REGISTER_NONE = 0;
   localparam int REGISTER_FABRIC = 1;
   localparam int REGISTER_ID = 2;

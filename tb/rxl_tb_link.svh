@@ -1,5 +1,3 @@
-// link domain: stimulus shortly after each clk_link edge, checks at the falling edge
-
   function automatic logic [31:0] flit_crc(logic [639:0] sectors[8]);
     logic [31:0] crc = 32'hFFFF_FFFF;
     for (int s = 0; s < 8; s++) crc = crc_sector(crc, sectors[s], s == 7);
@@ -167,6 +165,9 @@
   // the far end decides at the start of each flit what to send
   function automatic void far_end_send();
     bit unacknowledged = far_tx.send_number > far_tx.acked + 1;
+    if (model.trace && !traffic_on && (far_tx.has_replay() || unacknowledged || far_rx_wait || far_rx_retry_pending))
+      $display("cycle %0d: far end sends: replay %0b unacknowledged %0b far wait %0b far retry %0b open %0b send %0d next %0d acked %0d fresh %0b pending %0d",
+               link_cycle, far_tx.has_replay(), unacknowledged, far_rx_wait, far_rx_retry_pending, far_tx.request_open, far_tx.send_number, far_tx.next_number, far_tx.acked, far_tx.have_fresh, far_tx.pending.size());
     if ((traffic_on && far_tx.flit_budget != 0) || far_tx.has_replay()) begin
       if (traffic_on && far_tx.flit_budget > 0) far_tx.flit_budget--;
       send_flit(far_tx.next_flit(traffic_on));

@@ -1,5 +1,3 @@
-// test sequences
-
   task automatic wait_link(int cycles);
     repeat (cycles) @(negedge clk_link);
   endtask
@@ -46,6 +44,8 @@
   function automatic bit drained();
     if (!link_ready || forward.size() > 0 || !far_tx.idle() || !far_tx.credits_full()) return 0;
     if (far_rx_wait || far_rx_retry_pending || expect_wait || return_path.size() > 0) return 0;
+    if (our_retry_flag || far_tx.request_open) return 0;
+    foreach (reverse_link[i]) if (reverse_link[i].retry) return 0;
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       if (model.deliver[c].size() > 0 || model.order[c].size() > 0 || bridge_held[c] > 0) return 0;
     end
@@ -87,11 +87,17 @@
   // every link-domain register against the model, with the link quiet
   task automatic check_link_registers(string where);
     int value;
+    int loss = reverse_loss_percent;
+    // a lost reverse flit would make the far end send a flit during the reads
+    reverse_loss_percent = 0;
+    wait_link(8 + 8 + REVERSE_WIRE_DELAY);
+    drain(where);
     expect_register(ADDRESS_STATUS, status_expected(), {where, ": STATUS"});
     for (int i = 0; i < COUNTERS; i++) begin
       value = model.counter[i];
       expect_register(ADDRESS_COUNTERS + 12'(4 * i), value, $sformatf("%s: counter at %h", where, ADDRESS_COUNTERS + 4 * i));
     end
+    reverse_loss_percent = loss;
   endtask
 
   // a counter read during traffic returns a value it held while the read was in flight
@@ -601,7 +607,7 @@
     int bridge[CHANNEL_SLOTS];
     longint mark;
 
-    junk_in_reset = !$test$plusargs("nojunk");
+    junk_in_reset = 1;
     start_up();
     set_channel_traffic(60, 8, 70);
     ready_percent = 80;
@@ -739,7 +745,7 @@
     int bridge[CHANNEL_SLOTS];
     longint mark;
 
-    junk_in_reset = !$test$plusargs("nojunk");
+    junk_in_reset = 1;
     start_up();
     set_channel_traffic(60, 8, 70);
     ready_percent = 80;
@@ -805,7 +811,7 @@
     int bridge[CHANNEL_SLOTS];
     longint mark;
 
-    junk_in_reset = !$test$plusargs("nojunk");
+    junk_in_reset = 1;
     start_up();
     set_channel_traffic(60, 8, 70);
     ready_percent = 80;
