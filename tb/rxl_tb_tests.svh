@@ -137,10 +137,17 @@
   endtask
 
   task automatic start_up();
+    logic [31:0] data;
+    bit response;
     set_default_registers();
     wait_ready();
     wait_fabric(LINK_READ_SETTLE);
     while (!fabric_checks) @(negedge clk_fabric);
+    ahb_read(ADDRESS_ID, data, response);
+    if (response || data !== ID_VALUE) begin
+      fail($sformatf("ID register reads %h, the bench is built for %0d channels", data, NUM_CHANNELS));
+      finish_test();
+    end
   endtask
 
   // sustained workload: one stream, every sector a compressed header
@@ -353,7 +360,7 @@
     if (far_tx.replays == previous_count) fail("no replay after a corrupted flit 0");
 
     // a flit whose only message is in sector 7, then idle
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < NUM_CHANNELS; i++) begin
       far_tx.channel_mask = 1 << i;
       far_tx.sector_mask = 8'h02;
       far_tx.flit_budget = 1;
@@ -572,7 +579,7 @@
       reserved[c] = 32;
       bridge[c] = 0;
     end
-    configure(600, reserved, 32, bridge);
+    configure(600, reserved, 200 - 32 * NUM_CHANNELS, bridge);
     link_reset(LINK_RESET_CYCLES);
     model.free_list_check = 1;
     far_tx.message_percent = 100;
@@ -651,26 +658,26 @@
       reserved[c] = 16;
       bridge[c] = 16;
     end
-    bridge[3] = 1;
+    bridge[NUM_CHANNELS - 1] = 1;
     configure(16'h400, reserved, 128 - 16 * NUM_CHANNELS, bridge);
     traffic_on = 0;
     @(posedge clk_link);
     link_reset_left = LINK_RESET_CYCLES;
-    bridge_hold[3] = 1;
+    bridge_hold[NUM_CHANNELS - 1] = 1;
     while (!link_in_reset) @(negedge clk_link);
     while (!link_ready) begin
       @(posedge clk_link);
       #(drive_delay_ns / 2.0);
       if (tx_rx_ready === 1'b1) begin
-        bridge_extra[3] = 1;
+        bridge_extra[NUM_CHANNELS - 1] = 1;
         break;
       end
     end
-    far_tx.channel_mask = 8;
+    far_tx.channel_mask = 1 << (NUM_CHANNELS - 1);
     run_traffic(300);
     wait_link(100);
-    if (bridge_offered[3] != 2) fail($sformatf("channel 3 offers %0d messages with one configured bridge credit and one returned in the first ready cycle, 2 expected", bridge_offered[3]));
-    bridge_hold[3] = 0;
+    if (bridge_offered[NUM_CHANNELS - 1] != 2) fail($sformatf("channel %0d offers %0d messages with one configured bridge credit and one returned in the first ready cycle, 2 expected", NUM_CHANNELS - 1, bridge_offered[NUM_CHANNELS - 1]));
+    bridge_hold[NUM_CHANNELS - 1] = 0;
     far_tx.channel_mask = (1 << NUM_CHANNELS) - 1;
     drain("bridge credit in the first ready cycle");
 
@@ -828,7 +835,7 @@
     reserved[0] = 2;
     reserved[1] = 40;
     bridge[0] = 1;
-    bridge[3] = 16;
+    bridge[NUM_CHANNELS - 1] = 16;
     configure(30, reserved, 20, bridge);
     fault_next = FAULT_FLIP;
     wait_link(3000);
