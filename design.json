@@ -64,7 +64,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency"
+      "+test=latency",
+      "+test=errors +seed=1",
+      "+test=format +seed=2",
+      "+test=contexts +seed=3",
+      "+test=replay +seed=4",
+      "+test=bridge +seed=5",
+      "+test=registers +seed=6",
+      "+test=link_reset +seed=7 +verilator+rand+reset+2",
+      "+test=fabric_reset +seed=8",
+      "+test=random +seed=9",
+      "+test=random +seed=10"
     ]
   },
   "spec": "doc/specification.rst",
