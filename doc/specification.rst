@@ -351,7 +351,8 @@ the cleared contexts, and the later replay of the same flit would be discarded a
 Acknowledgement and peer fields
 -------------------------------
 
-``tx_ack_seq`` gives the sequence number of the last committed flit. It is 4095 after a link reset, one
+``tx_ack_seq`` gives the sequence number of the last committed flit, from the cycle after the
+commit. It is 4095 after a link reset, one
 before the first expected number, so a corrupted flit 0 is requested again from flit 0. This port's
 transmitter sends ``tx_ack_seq``, the retry request and ``tx_retry_id`` to the far end in the link
 fields of its own flits.
@@ -361,7 +362,8 @@ framed (it began with ``phy_sof`` and its sector 7 reached S3) and has a good CR
 or not the flit is accepted, and even when sector 7 itself causes an error event, so that two ends in
 replay wait still hear each other. A flit cut short by an earlier error event gives none. The receiver presents
 it on ``tx_peer_valid``, ``tx_peer_ack_seq``, ``tx_peer_retry_req`` and ``tx_peer_retry_id`` in the
-cycle after the flit's sector 7 leaves S3.
+cycle after the flit's sector 7 leaves S3, and hold between pulses. A flit whose sector 7 holds a full
+header has no CRC field, and is a format error whatever its contents.
 
 Far transmitter's duties
 ------------------------
@@ -373,6 +375,10 @@ The receiver's rules assume that the far transmitter:
   compression contexts, and sends ``replay echo`` = N in every later flit until the next request;
 - sends a full header as the first header of each stream after its contexts are invalidated;
 - keeps credit fields with the flit, so that a replayed flit carries the same credit fields;
+- answers every retry request with at least one flit (an idle flit when nothing is left to replay),
+  since replay wait ends only at a commit;
+- changes a flit's layout only under a new request number, and resends it unchanged on a repeated one,
+  so that no sequence number is committed in two versions;
 - spends one credit of the named pool for every message, and keeps within the pools' counts.
 
 Resets and clocks
