@@ -8,10 +8,10 @@ OPENROAD ?= openroad
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*
 FLOW_VT := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' flow/config.mk)
 
-ORFS_WORK := $(abspath $(FLOW_DIR)/orfs)
-ORFS_RESULTS := $(ORFS_WORK)/results/asap7/dalesman_rxl/base
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
-  WORK_HOME=$(ORFS_WORK) NUM_CORES=$(FLOW_THREADS) DESIGN_JSON=$(abspath $(DESIGN_JSON)) \
+FLOW_ORFS_WORK := $(abspath $(FLOW_DIR)/orfs)
+FLOW_ORFS_RESULTS := $(FLOW_ORFS_WORK)/results/asap7/dalesman_rxl/base
+FLOW_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(FLOW_ORFS_WORK) NUM_CORES=$(FLOW_THREADS) DESIGN_JSON=$(abspath $(DESIGN_JSON)) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 FLOW_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
@@ -41,10 +41,10 @@ synth: $(FLOW_DIR)/1_synth.v
 
 $(FLOW_DIR)/1_synth.v: $(call flow_stamp,$(FLOW_RTL) $(DESIGN_JSON) flow/config.mk)
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
-	$(ORFS) clean_synth > /dev/null
-	$(ORFS) synth > $(FLOW_DIR)/logs/1_synth.log 2>&1 || { tail -40 $(FLOW_DIR)/logs/1_synth.log; exit 1; }
-	cp $(ORFS_RESULTS)/1_2_yosys.v $@
-	cp $(ORFS_WORK)/reports/asap7/dalesman_rxl/base/synth_stat.txt $(FLOW_DIR)/reports/1_synth_stat.txt
+	$(FLOW_ORFS) clean_synth > /dev/null
+	$(FLOW_ORFS) synth > $(FLOW_DIR)/logs/1_synth.log 2>&1 || { tail -40 $(FLOW_DIR)/logs/1_synth.log; exit 1; }
+	cp $(FLOW_ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(FLOW_ORFS_WORK)/reports/asap7/dalesman_rxl/base/synth_stat.txt $(FLOW_DIR)/reports/1_synth_stat.txt
 
 # floorplan: outline, macros, pins and taps, then the scan swap and the power grid
 FLOW_COMMON := flow/load.tcl flow/settings.tcl $(FLOW_SDC)

@@ -13,11 +13,14 @@ unset_case_analysis $test_ports
 buffer_ports -inputs -outputs
 repair_design
 set_case_analysis 0 $test_ports
+report_line 3_3_resize.rpt "setup WNS [format %.1f [sta::worst_slack -max]] ps, TNS [format %.1f [sta::total_negative_slack -max]] ps after repair_design"
+
+repair_timing -setup
 
 utl::teeStringBegin
 report_design_area
 set area [utl::teeStringEnd]
 report_line 3_3_resize.rpt [string trim $area]
-report_line 3_3_resize.rpt "setup WNS [format %.1f [sta::worst_slack -max]] ps, TNS [format %.1f [sta::total_negative_slack -max]] ps after repair_design"
+report_line 3_3_resize.rpt "setup WNS [format %.1f [sta::worst_slack -max]] ps, TNS [format %.1f [sta::total_negative_slack -max]] ps after repair_timing"
 
 save_database 3_3_resize

@@ -39,7 +39,9 @@ set m9_channel_spacing 0.6
 set cut_pitch 0.114
 
 # global placement
-set place_density 0.58
+# Cells fill 51% of the free area. Repair and legalisation added about 7 points to the
+# densest 20 um window, so the target is kept that far below the window limit of 65%.
+set place_density 0.54
 set density_window 20.0
 set density_window_step 5.0
 set density_window_limit 0.65

@@ -117,33 +117,59 @@ foreach row {south north} {
 }
 item [expr {![llength $misplaced]}] macro_rows [expr {[llength $misplaced] ? [lindex $misplaced 0] : "two rows of $macros_per_row in the east half, context macros at the west ends"}]
 
-# keep-outs: no cell in a macro halo or in the pin-access channel, taps and endcaps aside
-set keepouts {}
+# keep-outs: no cell in a macro halo; in the pin-access channel only cells wired to a macro
+# pin (tie cells, and buffers that the repair put there), taps and endcaps aside
+proc wired_to_macro {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    foreach other [$net getITerms] {
+      if {[[[$other getInst] getMaster] isBlock]} { return 1 }
+    }
+  }
+  return 0
+}
+set halos {}
+set channels {}
 foreach inst $macros {
   set box [$inst getBBox]
   set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
   set channel [expr {round($macro_channel * [$block getDbUnitsPerMicron])}]
   if {[$inst getOrient] eq "MY"} {
-    set pin_side [list [$box xMax] [$box yMin] [expr {[$box xMax] + $channel}] [$box yMax]]
+    set west [$box xMin]
+    set east [expr {[$box xMax] + $channel}]
   } else {
-    set pin_side [list [expr {[$box xMin] - $channel}] [$box yMin] [$box xMin] [$box yMax]]
+    set west [expr {[$box xMin] - $channel}]
+    set east [$box xMax]
   }
-  lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]] $pin_side
+  lappend halos [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  lappend channels [list $west [$box yMin] $east [$box yMax]]
 }
-set intruders {}
+proc overlaps {box area} {
+  lassign $area lx ly ux uy
+  return [expr {[$box xMin] < $ux && $lx < [$box xMax] && [$box yMin] < $uy && $ly < [$box yMax]}]
+}
+set in_halo {}
+set in_channel {}
+set pin_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
   set box [$inst getBBox]
-  foreach area $keepouts {
-    lassign $area lx ly ux uy
-    if {[$box xMin] < $ux && $lx < [$box xMax] && [$box yMin] < $uy && $ly < [$box yMax]} {
-      lappend intruders [$inst getName]
-      break
-    }
+  set in_pin_channel 0
+  foreach area $channels {
+    if {[overlaps $box $area]} { set in_pin_channel 1; break }
+  }
+  if {$in_pin_channel} {
+    if {[wired_to_macro $inst]} { incr pin_cells } else { lappend in_channel [$inst getName] }
+    continue
+  }
+  foreach area $halos {
+    if {[overlaps $box $area]} { lappend in_halo [$inst getName]; break }
   }
 }
-item [expr {![llength $intruders]}] macro_keepouts [expr {[llength $intruders] ? "[llength $intruders] cells, first [lindex $intruders 0]" : "no cell in a halo of $macro_halo um or a pin channel of $macro_channel um"}]
+item [expr {![llength $in_halo]}] macro_halos [expr {[llength $in_halo] ? "[llength $in_halo] cells, first [lindex $in_halo 0]" : "no cell within $macro_halo um of a macro outside its pin channel"}]
+item [expr {![llength $in_channel]}] pin_channels [expr {[llength $in_channel] ? "[llength $in_channel] cells not wired to a macro, first [lindex $in_channel 0]" : "$pin_cells cells in the $macro_channel um channels, all wired to macro pins"}]
 
 # placement density
 lassign [densest_window $density_window $density_window_step] density x y
