@@ -35,7 +35,8 @@ module rxl_credit_return #(
   logic [POOLS-1:0] drop_here;
   logic [POOLS-1:0] request;
   logic [POOLS-1:0] grant;
-  count_t [POOLS-1:0] commit_add;
+  count_t [POOLS-1:0] pending_kept;
+  count_t [POOLS-1:0] pending_committed;
   count_t grant_count;
   logic [CHANNEL_ID_WIDTH-1:0] grant_channel;
   logic grant_pool;
@@ -47,7 +48,8 @@ module rxl_credit_return #(
     for (int k = 0; k < POOLS; k++) begin
       release_here[k] = release_valid && ({release_channel, release_pool} == (CHANNEL_ID_WIDTH + 1)'(k));
       drop_here[k] = drop_valid && ({drop_channel, drop_pool} == (CHANNEL_ID_WIDTH + 1)'(k));
-      commit_add[k] = commit ? count_t'(dropped[k]) + count_t'(drop_here[k]) : '0;
+      pending_kept[k] = (grant[k] ? '0 : pending[k]) + count_t'(release_here[k]);
+      pending_committed[k] = pending_kept[k] + count_t'(dropped[k]) + count_t'(drop_here[k]);
       request[k] = pending[k] != '0;
       if (grant[k]) begin
         grant_count = grant_count | pending[k];
@@ -67,14 +69,15 @@ module rxl_credit_return #(
     .grant      (grant)
   );
 
-  // a credit counted in the cycle its pool's count leaves stays pending
+  // a credit counted in the cycle its pool's count leaves stays pending; commit and
+  // rollback arrive late, so they only select
   always_ff @(posedge clk_link) begin
     if (link_reset) begin
       pending <= '0;
       dropped <= '0;
     end else begin
       for (int k = 0; k < POOLS; k++) begin
-        pending[k] <= (grant[k] ? '0 : pending[k]) + count_t'(release_here[k]) + commit_add[k];
+        pending[k] <= commit ? pending_committed[k] : pending_kept[k];
         if (flit_commit || flit_rollback) begin
           dropped[k] <= '0;
         end else begin

@@ -33,7 +33,6 @@ module rxl_message_queue #(
 
   import rxl_pkg::*;
 
-  logic write_enable;
   logic allocate;
   logic free_empty;
   logic [ENTRY_WIDTH-1:0] allocate_entry;
@@ -64,7 +63,6 @@ module rxl_message_queue #(
     .release_channel    (read_channel),
     .release_pool       (read_pool),
     .enq_refused        (enq_refused),
-    .write_enable       (write_enable),
     .allocate           (allocate)
   );
 
@@ -92,7 +90,7 @@ module rxl_message_queue #(
   // written in S3, read in S5
   rxl_queue_memory u_queue_memory (
     .clk_link      (clk_link),
-    .write_enable  (write_enable),
+    .write_enable  (allocate),
     .write_address (allocate_entry),
     .write_data    ({enq_header, enq_payload}),
     .read_enable   (read_valid),

@@ -56,27 +56,35 @@ module rxl_output_arbiter #(
     );
   end
 
-  // bridge credits
+  // bridge credits; the arriving and spent credits of a cycle are registered and added in the
+  // next, because br_credit and br_ready arrive late, and the arbiter sees the sum at once
   credit_t [NUM_CHANNELS-1:0] bridge_credit;
+  logic [NUM_CHANNELS-1:0] credit_arrived;
+  logic [NUM_CHANNELS-1:0] credit_spent;
   logic [NUM_CHANNELS-1:0] bridge_credit_ready;
 
   always_comb begin
     for (int c = 0; c < NUM_CHANNELS; c++) begin
-      bridge_credit_ready[c] = bridge_credit[c] != '0;
+      bridge_credit_ready[c] = credit_arrived[c] || (bridge_credit[c] > credit_t'(credit_spent[c]));
     end
   end
 
-  // an arriving credit and a spent one in the same cycle cancel
   always_ff @(posedge clk_link) begin
     if (link_reset) begin
       bridge_credit <= '0;
+      credit_arrived <= '0;
+      credit_spent <= '0;
     end else if (!link_ready) begin
       bridge_credit <= cfg_bridge_credits;
+      credit_arrived <= '0;
+      credit_spent <= '0;
     end else begin
+      credit_arrived <= br_credit;
+      credit_spent <= move;
       for (int c = 0; c < NUM_CHANNELS; c++) begin
-        if (br_credit[c] && !move[c] && (bridge_credit[c] != '1)) begin
+        if (credit_arrived[c] && !credit_spent[c] && (bridge_credit[c] != '1)) begin
           bridge_credit[c] <= bridge_credit[c] + 1'b1;
-        end else if (!br_credit[c] && move[c]) begin
+        end else if (!credit_arrived[c] && credit_spent[c]) begin
           bridge_credit[c] <= bridge_credit[c] - 1'b1;
         end
       end

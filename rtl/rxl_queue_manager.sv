@@ -26,6 +26,12 @@ module rxl_queue_manager #(
   typedef logic [ENTRY_WIDTH-1:0] entry_t;
   typedef logic [POINTER_WIDTH-1:0] pointer_t;
 
+  // a link names the next entry and the pool that paid for it
+  typedef struct packed {
+    logic pool;
+    entry_t entry;
+  } link_t;
+
   logic commit;
 
   assign commit = flit_commit && !flit_rollback;
@@ -33,83 +39,119 @@ module rxl_queue_manager #(
   // free list
   entry_t [QUEUE_DEPTH-1:0] free_list;
   pointer_t free_write;
+  pointer_t free_write_next;
   pointer_t committed_read;
   pointer_t speculative_read;
-  logic free_wrapped;
-  logic slot_written;
-  entry_t read_slot;
+  pointer_t following_read;
 
-  // a slot not yet written since reset holds its own index, so the list needs no reset;
-  // the write pointer starts at 128 and its low bits count the slots written so far
-  assign read_slot = speculative_read[ENTRY_WIDTH-1:0];
-  assign slot_written = free_wrapped || (free_write[ENTRY_WIDTH-1:0] > read_slot);
-  assign allocate_entry = slot_written ? free_list[read_slot] : read_slot;
-  assign free_empty = speculative_read == free_write;
+  assign free_write_next = free_write + pointer_t'(read_valid);
+  assign following_read = speculative_read + 1'b1;
+
+  // the entries at both read pointers are kept in flops so that allocation starts from a
+  // register; a release written into one of their slots in this cycle is bypassed
+  entry_t free_head;
+  entry_t free_committed_head;
+  entry_t free_following;
+  entry_t head_now;
+  entry_t following_now;
+  entry_t committed_now;
+  entry_t head_advance;
+
+  assign free_following = free_list[following_read[ENTRY_WIDTH-1:0]];
+  assign head_now = (read_valid && (speculative_read == free_write)) ? read_entry : free_head;
+  assign following_now = (read_valid && (following_read == free_write)) ? read_entry : free_following;
+  assign committed_now = (read_valid && (committed_read == free_write)) ? read_entry : free_committed_head;
+  assign head_advance = allocate ? following_now : head_now;
+  assign allocate_entry = free_head;
 
   always_ff @(posedge clk_link) begin
     if (link_reset) begin
       free_write <= pointer_t'(QUEUE_DEPTH);
-      free_wrapped <= 1'b0;
       committed_read <= '0;
       speculative_read <= '0;
+      free_head <= '0;
+      free_committed_head <= '0;
+      free_empty <= 1'b0;
     end else begin
-      if (read_valid) begin
-        free_write <= free_write + 1'b1;
-      end
-      if (read_valid && (free_write == '1)) begin
-        free_wrapped <= 1'b1;
-      end
+      free_write <= free_write_next;
+
       if (flit_rollback) begin
         speculative_read <= committed_read;
-      end else if (allocate) begin
-        speculative_read <= speculative_read + 1'b1;
+        free_head <= committed_now;
+      end else begin
+        speculative_read <= speculative_read + pointer_t'(allocate);
+        free_head <= head_advance;
       end
+
       if (commit) begin
         committed_read <= speculative_read + pointer_t'(allocate);
+        free_committed_head <= head_advance;
+      end else begin
+        free_committed_head <= committed_now;
+      end
+
+      // empty flag registered so the credit check starts from a flop
+      if (flit_rollback) begin
+        free_empty <= committed_read == free_write_next;
+      end else if (allocate) begin
+        free_empty <= following_read == free_write_next;
+      end else begin
+        free_empty <= speculative_read == free_write_next;
       end
     end
   end
 
+  // entries 0 to 127 in order after reset
   always_ff @(posedge clk_link) begin
-    if (read_valid) begin
+    if (link_reset) begin
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        free_list[i] <= entry_t'(i);
+      end
+    end else if (read_valid) begin
       free_list[free_write[ENTRY_WIDTH-1:0]] <= read_entry;
     end
   end
 
   // per-channel lists
-  entry_t [QUEUE_DEPTH-1:0] next_entry;
-  logic [QUEUE_DEPTH-1:0] entry_pool;
+  link_t [QUEUE_DEPTH-1:0] next_link;
   entry_t [NUM_CHANNELS-1:0] head;
+  logic [NUM_CHANNELS-1:0] head_pool;
   entry_t [NUM_CHANNELS-1:0] committed_tail;
   entry_t [NUM_CHANNELS-1:0] write_tail;
   pointer_t [NUM_CHANNELS-1:0] committed_count;
   pointer_t [NUM_CHANNELS-1:0] speculative_count;
 
   logic [NUM_CHANNELS-1:0] allocate_here;
+  logic [NUM_CHANNELS-1:0] list_idle;
   logic [NUM_CHANNELS-1:0] list_empty;
   pointer_t [NUM_CHANNELS-1:0] count_after_pick;
   pointer_t [NUM_CHANNELS-1:0] speculative_after;
   entry_t [NUM_CHANNELS-1:0] write_tail_after;
   entry_t pick_entry;
-  entry_t pick_successor;
+  logic pick_pool;
+  link_t pick_successor;
   entry_t link_tail;
   logic link_write;
   logic [CHANNEL_ID_WIDTH-1:0] pick_channel;
 
-  // a list is empty once a pick in the same cycle has taken its last entry
+  // a list is empty once a pick in the same cycle has taken its last entry; the link write
+  // only looks at the list before the pick, because a picked entry's link is never read again
   always_comb begin
     pick_entry = '0;
+    pick_pool = 1'b0;
     pick_channel = '0;
     link_tail = '0;
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       allocate_here[c] = allocate && (allocate_channel == CHANNEL_ID_WIDTH'(c));
       count_after_pick[c] = committed_count[c] - pointer_t'(pick[c]);
       speculative_after[c] = speculative_count[c] + pointer_t'(allocate_here[c]);
+      list_idle[c] = (committed_count[c] == '0) && (speculative_count[c] == '0);
       list_empty[c] = (count_after_pick[c] == '0) && (speculative_count[c] == '0);
       write_tail_after[c] = allocate_here[c] ? allocate_entry : write_tail[c];
       committed_ready[c] = committed_count[c] != '0;
       if (pick[c]) begin
         pick_entry = pick_entry | head[c];
+        pick_pool = pick_pool | head_pool[c];
         pick_channel = pick_channel | CHANNEL_ID_WIDTH'(c);
       end
       if (allocate_here[c]) begin
@@ -118,22 +160,20 @@ module rxl_queue_manager #(
     end
   end
 
-  assign link_write = |(allocate_here & ~list_empty);
-  assign pick_successor = next_entry[pick_entry];
+  assign link_write = |(allocate_here & ~list_idle);
+  assign pick_successor = next_link[pick_entry];
 
-  // no reset: a next pointer or pool bit is written before it is read
+  // no reset: a link is written before it is read
   always_ff @(posedge clk_link) begin
     if (link_write) begin
-      next_entry[link_tail] <= allocate_entry;
-    end
-    if (allocate) begin
-      entry_pool[allocate_entry] <= allocate_pool;
+      next_link[link_tail] <= '{pool: allocate_pool, entry: allocate_entry};
     end
   end
 
   always_ff @(posedge clk_link) begin
     if (link_reset) begin
       head <= '0;
+      head_pool <= '0;
       committed_tail <= '0;
       write_tail <= '0;
       committed_count <= '0;
@@ -142,8 +182,10 @@ module rxl_queue_manager #(
       for (int c = 0; c < NUM_CHANNELS; c++) begin
         if (allocate_here[c] && list_empty[c]) begin
           head[c] <= allocate_entry;
+          head_pool[c] <= allocate_pool;
         end else if (pick[c]) begin
-          head[c] <= pick_successor;
+          head[c] <= pick_successor.entry;
+          head_pool[c] <= pick_successor.pool;
         end
 
         if (flit_rollback) begin
@@ -170,15 +212,15 @@ module rxl_queue_manager #(
       read_valid <= 1'b0;
       read_entry <= '0;
       read_channel <= '0;
+      read_pool <= 1'b0;
     end else begin
       read_valid <= |pick;
       if (|pick) begin
         read_entry <= pick_entry;
         read_channel <= pick_channel;
+        read_pool <= pick_pool;
       end
     end
   end
-
-  assign read_pool = entry_pool[read_entry];
 
 endmodule

@@ -25,19 +25,25 @@ module rxl_staging_buffer (
   slots_t fill_slot;
   slots_t reserve_mask;
   slots_t pop_mask;
+  slots_t pop_slot_rotated;
+  slots_t full_filled;
 
   assign reserve_mask = reserve ? reserve_slot : '0;
   assign pop_mask = pop ? pop_slot : '0;
   assign can_reserve = !(|(reserved & reserve_slot));
-  assign staged = |(full & pop_slot);
+  assign pop_slot_rotated = {pop_slot[SLOTS-2:0], pop_slot[SLOTS-1]};
+  assign full_filled = full | fill_slot;
 
-  // a slot freed by a pop is seen free in the next cycle
+  // a slot freed by a pop is seen free in the next cycle; staged has its own flop so that
+  // the arbiter's request does not wait for the 640-load pop pointer, and the late pop only
+  // selects between its two values
   always_ff @(posedge clk_link) begin
     if (link_reset) begin
       reserve_slot <= slots_t'(1);
       pop_slot <= slots_t'(1);
       reserved <= '0;
       full <= '0;
+      staged <= 1'b0;
       read_slot <= '0;
       fill_slot <= '0;
     end else begin
@@ -45,10 +51,13 @@ module rxl_staging_buffer (
         reserve_slot <= {reserve_slot[SLOTS-2:0], reserve_slot[SLOTS-1]};
       end
       if (pop) begin
-        pop_slot <= {pop_slot[SLOTS-2:0], pop_slot[SLOTS-1]};
+        pop_slot <= pop_slot_rotated;
+        staged <= |(full_filled & pop_slot_rotated);
+      end else begin
+        staged <= |(full_filled & pop_slot);
       end
       reserved <= (reserved | reserve_mask) & ~pop_mask;
-      full <= (full | fill_slot) & ~pop_mask;
+      full <= full_filled & ~pop_mask;
       read_slot <= reserve_mask;
       fill_slot <= read_slot;
     end

@@ -17,7 +17,6 @@ module rxl_steering #(
   input  logic [CHANNEL_ID_WIDTH-1:0]           release_channel,
   input  logic                                  release_pool,
   output logic                                  enq_refused,
-  output logic                                  write_enable,
   output logic                                  allocate
 );
 
@@ -49,11 +48,10 @@ module rxl_steering #(
     end
   end
 
-  // the entry is written even when the flit rolls back in this cycle, because it stays free
-  // and nothing reads it; that keeps flit_rollback off the SRAM write enable
+  // allocate ignores flit_rollback, which arrives late; a rollback in the same cycle restores
+  // every count and pointer, and the entry it wrote stays free and unread
   assign enq_refused = enq_valid && (free_empty || credit_missing);
-  assign write_enable = enq_valid && !free_empty && !credit_missing;
-  assign allocate = write_enable && !flit_rollback;
+  assign allocate = enq_valid && !free_empty && !credit_missing;
 
   // credit counters
   logic [NUM_CHANNELS-1:0] reserved_take;
