@@ -7,8 +7,10 @@ switch $::env(FAULT) {
       if {[[$inst getMaster] isBlock]} break
     }
     set box [$inst getBBox]
+    $inst setPlacementStatus PLACED
     $inst setOrient R90
     $inst setLocation [$box xMin] [$box yMin]
+    $inst setPlacementStatus FIRM
   }
   pin_moved {
     set pin [lindex [[$block findBTerm br_valid] getBPins] 0]
