@@ -156,13 +156,16 @@ reset, and fabric-domain registers by ``ahb_hresetn``.
 
 ``STATUS`` bits: 0 link ready (``tx_rx_ready``), 1 replay wait, 15:4 expected sequence number,
 19:16 retry number. Since a link-domain register answers only while the link is ready, bit 0 reads 1
-whenever the read succeeds. For two or three ``clk_fabric`` cycles after ``tx_rx_ready`` rises,
-link-domain reads still end with ERROR, while the fabric's synchroniser catches up.
+whenever the read succeeds. A link-domain read whose address phase is at the first or second
+``clk_fabric`` edge after ``tx_rx_ready`` rises still ends with ERROR; one at the third edge or later is
+answered (the fourth when the synchroniser's first stage resolves late).
 
 The configuration registers (``RETRY_TIMEOUT``, ``RES_CREDITS``, ``SHARED_CREDITS``,
 ``BRIDGE_CREDITS``) take effect only at the configuration transfer after the next link reset. A read
 returns the value written, not the one in use. The sum of the reserved and shared credits should not
-exceed 128, the queue's size. Where it does, the free list bounds the queue, and a message that finds it
+exceed 128, the queue's size. One stream alone sustains one message per cycle only when its channel's
+reserved credits plus the shared credits cover the credit round trip (about 13 cycles inside the
+block plus the far end's return path); the defaults give 96 at three channels, but only 48 at six. Where it does, the free list bounds the queue, and a message that finds it
 empty is a credit error.
 
 Order

@@ -235,7 +235,8 @@ The credit check in S3 keeps, per channel, the number of entries in use from its
 number in use from the shared pool. An entry is in use from its allocation until it is read in S5,
 including entries of the flit in flight. A message may take an entry only if its pool's count is below
 the pool's setting and the free list is not empty. Otherwise the message is a credit error, which is an
-error event at that sector.
+error event at that sector. The shared pool is one count over all channels. Commit and rollback never
+fall in one cycle, since an error event on sector 7 replaces its commit; the queue lets rollback win.
 
 A credit goes back to the pool that paid for it when the entry is read in S5, or, for a message dropped
 because its stream was not valid, when its flit commits. Messages rolled back return nothing, because

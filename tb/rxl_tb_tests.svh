@@ -710,6 +710,7 @@
       while (fabric_cycle < request.issue_cycle + k) @(posedge clk_fabric);
       @(posedge clk_link);
       link_reset_left = LINK_RESET_CYCLES;
+      while (!link_in_reset) @(negedge clk_link);
       while (!request.done) @(negedge clk_fabric);
       if (!request.response && request.read_data !== status_before) fail($sformatf("STATUS read cut by a link reset returns %h, %h or ERROR expected", request.read_data, status_before));
       wait_ready();
