@@ -1,11 +1,8 @@
--- Flit replay, context and credit protocol between the far transmitter and this receiver.
---
--- One flit is taken whole (sector order inside the flit is kept, the pipeline is in
--- receive_pipeline.m). Left out at this size: more than one channel, the bridge credits and
--- staging, more than two messages a flit, the credit fields of sectors 1 to 6 (the reverse
--- direction's own replay is assumed to deliver them, so credit returns travel on a lossless
--- path), framing and format errors other than through a corrupted flit, and the timeout's
--- count (the repeat may fire at any time in replay wait).
+-- each flit is taken whole here; the pipeline is in receive_pipeline.m.
+-- left out at this size: more than one stream and channel, more than one flit on the forward
+-- link, the bridge side, sequence and retry numbers beyond 4 and 2, and the timeout's count
+-- (the repeat may fire at any time in replay wait). credit returns ride the receiver's own flits,
+-- whose replay is this same protocol, so they are taken as lossless.
 
 const
   SEQ_MOD : 4;
@@ -20,7 +17,10 @@ const
   FORWARD_DEPTH : 1;
   REVERSE_DEPTH : 1;
 
-  -- seeded faults for the checker's own test, 0 in use
+  -- seeded faults for make model-faults, 0 in use: 1 tx_ack_seq starts at 0, 2 no echo check,
+  -- 3 no context invalidation on a request, 4 a returned credit lost, 5 commit keeps the expected
+  -- number, 6 a skip keeps the transmitter's contexts, 7 the retry number also advances in replay
+  -- wait, 8 no replay timer at the far transmitter
   FAULT : 0;
 
 type
@@ -160,10 +160,6 @@ end;
 procedure error_event();
 begin
   clear_contexts(context);
-  if FAULT = 5 then
-    context[0].valid := true;
-    context[0].value := 0;
-  end;
   -- in replay wait the request is repeated with the same number
   if !replay_wait | FAULT = 7 then
     retry := (retry + 1) % RETRY_MOD;
@@ -230,7 +226,9 @@ begin
     for p : pool_t do
       pending[p] := pending[p] + dropped[p];
     end;
-    expected := seq_add(expected, 1);
+    if FAULT != 5 then
+      expected := seq_add(expected, 1);
+    end;
     ack_seq := f.seq;
     replay_wait := false;
   end;
@@ -491,7 +489,8 @@ ruleset lost : boolean do
           end;
         end;
       end;
-      -- an acknowledgement that overtakes a replay skips flits not yet re-sent
+      -- an acknowledgement that overtakes a replay skips flits not yet re-sent, whose headers
+      -- the receiver's contexts already hold, so the transmitter's contexts must go
       if seq_distance(far_base, far_send) < freed then
         far_send := seq_add(r.ack, 1);
         if FAULT != 6 then

@@ -14,6 +14,7 @@ MODEL_FAULTS := \
   receive_pipeline:1 receive_pipeline:2 receive_pipeline_framing:3
 
 .PHONY: model model-faults model-tool
+.SECONDARY:
 
 model-tool:
 	@command -v $(RUMUR) >/dev/null 2>&1 || { \
@@ -44,7 +45,7 @@ status=0; timeout $(MODEL_TIME_LIMIT) $(1) > $(2) 2>&1 || status=$$?; \
 if [ $$status -eq 124 ]; then echo "model: $(1) ran past $(MODEL_TIME_LIMIT) s" >&2; exit 1; fi; \
 if [ $$status -ne 0 ] || ! grep -q 'No error found' $(2); then \
   grep -A3 'error trace for the error\|violated' $(2) >&2; echo "model: $(1) failed, see $(2)" >&2; exit 1; fi; \
-grep -A1 'State Space Explored' $(2) | tail -n 1
+grep -A2 'State Space Explored' $(2) | tail -n 1
 endef
 
 model: $(MODEL_CHECKERS:%=$(MODEL_BUILD)/%.checker)

@@ -1,11 +1,12 @@
--- Stages S1 to S3 and the queue pointers, one rule firing per clk_link cycle.
---
--- The S0 register only delays the pins by a cycle, so the sector is chosen as it leaves it, and
--- one bit remembers that an error event squashed it.
--- Left out at this size: flits of more than three sectors, more than two streams, channels and
--- header values, the context banks, the credit pools (one in-use count per channel stands for
--- them), the CRC and sequence arithmetic (acceptance and CRC outcome are free inputs), the missing
--- phy_sof case (the far end always frames), and S6 onwards (a pick may happen in any cycle).
+-- stages S1 to S3 and the queue pointers, one firing of "clock" per clk_link cycle.
+-- the S0 register only delays the pins, so a sector is chosen as it leaves it, and one bit
+-- remembers that an error event squashed it.
+-- left out at this size: flits of more than two sectors, more than two streams and entries,
+-- header values beyond a full header's reset and a compressed header's increment, the context
+-- banks, the credit pools (one in-use count per channel), sequence and crc arithmetic (acceptance
+-- and the crc result are free inputs), a missing phy_sof, and S6 onwards. a full header may sit
+-- in any sector, and each stream's messages use the channel of the same number. early phy_sof is
+-- checked separately with one entry, see model.mk.
 
 const
   FLIT_SECTORS : 2;
@@ -16,7 +17,8 @@ const
   CHANNEL_LIMIT : 2;
   EARLY_SOF : false;
 
-  -- seeded faults for the checker's own test, 0 in use
+  -- seeded faults for make model-faults, 0 in use: 1 no bypass from the S3 register, 2 rollback
+  -- keeps the in-use counts, 3 an early phy_sof is charged to the flit it starts
   FAULT : 0;
 
 type
@@ -42,6 +44,7 @@ type
 
   decoded_t : record
     valid : boolean;
+    word : value_t;
     index : index_t;
     accepted : boolean;
     format_error : boolean;
@@ -270,6 +273,11 @@ ruleset send : 0..2; kind : kind_t; stream : stream_t; flag : boolean; pick : 0.
       next1.stream := stage0.stream;
       next1.channel := stage0.channel;
       next1.flag := index = FLIT_SECTORS-1 & stage0.flag;
+
+      -- the sram samples its address at the end of S1, on the same edge as this cycle's S3 write
+      if stage0.kind = COMPRESSED & !isundefined(context_ram[stage0.stream]) then
+        next1.word := context_ram[stage0.stream];
+      end;
       position := (index + 1) % FLIT_SECTORS;
       in_flit := index != FLIT_SECTORS-1;
     end;
@@ -292,10 +300,10 @@ ruleset send : 0..2; kind : kind_t; stream : stream_t; flag : boolean; pick : 0.
           selected := stage2.header;
         elsif stage3.wrote & stage3.stream = stage1.stream & FAULT != 1 then
           selected := stage3.header;
-        elsif isundefined(context_ram[stage1.stream]) then
+        elsif isundefined(stage1.word) then
           undefine selected;
         else
-          selected := context_ram[stage1.stream];
+          selected := stage1.word;
         end;
         if stage1.kind = FULL then
           next2.wrote := true;
