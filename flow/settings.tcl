@@ -39,8 +39,8 @@ set m9_channel_spacing 0.6
 set cut_pitch 0.114
 
 # global placement
-# Cells fill 51% of the free area. Repair and legalisation added about 7 points to the
-# densest 20 um window, so the target is kept that far below the window limit of 65%.
+# Cells fill 51% of the free area. The target stays close to that, because repair and
+# legalisation raise the densest 20 um window some 8 points above what global placement leaves.
 set place_density 0.54
 set density_window 20.0
 set density_window_step 5.0
