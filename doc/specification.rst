@@ -233,7 +233,8 @@ pool that paid for it (pool 0: the channel's reserved pool, pool 1: the shared p
 
 The credit check in S3 keeps, per channel, the number of entries in use from its reserved pool, and the
 number in use from the shared pool. An entry is in use from its allocation until it is read in S5,
-including entries of the flit in flight. A message may take an entry only if its pool's count is below
+including entries of the flit in flight, and a rollback takes the flit's allocations out of the counts.
+An entry returned in S5 counts as free from the next cycle. A message may take an entry only if its pool's count is below
 the pool's setting and the free list is not empty. Otherwise the message is a credit error, which is an
 error event at that sector. The shared pool is one count over all channels. Commit and rollback never
 fall in one cycle, since an error event on sector 7 replaces its commit; the queue lets rollback win.
@@ -330,7 +331,8 @@ writes. In that cycle it:
   valid-bit and queue writes (the failing sector's own context write still happens, and is harmless
   because its valid bit is cleared);
 - clears all 256 valid bits (a valid-bit write in the same cycle loses);
-- increments the retry number (modulo 16), and pulses ``tx_retry_req`` in the next cycle with the new
+- in normal operation, increments the retry number (modulo 16); in replay wait it keeps the number,
+  so the request is repeated. Either way ``tx_retry_req`` pulses in the next cycle with the current
   ``tx_retry_id``;
 - enters replay wait (or stays in it) and restarts the timeout;
 - makes the intake discard, from the next cycle on, every sector up to the next one with ``phy_sof``.
@@ -342,7 +344,15 @@ In replay wait the timeout counts ``clk_link`` cycles from the error event. When
 ``RETRY_TIMEOUT`` with no commit, ``tx_retry_req`` pulses again with the same ``tx_retry_id`` and the
 count restarts, so repeats come every ``RETRY_TIMEOUT`` cycles. A commit ends replay wait, and cancels
 a repeat due in the same cycle; an error event in that cycle takes precedence over the repeat. A
-``RETRY_TIMEOUT`` of 0 turns the repeat off.
+``RETRY_TIMEOUT`` of 0 turns the repeat off, so a lost request then stalls the link for good; it is
+meant for tests only.
+
+An error event in replay wait keeps the retry number because the far end has not yet sent anything
+under the current number that could commit, so its replay from the same acknowledged flit is still the
+right answer. Incrementing instead would let the number wrap while a flit sent before the first request
+is still under way: a corrupted copy of an old flit, read as accepted, would advance the number back to
+the echo that old flits carry, and a later old flit would then be accepted with compressed headers that
+the cleared contexts drop. The message model found this with a modulus of two.
 
 The replay echo closes a hazard of repeated requests. A flit that the far end encoded before it
 received the latest request still carries the previous number, so it is discarded in replay wait even
@@ -378,6 +388,12 @@ The receiver's rules assume that the far transmitter:
 - keeps credit fields with the flit, so that a replayed flit carries the same credit fields;
 - answers every retry request with at least one flit (an idle flit when nothing is left to replay),
   since replay wait ends only at a commit;
+- invalidates all its compression contexts when an acknowledgement frees a flit that the current
+  replay has not yet sent again, because the receiver committed that flit as first sent and its
+  contexts follow that version;
+- goes back to the oldest unacknowledged flit, with its contexts invalidated, when its acknowledgement
+  has not advanced for a set time, because a flit that vanishes whole (``phy_valid`` low through a PHY
+  retrain) leaves the receiver nothing to detect;
 - changes a flit's layout only under a new request number, and resends it unchanged on a repeated one,
   so that no sequence number is committed in two versions;
 - spends one credit of the named pool for every message, and keeps within the pools' counts.
@@ -464,3 +480,32 @@ pass the clock while ``scan_en`` is high. Every flip-flop but the reset synchron
 flip-flop, stitched by location into chains of one clock domain each, at most 1,000 flip-flops long,
 never ending on a synchroniser stage. ``scan_in[19:0]`` and ``scan_out[19:0]`` are connected by the
 layout. In the RTL ``scan_in`` is unread and ``scan_out`` is tied low.
+
+Protocol models
+===============
+
+The replay rules and the pipeline that applies them are model-checked with two Murphi models, run by
+``make model`` (rumur, outside CI, five minutes each at most).
+
+The message model holds the far transmitter with its replay buffer, retry numbers, echo, compression
+contexts and credit pools, a forward and a reverse link that can lose or corrupt whole flits, and this
+receiver's acceptance, commit, rollback, duplicate discard, replay wait with a free-running timeout,
+context clearing, drop rule and credit returns. It checks that every message is delivered exactly once,
+in order and with the right header, that credits are conserved per pool, and that the link can always
+drain. It uses sequence numbers modulo 4, retry numbers modulo 2, two replay flits, two messages a
+flit, one stream, one channel, one reserved and one shared credit and two queue entries, and it leaves
+out the bridge side and lossy credit returns.
+
+The pipeline model steps S1 to S3 cycle by cycle with the valid bits, the sector count, the context SRAM
+with both bypasses, the squash, and the queue's lists, free list and pointers. It checks each rebuilt
+header against a sequential reference, single ownership of every entry, list order, and the state
+after a rollback. It uses two-sector flits, two streams, two entries and one count per channel, takes
+acceptance and the CRC result as free inputs, checks an early ``phy_sof`` in a one-entry variant, and
+leaves out a missing ``phy_sof``, the output side and liveness.
+
+With the rules as first written, the message model found a wrong rebuild when an acknowledgement
+overtook a replay, a lost message when the retry number wrapped during replay wait, and a permanent
+stall when whole flits vanished; the pipeline model found in-use counts that a rollback did not lower.
+The rules above carry the fixes. The message model also showed that, with a far end that keeps its
+duties, no compressed header is dropped in a committed flit and no intact flit causes a credit error,
+so ``DROPPED_HEADERS`` and ``CREDIT_ERRORS`` count only a far end's faults.
