@@ -123,7 +123,7 @@ port                dir   width   meaning
 ``scan_out``        out   20      chain outputs
 =================== ===== ======= ==============================================================
 
-In functional use ``scan_en`` and ``test_mode`` are tied low.
+In functional use ``scan_en``, ``test_mode`` and ``scan_in`` are tied low.
 
 Registers
 =========
