@@ -1,5 +1,5 @@
 SIGNOFF_CONFIG := signoff/dalesman_rxl.toml
-SIGNOFF_GROUPS ?= lock,design,bench,mutants
+SIGNOFF_GROUPS ?= lock,design,bench,mutants,coverage
 
 .PHONY: test bench early signoff clean
 

@@ -481,6 +481,77 @@ flip-flop, stitched by location into chains of one clock domain each, at most 1,
 never ending on a synchroniser stage. ``scan_in[19:0]`` and ``scan_out[19:0]`` are connected by the
 layout. In the RTL ``scan_in`` is unread and ``scan_out`` is tied low.
 
+Floorplan and clocking
+======================
+
+Outline
+-------
+
+The outline is a 2:1 rectangle with its long edges north and south, sized for 52% starting
+utilisation: standard-cell area after the scan swap plus macro area, over the core area. With three
+channels the synthesised netlist has 8,412.5 um2 of cells after the swap and the 14 macros take
+14 x 8.36 x 33.6 = 3,932.5 um2, so the core needs (8,412.5 + 3,932.5) / 0.52 = 23,740 um2, a height of
+109.0 um at 2:1. The height is rounded to a multiple of 2.16 um (eight rows of 0.27 um and 45 M4
+tracks of 0.048 um), so that a macro flush with either core edge keeps its M4 pins on track. The core
+is therefore 216.00 x 108.00 um (52.9%), inside a die of 220.32 x 112.32 um with a 2.16 um margin. The
+outline is fixed at RTL freeze.
+
+Macros
+------
+
+Data flows west to east. The 14 macros fill the east half in two rows of seven, flush with the north
+and south core edges: the two macros of context bank 0 and five queue macros in the south row, those
+of bank 1 and the other five queue macros in the north row, context macros at the west ends. Every
+macro is R0, so its 210 signal pins on the west edge face the logic and leave along their own M4
+tracks. Each macro has a 1 um halo and, west of its pin edge, a 4 um pin-access channel under a
+placement blockage, so the column pitch is 8.36 + 4.0 + 1.0 um, 13.392 um on the site grid. The rows
+run from x = 114.21 to 202.92 um, which leaves 15.2 um at the east edge for the output register. The
+band between the rows is 108.0 - 2 x 33.6 = 40.8 um high, about 4,150 um2 east of the first column.
+
+Cells
+-----
+
+The intake and CRC sit along the western half of the south edge beside the PHY pins, the decompressor
+in the centre west of the context macros, and the queue manager and output side in and around the band.
+No 20 um window may exceed 65% cell density, because the output side (16 staging slots at three
+channels, the output register and the queue's write registers) does not fit the band at the core's
+average density.
+
+Pins
+----
+
+======================================== ==================================================
+pins                                     edge
+======================================== ==================================================
+``clk_link``, ``rst_link_n``             south, at the south-west corner
+``phy_*``                                south, western half
+``br_*``                                 east
+``tx_*``                                 north, above the intake
+``ahb_*``, ``clk_fabric``                north, north-west
+``scan_*``, ``scan_en``, ``test_mode``   west
+======================================== ==================================================
+
+Power
+-----
+
+The cells' followpin rails are on M1 and M2. The supply straps are on M9 (vertical) over every macro
+column and its channel, and on M8 (horizontal) over the macros, with via stacks down to the rails and
+to the macros' M4 supply bars. M8 does not run over the standard-cell rows, because there it would cover
+the rails of the other net and cut them off from M9. M3 to M7 stay free for signals, which route on M2
+to M7. The supply pins are the M9 straps. The static IR-drop limit is 3% per rail with 1.5 mW for each
+SRAM.
+
+Clocks
+------
+
+``clk_link`` enters at the south-west corner. Its tree is built from that pin by the tree builder with
+clock wires on M5 to M7 and strong buffers, so that gated and free branches are balanced together. The
+28 SRAM clock pins are taken off the net before the tree is built and hung on it afterwards, so that
+they arrive about 50 ps before the flops that drive their inputs at SS. Targets at SS are 300 ps of
+insertion (limit 350 ps) to every flop and SRAM clock pin, 60 ps of skew across the link-domain flops
+(limit 80 ps), and every port register within 30 ps of the mean arrival at every corner. ``clk_fabric``
+has a small tree of its own in the north-west. Hold buffers stay under 10% of the cell area.
+
 Protocol models
 ===============
 
