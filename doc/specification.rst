@@ -534,9 +534,10 @@ pins                                     edge
 Power
 -----
 
-The cells' followpin rails are on M1 and M2. The supply straps are on M9 (vertical) over every macro
-column and its channel, and on M8 (horizontal) over the macros, with via stacks down to the rails and
-to the macros' M4 supply bars. M8 does not run over the standard-cell rows, because there it would cover
+The cells' followpin rails are on M1 and M2. The supply straps are on M9 (vertical) across the whole core,
+two pairs to each 13.392 um column pitch (one pair over the macros' supply bars, one over the pin
+channel's rows), and on M8 (horizontal) over the macros, with via stacks from M9 down to the M2 rails
+and to the macros' M4 supply bars. M8 does not run over the standard-cell rows, because there it would cover
 the rails of the other net and cut them off from M9. M3 to M7 stay free for signals, which route on M2
 to M7. The supply pins are the M9 straps. The static IR-drop limit is 3% per rail with 1.5 mW for each
 SRAM.
