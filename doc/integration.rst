@@ -1,0 +1,67 @@
+=================
+Integration notes
+=================
+
+Dalesman-RXL sits between one port's link PHY and the on-die network bridge. The accelerator has eight
+such ports, each with its own instance. The interface specification gives every port and register;
+this note gives what the surrounding logic must do.
+
+Clocks and resets
+=================
+
+``clk_link`` comes from the PHY at 1.25 GHz and enters at the south-west corner beside the PHY pins.
+``clk_fabric`` is the fabric's 500 MHz clock, asynchronous to it. ``rst_link_n`` may be asserted
+asynchronously and must be low for at least four ``clk_link`` cycles. ``ahb_hresetn`` is the AHB bus
+reset, released in step with ``clk_fabric``, and must be low for at least two ``clk_fabric`` cycles.
+Both clocks must run while either reset is released.
+
+A link reset must come with a restart of the link layer at both ends and a flush of the bridge's
+channel buffers for this port: sequence numbers restart at 0, the far transmitter's credit pools start
+full, and the bridge's credits start at ``BRIDGE_CREDITS``. The receiver raises ``tx_rx_ready`` when it
+has loaded its configuration, 12 to 16 ``clk_link`` cycles after the reset with the fabric clock
+running and out of reset, and the link layer must not start the far transmitter before that.
+
+Configuration
+=============
+
+The configuration registers take effect only at the configuration transfer after a link reset. The
+usual sequence is: hold the link in reset, write ``RES_CREDITS``, ``SHARED_CREDITS``,
+``BRIDGE_CREDITS`` and ``RETRY_TIMEOUT``, release the link reset, and wait for ``tx_rx_ready``. The far
+transmitter must be given the same reserved and shared counts. Their sum should not exceed 128, and
+one stream sustains one message per cycle only when its reserved plus shared credits cover the credit
+round trip, about 13 cycles inside the block plus the return path through this port's transmitter and
+the far end.
+
+Transmit side
+=============
+
+This port's transmitter carries ``tx_ack_seq``, ``tx_retry_id`` and a retry request bit (set in the
+first flit after each ``tx_retry_req`` pulse) to the far end in the sector 0 link field of its flits,
+returns ``tx_credit_*`` to the far transmitter in the credit fields of sectors 1 to 6, and acts on
+``tx_peer_*``: it frees its replay buffer up to ``tx_peer_ack_seq``, replays from the flit after it on
+``tx_peer_retry_req``, echoes the latest ``tx_peer_retry_id`` it acted on, and adds
+``tx_peer_credit_*`` to its own credit pools. The far transmitter's duties in the specification (Errors
+and retry) apply to this port's transmitter as well, since the far receiver is another Dalesman-RXL.
+
+Bridge
+======
+
+The bridge returns one credit per channel and cycle on ``br_credit``, after it has freed a message
+buffer of that channel. ``br_ready`` may stay high: a message is offered only with a bridge credit.
+
+Test
+====
+
+In functional use ``scan_en``, ``test_mode`` and ``scan_in`` are tied low. In ``shift`` both clocks run
+at 10 ns with ``scan_en`` and ``test_mode`` high. There are 20 chains: chain 0 in the ``clk_fabric``
+domain, chains 1 to 19 in the ``clk_link`` domain, each at most 1,000 flops. The scan flops have only
+an inverted output, so a chain inverts at each flop; the chain list written by the flow gives each
+flop's position.
+
+Timing at the ports
+===================
+
+The budgets are those of the constraints, counted from the mean clock arrival at the port registers:
+PHY inputs 280 ps, bridge inputs and outputs 400 ps, transmit-side outputs 360 ps, AHB-Lite 1.0 ns
+each way, scan ports 3.0 ns in ``shift``. Every port is driven by, or drives, the equivalent of a
+``BUFx2`` with 4 fF of load.
