@@ -40,13 +40,15 @@ module dalesman_rxl_tb;
     FAULT_BAD_CHANNEL,
     FAULT_BAD_CHANNEL_7,
     FAULT_STALE_ECHO,
-    FAULT_DUPLICATE
+    FAULT_DUPLICATE,
+    FAULT_FLIP_LAST
   } fault_t;
 
   typedef struct packed {
     logic [639:0] data;
     logic         sof;
     logic         credit_error;
+    logic [3:0]   gap;
   } forward_t;
 
   typedef struct packed {
@@ -218,10 +220,14 @@ module dalesman_rxl_tb;
   // credit return path
   credit_return_t return_path[$];
   longint dut_returned[CHANNEL_SLOTS][2];
+  bit credit_order_check = 0;
+  bit credit_order_started = 0;
+  credit_return_t credit_order[$];
 
   // forward link
   forward_t forward[$];
   bit traffic_on = 0;
+  logic [63:0] idle_state = 64'h9E37_79B9_7F4A_7C15;
   int gap_percent = 0;
   longint last_flit_cycle = 0;
   int fault_percent = 0;

@@ -36,11 +36,12 @@
     return fault;
   endfunction
 
-  function automatic void push_sector(logic [639:0] data, bit sof, bit credit_error);
+  function automatic void push_sector(logic [639:0] data, bit sof, bit credit_error, int gap = 0);
     forward_t f;
     f.data = data;
     f.sof = sof;
     f.credit_error = credit_error;
+    f.gap = 4'(gap);
     forward.push_back(f);
   endfunction
 
@@ -84,6 +85,10 @@
       FAULT_FLIP: begin
         picked = $urandom_range(639);
         sectors[k][picked] = ~sectors[k][picked];
+      end
+      FAULT_FLIP_LAST: begin
+        picked = $urandom_range(511);
+        sectors[7][picked] = ~sectors[7][picked];
       end
       FAULT_FLIP_SEQUENCE: begin
         picked = $urandom_range(11);
@@ -150,7 +155,7 @@
         for (int s = 0; s < 8; s++) push_sector(sectors[s], s == 0, overspent[s]);
       end
       default: begin
-        for (int s = 0; s < 8; s++) push_sector(sectors[s], s == 0, overspent[s]);
+        for (int s = 0; s < 8; s++) push_sector(sectors[s], s == 0, overspent[s], f.gap[s]);
       end
     endcase
 
@@ -191,9 +196,22 @@
       end
       return;
     end
+    // phy_data and phy_sof are ignored while phy_valid is low; they get their own generator
+    // so that the traffic's random draws stay as they were
+    for (int w = 0; w < 10; w++) begin
+      idle_state = idle_state ^ (idle_state << 13);
+      idle_state = idle_state ^ (idle_state >> 7);
+      idle_state = idle_state ^ (idle_state << 17);
+      phy_data[64 * w +: 64] = idle_state;
+    end
+    phy_sof = phy_data[0];
     if (gap_percent > 0 && $urandom_range(99) < gap_percent) return;
     if (forward.size() == 0) far_end_send();
     if (forward.size() == 0) return;
+    if (forward[0].gap > 0) begin
+      forward[0].gap = forward[0].gap - 1;
+      return;
+    end
     f = forward.pop_front();
     phy_valid = 1;
     phy_sof = f.sof;
@@ -384,6 +402,29 @@
     if (tx_retry_id !== 4'(expect_retry_id)) fail($sformatf("tx_retry_id is %0d, %0d expected", tx_retry_id, expect_retry_id));
   endfunction
 
+  // returns that a directed case fixes exactly: in order, whole counts, back to back
+  function automatic void check_credit_order();
+    credit_return_t expected;
+    if (tx_credit_valid !== 1'b1) begin
+      if (credit_order_started && credit_order.size() > 0) begin
+        fail($sformatf("no credit return while channel %0d pool %0d still has %0d pending", credit_order[0].channel,
+                       credit_order[0].pool, credit_order[0].count));
+        credit_order_started = 0;
+      end
+      return;
+    end
+    if (credit_order.size() == 0) begin
+      fail($sformatf("credit return on channel %0d pool %0d count %0d with none pending", tx_credit_channel, tx_credit_pool, tx_credit_count));
+      return;
+    end
+    expected = credit_order.pop_front();
+    if (tx_credit_channel !== CHANNEL_ID_WIDTH'(expected.channel) || tx_credit_pool !== expected.pool || tx_credit_count !== expected.count) begin
+      fail($sformatf("credit return on channel %0d pool %0d count %0d, channel %0d pool %0d count %0d expected", tx_credit_channel,
+                     tx_credit_pool, tx_credit_count, expected.channel, expected.pool, expected.count));
+    end
+    credit_order_started = credit_order.size() > 0;
+  endfunction
+
   function automatic void check_transmit_side();
     peer_t peer;
     peer_credit_t credit;
@@ -445,6 +486,7 @@
     end else if (tx_credit_valid !== 1'b0) begin
       fail("tx_credit_valid is unknown");
     end
+    if (credit_order_check) check_credit_order();
   endfunction
 
   function automatic void check_bridge();

@@ -137,6 +137,7 @@ package rxl_tb_pkg;
     logic [63:0] compressed[8];
     logic [63:0] filler[8];
     bit          overspent[8];
+    int          gap[8];
 
     function new(int number);
       sequence_number = number;
@@ -146,6 +147,7 @@ package rxl_tb_pkg;
         credit[s] = '0;
         compressed[s] = '0;
         overspent[s] = 0;
+        gap[s] = 0;
         filler[s] = {$urandom, $urandom};
       end
     endfunction
@@ -199,6 +201,7 @@ package rxl_tb_pkg;
     bit          free_list_check;
     bit          trace;
     int          queued[CHANNEL_SLOTS];
+    int          released[CHANNEL_SLOTS];
     int          speculative;
     bit          record_flit_end;
     longint      flit_end_of[int unsigned];
@@ -253,17 +256,34 @@ package rxl_tb_pkg;
       last_commit_cycle = -1000;
       last_event_cycle = -1000;
       free_list_check = 0;
-      for (int c = 0; c < CHANNEL_SLOTS; c++) queued[c] = 0;
+      for (int c = 0; c < CHANNEL_SLOTS; c++) begin
+        queued[c] = 0;
+        released[c] = 0;
+      end
       events = 0;
     endfunction
 
     // with every bridge credit withheld and flits far apart, each channel holds four
-    // entries in staging and the rest in the queue
+    // entries in staging and the rest in the queue; released messages have left before
     function bit free_list_empty();
       int used = speculative;
+      int left;
       if (!free_list_check) return 0;
-      for (int c = 0; c < num_channels; c++) used += (queued[c] > 4) ? queued[c] - 4 : 0;
+      for (int c = 0; c < num_channels; c++) begin
+        left = queued[c] - released[c];
+        used += (left > 4) ? left - 4 : 0;
+      end
       return used >= 128;
+    endfunction
+
+    function int free_entries();
+      int used = 0;
+      int left;
+      for (int c = 0; c < num_channels; c++) begin
+        left = queued[c] - released[c];
+        used += (left > 4) ? left - 4 : 0;
+      end
+      return 128 - used;
     endfunction
 
     function void clear_flit();
@@ -525,6 +545,8 @@ package rxl_tb_pkg;
     int          message_percent;
     int          stream_base;
     int          stream_count;
+    bit          bank_mix;
+    bit          reorder_next_replay;
     int          compress_percent;
     int          channel_mask;
     int          credit_field_percent;
@@ -549,6 +571,8 @@ package rxl_tb_pkg;
       message_percent = 0;
       stream_base = 0;
       stream_count = 8;
+      bank_mix = 0;
+      reorder_next_replay = 0;
       compress_percent = 70;
       channel_mask = (1 << channels) - 1;
       credit_field_percent = 20;
@@ -654,6 +678,15 @@ package rxl_tb_pkg;
         end
       end
       foreach (pending[i]) replayed.push_back(pending[i]);
+      if (reorder_next_replay) begin
+        // a new layout may change the order across channels, never within one
+        message_t sorted[$];
+        for (int c = CHANNEL_SLOTS - 1; c >= 0; c--) begin
+          foreach (replayed[i]) if (replayed[i].header.channel == c) sorted.push_back(replayed[i]);
+        end
+        replayed = sorted;
+        reorder_next_replay = 0;
+      end
       pending = replayed;
       buffer.delete();
       next_number = acked + 1;
@@ -688,6 +721,8 @@ package rxl_tb_pkg;
       if (workload) stream = stream_base;
       else if (drop_percent > 0 && $urandom_range(99) < drop_percent) stream = 255;
       else stream = stream_base + $urandom_range(stream_count - 1);
+      // the same low bits in the other context bank
+      if (bank_mix && $urandom_range(1)) stream = stream ^ 128;
       h.kind = KIND_FULL;
       h.stream = stream;
       h.channel = channel;
@@ -811,6 +846,86 @@ package rxl_tb_pkg;
       buffer.push_back(f);
       next_number++;
       return f;
+    endfunction
+
+    // a message for a directed flit: a new full header, or one that compresses against the
+    // stream's context (a dropped header when the context is not valid)
+    function message_t directed_message(int stream, int channel, bit compressed);
+      message_t m;
+      header_t h;
+      logic [31:0] delta;
+      h.kind = KIND_FULL;
+      h.stream = stream;
+      h.channel = channel;
+      h.pool = 0;
+      h.opcode = $urandom;
+      h.tag = $urandom;
+      if (compressed && context_valid[stream]) begin
+        delta = $urandom;
+        delta = {{12{delta[19]}}, delta[19:0]};
+        h.length = context_header[stream].length;
+        h.attributes = context_header[stream].attributes;
+        h.address = context_header[stream].address + {{32{delta[31]}}, delta};
+      end else begin
+        h.length = $urandom;
+        h.attributes = $urandom;
+        h.address = {$urandom, $urandom};
+      end
+      m.header = h;
+      m.payload = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom,
+                   $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, next_serial};
+      next_serial++;
+      m.paid = 0;
+      m.force_compressed = compressed && !context_valid[stream];
+      return m;
+    endfunction
+
+    // puts a message into sector s of a directed flit, paid from the pool given (-1: as layout pays)
+    function void place(flit_c f, int s, message_t m, int pool);
+      compressed_t c;
+      bit compressed = m.force_compressed || (context_valid[m.header.stream] &&
+                       context_header[m.header.stream].length == m.header.length &&
+                       context_header[m.header.stream].attributes == m.header.attributes);
+      if (pool < 0) pool = (reserved_credit[m.header.channel] > 0) ? 0 : 1;
+      m.header.pool = pool;
+      if (pool == 0) reserved_credit[m.header.channel]--;
+      else shared_credit--;
+      spent[m.header.channel][pool]++;
+      m.paid = 1;
+      if (!m.force_compressed) begin
+        model.order[m.header.channel].push_back(m.payload[31:0]);
+        model.header_of[m.payload[31:0]] = m.header;
+      end
+      f.kind[s] = compressed ? KIND_COMPRESSED : KIND_FULL;
+      f.message[s] = m;
+      if (compressed) begin
+        c.kind = KIND_COMPRESSED;
+        c.stream = m.header.stream;
+        c.channel = m.header.channel;
+        c.pool = m.header.pool;
+        c.opcode = m.header.opcode;
+        c.tag = m.header.tag;
+        c.delta = m.force_compressed ? $urandom : m.header.address[31:0] - context_header[m.header.stream].address[31:0];
+        f.compressed[s] = c;
+      end
+      if (!m.force_compressed) begin
+        context_header[m.header.stream] = m.header;
+        context_valid[m.header.stream] = 1;
+        stream_last[m.header.stream] = m.header;
+        stream_used[m.header.stream] = 1;
+      end
+    endfunction
+
+    // a directed flit goes out as the next new flit
+    function flit_c directed_flit();
+      flit_c f = new(next_number);
+      for (int s = 1; s <= 6; s++) credit_of[next_number * 8 + s] = '0;
+      return f;
+    endfunction
+
+    function void push_directed(flit_c f);
+      buffer.push_back(f);
+      next_number++;
     endfunction
 
     // the flit to send next: a buffered one during a replay, else a new layout

@@ -452,6 +452,15 @@
     run_traffic(12000);
     drain("mixed format errors");
     check_link_registers("after mixed format errors");
+
+    // a flit without phy_sof as the first after a link reset
+    fault_percent = 0;
+    for (int i = 0; i < 2; i++) begin
+      link_reset(LINK_RESET_CYCLES);
+      one_fault(FAULT_MISSING_SOF, 200);
+      if (model.counter[COUNT_FORMAT] != 1) fail("a missing phy_sof after a link reset is not one format error");
+    end
+    check_link_registers("after a missing phy_sof behind a link reset");
   endtask
 
   // the three directed cases of retry over the link, and dropped compressed headers
@@ -520,6 +529,163 @@
     drain("dropped headers");
     if (model.counter[COUNT_DROPPED] == 0) fail("no compressed header was dropped");
     check_link_registers("after dropped headers");
+
+    quiet_settings();
+    test_credit_order();
+    test_context_banks();
+  endtask
+
+  // one flit of dropped headers only, counts[2 * channel + pool] of them; their credits are all
+  // pending from the commit on and nothing else is, so the return order is exact
+  task automatic credit_order_batch(int counts[], ref int last);
+    flit_c f = far_tx.directed_flit();
+    credit_return_t r;
+    int first = last;
+    int index;
+    int s = 0;
+    longint start;
+    foreach (counts[i]) begin
+      for (int k = 0; k < counts[i]; k++) begin
+        far_tx.place(f, s, far_tx.directed_message(255, i / 2, 1), i % 2);
+        s++;
+      end
+    end
+    for (int i = 1; i <= 2 * NUM_CHANNELS; i++) begin
+      index = (first + i) % (2 * NUM_CHANNELS);
+      if (index < counts.size() && counts[index] > 0) begin
+        r.arrival = 0;
+        r.channel = 3'(index / 2);
+        r.pool = index % 2;
+        r.count = 8'(counts[index]);
+        credit_order.push_back(r);
+        last = index;
+      end
+    end
+    credit_order_started = 0;
+    far_tx.push_directed(f);
+    start = link_cycle;
+    while (credit_order.size() > 0 && link_cycle - start < 200) @(negedge clk_link);
+    if (credit_order.size() > 0) fail($sformatf("%0d credit returns of a flit of dropped headers did not leave", credit_order.size()));
+    credit_order.delete();
+    wait_link(20);
+  endtask
+
+  // sends a directed flit and waits until it has been through the pipeline
+  task automatic send_directed(flit_c f);
+    far_tx.push_directed(f);
+    while (far_tx.send_number < far_tx.next_number || forward.size() > 0) @(negedge clk_link);
+    wait_link(30);
+  endtask
+
+  // sends a flit from the history again, as it went out before
+  task automatic resend_flit(int number);
+    int found = -1;
+    for (int i = 0; i < history_count; i++) begin
+      if (int'(history[i][0][523:512]) == number % SEQUENCE_MODULO) found = i;
+    end
+    if (found < 0) begin
+      fail($sformatf("flit %0d is not in the history", number));
+      return;
+    end
+    while (forward.size() > 0) @(negedge clk_link);
+    for (int s = 0; s < 8; s++) push_sector(history[found][s], s == 0, 0);
+    while (forward.size() > 0) @(negedge clk_link);
+  endtask
+
+  // credit returns after a link reset: lowest (channel, pool) first, then round robin from the last
+  task automatic test_credit_order();
+    int last = -1;
+    link_reset(LINK_RESET_CYCLES);
+    credit_order_check = 1;
+    credit_order_batch('{1, 2, 0, 1}, last);
+    credit_order_batch('{2, 0, 1, 0, 1, 3}, last);
+    credit_order_batch('{1, 1, 1, 1, 1, 1}, last);
+    credit_order_batch('{0, 0, 0, 0, 0, 8}, last);
+    credit_order_batch('{3, 0, 0, 0, 4}, last);
+    credit_order_check = 0;
+    drain("credit return order");
+  endtask
+
+  // streams s and s + 128 share one SRAM address in the two context banks, so a context
+  // write to one bank must leave the other alone; compressed headers are read from the SRAM,
+  // then at each distance behind a context write of their stream
+  task automatic test_context_banks();
+    flit_c f;
+    int first;
+    int second;
+    int number;
+    int duplicates;
+    for (int i = 0; i < 8; i++) begin
+      first = 17 + 29 * i % 111 + 128 * (i % 2);
+      second = first ^ 128;
+      f = far_tx.directed_flit();
+      far_tx.place(f, 1, far_tx.directed_message(first, i % NUM_CHANNELS, 0), -1);
+      far_tx.place(f, 2, far_tx.directed_message(second, (i + 1) % NUM_CHANNELS, 0), -1);
+      far_tx.place(f, 5, far_tx.directed_message(first, (i + 2) % NUM_CHANNELS, 1), -1);
+      far_tx.place(f, 6, far_tx.directed_message(second, i % NUM_CHANNELS, 1), -1);
+      far_tx.place(f, 7, far_tx.directed_message(first, (i + 1) % NUM_CHANNELS, 1), -1);
+      far_tx.push_directed(f);
+      drain("context banks");
+    end
+
+    for (int gap = 0; gap < 5; gap++) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        first = 40 + 3 * gap + 128 * bank;
+        second = first ^ 128;
+        f = far_tx.directed_flit();
+        far_tx.place(f, 0, far_tx.directed_message(first, 0, 1), -1);
+        far_tx.place(f, 1, far_tx.directed_message(first, 1, 0), -1);
+        far_tx.place(f, 2, far_tx.directed_message(first, 2 % NUM_CHANNELS, 1), -1);
+        far_tx.place(f, 3, far_tx.directed_message(first, 0, 0), -1);
+        far_tx.place(f, 4, far_tx.directed_message(second, 1, 0), -1);
+        far_tx.place(f, 5, far_tx.directed_message(first, 2 % NUM_CHANNELS, 1), -1);
+        far_tx.place(f, 6, far_tx.directed_message(second, 0, 1), -1);
+        far_tx.place(f, 7, far_tx.directed_message(first, 1, 1), -1);
+        f.gap[2] = gap;
+        f.gap[5] = gap;
+        f.gap[7] = gap;
+        far_tx.push_directed(f);
+        drain("context read distance");
+      end
+    end
+
+    // a duplicate in normal operation writes no context, so its full headers must not reach
+    // the compressed headers that follow it
+    for (int i = 0; i < 4; i++) begin
+      first = 90 + 5 * i + 128 * (i % 2);
+      second = first ^ 128;
+      number = far_tx.next_number;
+      f = far_tx.directed_flit();
+      far_tx.place(f, 1, far_tx.directed_message(first, i % NUM_CHANNELS, 0), -1);
+      far_tx.place(f, 2, far_tx.directed_message(second, (i + 1) % NUM_CHANNELS, 0), -1);
+      far_tx.push_directed(f);
+      f = far_tx.directed_flit();
+      far_tx.place(f, 3, far_tx.directed_message(first, (i + 2) % NUM_CHANNELS, 0), -1);
+      far_tx.place(f, 4, far_tx.directed_message(second, i % NUM_CHANNELS, 0), -1);
+      far_tx.push_directed(f);
+      drain("before a duplicate");
+      duplicates = model.counter[COUNT_DUPLICATES];
+      resend_flit(number);
+      f = far_tx.directed_flit();
+      far_tx.place(f, 0, far_tx.directed_message(first, (i + 1) % NUM_CHANNELS, 1), -1);
+      far_tx.place(f, 1, far_tx.directed_message(second, (i + 2) % NUM_CHANNELS, 1), -1);
+      far_tx.place(f, 5, far_tx.directed_message(first, i % NUM_CHANNELS, 1), -1);
+      far_tx.push_directed(f);
+      drain("after a duplicate");
+      if (model.counter[COUNT_DUPLICATES] != duplicates + 1) fail("the resent flit was not taken as a duplicate");
+    end
+    check_link_registers("after the context bank cases");
+
+    // random traffic over both banks at shared addresses
+    set_channel_traffic(90, 3, 50);
+    far_tx.stream_base = 60;
+    far_tx.bank_mix = 1;
+    gap_percent = 20;
+    run_traffic(3000);
+    far_tx.bank_mix = 0;
+    gap_percent = 0;
+    drain("both context banks");
+    check_link_registers("after traffic over both context banks");
   endtask
 
   // bridge back-pressure, per-channel starvation and credit errors
@@ -602,6 +768,98 @@
     ready_percent = 70;
     run_traffic(3000);
     drain("after the credit tests");
+
+    // free list down to two entries at other pointer positions, then a flit of three messages:
+    // channel 0 first passes some messages through, and the bridge keeps their credits so that
+    // the channel is back at none
+    for (int c = 0; c < CHANNEL_SLOTS; c++) begin
+      reserved[c] = 32;
+      bridge[c] = 0;
+    end
+    configure(600, reserved, 200 - 32 * NUM_CHANNELS, bridge);
+    ready_percent = 100;
+    for (int passed = 1; passed < 4; passed++) begin
+      flit_c f;
+      longint start;
+      int free;
+      int count;
+      int rotate = 0;
+      link_reset(LINK_RESET_CYCLES);
+      f = far_tx.directed_flit();
+      for (int s = 1; s <= passed; s++) far_tx.place(f, s, far_tx.directed_message(20 + s, 0, 0), -1);
+      bridge_hold[0] = 1;
+      bridge_extra[0] = passed;
+      send_directed(f);
+      start = link_cycle;
+      while (model.deliver[0].size() > 0 && link_cycle - start < 500) @(negedge clk_link);
+      wait_link(20);
+      model.released[0] = passed;
+      model.free_list_check = 1;
+      free = model.free_entries();
+      while (free > 2 && link_cycle < watchdog_cycles - 5000) begin
+        count = (free - 2 > 6) ? 6 : free - 2;
+        f = far_tx.directed_flit();
+        for (int s = 1; s <= count; s++) begin
+          far_tx.place(f, s, far_tx.directed_message(30 + s, rotate % NUM_CHANNELS, 0), -1);
+          rotate++;
+        end
+        send_directed(f);
+        free = model.free_entries();
+      end
+      f = far_tx.directed_flit();
+      for (int s = 1; s <= 3; s++) far_tx.place(f, s, far_tx.directed_message(40 + s, s % NUM_CHANNELS, 0), -1);
+      send_directed(f);
+      if (model.counter[COUNT_CREDIT] == 0) fail("the third message into two free entries is not a credit error");
+      model.free_list_check = 0;
+      bridge_hold[0] = 0;
+      for (int c = 0; c < NUM_CHANNELS; c++) bridge_extra[c] = 250;
+      wait_link(300);
+      for (int c = 0; c < NUM_CHANNELS; c++) bridge_extra[c] = 250;
+      drain("free list empty after messages passed");
+    end
+    check_link_registers("after the free list ran empty at other positions");
+
+    // rollbacks while a channel without bridge credit has committed entries waiting in the queue
+    configure_defaults(300);
+    link_reset(LINK_RESET_CYCLES);
+    set_channel_traffic(80, 6, 60);
+    fault_menu = '{FAULT_FLIP, FAULT_DROP_FLIT};
+    for (int held = 0; held < NUM_CHANNELS; held++) begin
+      bridge_hold[held] = 1;
+      fault_percent = 15;
+      run_traffic(1500);
+      fault_percent = 0;
+      bridge_hold[held] = 0;
+      drain("rollback behind a channel without bridge credit");
+    end
+    check_link_registers("after rollbacks behind a channel without bridge credit");
+
+    // a rolled-back flit comes again with another channel's message first while channel 0 has
+    // committed entries waiting in the queue
+    quiet_settings();
+    for (int i = 0; i < 3; i++) begin
+      flit_c f;
+      bridge_hold[0] = 1;
+      for (int k = 0; k < 4; k++) begin
+        f = far_tx.directed_flit();
+        for (int s = 1; s <= 6; s++) far_tx.place(f, s, far_tx.directed_message(50 + s, 0, 0), -1);
+        send_directed(f);
+      end
+      if (model.deliver[0].size() < 6) fail("channel 0 has no entries waiting in the queue");
+      f = far_tx.directed_flit();
+      far_tx.place(f, 1, far_tx.directed_message(60, 0, 0), -1);
+      far_tx.place(f, 2, far_tx.directed_message(61, 1 + i % (NUM_CHANNELS - 1), 0), -1);
+      far_tx.place(f, 3, far_tx.directed_message(62, 0, 0), -1);
+      far_tx.place(f, 4, far_tx.directed_message(63, 1 + (i + 1) % (NUM_CHANNELS - 1), 0), -1);
+      fault_next = FAULT_FLIP_LAST;
+      far_tx.reorder_next_replay = 1;
+      send_directed(f);
+      wait_link(200);
+      if (far_tx.reorder_next_replay) fail("the flit with a corrupted sector 7 was not replayed");
+      bridge_hold[0] = 0;
+      drain("replay in another channel order");
+    end
+    check_link_registers("after replays in another channel order");
   endtask
 
   // link resets alone and with the fabric reset, in traffic, at the minimum length and across the crossings
@@ -847,7 +1105,7 @@
     lose_next_retry = 1;
     fault_next = FAULT_FLIP;
     run_traffic(1500);
-    if (bridge_offered[0] > 1) fail("channel 0 offered more than its one bridge credit");
+    if (bridge_offered[0] != 1) fail($sformatf("channel 0 offered %0d messages with one bridge credit, 1 expected", bridge_offered[0]));
     bridge_hold[0] = 0;
     drain("new configuration");
     configure_defaults(16'h400);
