@@ -205,7 +205,9 @@ module rxl_link_control
       ev_retry_timeout <= 1'b0;
     end else begin
       replay_wait <= error_event | (replay_wait & !commit);
-      retry_number <= retry_number + RETRY_ID_WIDTH'(error_event);
+      // an error event in replay wait repeats the request under the same number, so the number
+      // cannot wrap back to the echo that flits sent before the first request still carry
+      retry_number <= retry_number + RETRY_ID_WIDTH'(error_event & !replay_wait);
       if (error_event || commit_ready || timeout_reached || !replay_wait) begin
         timeout_count <= '0;
       end else begin
