@@ -28,3 +28,27 @@ reason = "scan flops are swapped in after floorplan and the chains are stitched 
 
 [power]
 workload = "test=workload"
+
+# Functional ports keep their functional budgets in shift, so that every input and output there is
+# constrained; the specification gives budgets for func only, and these repeat them.
+[[timing.port]]
+name = "phy_*"
+modes = ["shift"]
+input_ns = [0.0, 0.28]
+
+[[timing.port]]
+name = "br_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "tx_*"
+modes = ["shift"]
+output_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
