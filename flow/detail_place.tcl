@@ -2,9 +2,9 @@ source flow/load.tcl
 load_database 3_3_resize
 file delete $flow_dir/reports/3_4_detail_place.rpt
 
-detailed_placement
+detailed_placement -max_displacement $legalise_displacement
 optimize_mirroring
-check_placement -verbose
+check_legal_placement
 check_macros
 global_connect
 foreach net {VDD VSS} {

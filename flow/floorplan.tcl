@@ -110,11 +110,12 @@ set macro_count [check_macros]
 report_line 2_1_floorplan.rpt [format "macros %d in two rows from x %.3f to %.3f um, pitch %.3f um, east margin %.3f um" \
   $macro_count $row_west $row_east $macro_pitch [expr {$core_ux - $row_east}]]
 
-# pin-access channels: rows stay for the hold buffers of the macro inputs, under a soft
-# blockage so that global placement leaves them empty
+# Pin-access channels keep their rows but take a hard blockage, because a soft one stops
+# global placement only, and repair and legalisation then filled the channels. The clock-tree
+# stage removes these blockages, since the hold buffers of the macro inputs belong there.
 foreach x $macro_columns {
   foreach y [list $core_ly [expr {$core_uy - $macro_height}]] {
-    create_blockage -soft -region [list [expr {$x - $macro_channel}] $y $x [expr {$y + $macro_height}]]
+    create_blockage -region [list [expr {$x - $macro_channel}] $y $x [expr {$y + $macro_height}]]
   }
 }
 

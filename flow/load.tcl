@@ -100,6 +100,23 @@ proc check_macros {} {
   return [expr {[llength $boxes] / 2}]
 }
 
+# check_placement takes the taps and endcaps in the rows of the pin channels for cells on
+# blocked sites, so the hard blockages are lifted while it runs and then put back.
+proc check_legal_placement {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbBlockage_destroy $blockage
+  }
+  check_placement -verbose
+  foreach box $boxes {
+    odb::dbBlockage_create $block {*}$box
+  }
+}
+
 source scripts/window_density.tcl
 proc density_report {} {
   global density_window density_window_step

@@ -42,6 +42,9 @@ set cut_pitch 0.114
 # Cells fill 51% of the free area. The target stays close to that, because repair and
 # legalisation raise the densest 20 um window some 8 points above what global placement leaves.
 set place_density 0.54
+# Legalisation may move a cell 40 um up or down, so that one left in a pin channel can leave
+# it past the end of the macro (33.6 um).
+set legalise_displacement {27 40}
 set density_window 20.0
 set density_window_step 5.0
 set density_window_limit 0.65

@@ -117,8 +117,9 @@ foreach row {south north} {
 }
 item [expr {![llength $misplaced]}] macro_rows [expr {[llength $misplaced] ? [lindex $misplaced 0] : "two rows of $macros_per_row in the east half, context macros at the west ends"}]
 
-# keep-outs: no cell in a macro halo; in the pin-access channel only cells wired to a macro
-# pin (tie cells, and buffers that the repair put there), taps and endcaps aside
+# Keep-outs: no cell in a macro halo, and in a pin-access channel only buffers and tie cells on
+# a macro pin's net (the hold buffers of the clock-tree stage), taps and endcaps aside. Any
+# other cell on a macro net, such as a flop fed by the read data, counts as an intrusion.
 proc wired_to_macro {inst} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -161,7 +162,11 @@ foreach inst [$block getInsts] {
     if {[overlaps $box $area]} { set in_pin_channel 1; break }
   }
   if {$in_pin_channel} {
-    if {[wired_to_macro $inst]} { incr pin_cells } else { lappend in_channel [$inst getName] }
+    if {[regexp {^(BUF|INV|HB|TIE)} [$master getName]] && [wired_to_macro $inst]} {
+      incr pin_cells
+    } else {
+      lappend in_channel [$inst getName]
+    }
     continue
   }
   foreach area $halos {
@@ -169,7 +174,7 @@ foreach inst [$block getInsts] {
   }
 }
 item [expr {![llength $in_halo]}] macro_halos [expr {[llength $in_halo] ? "[llength $in_halo] cells, first [lindex $in_halo 0]" : "no cell within $macro_halo um of a macro outside its pin channel"}]
-item [expr {![llength $in_channel]}] pin_channels [expr {[llength $in_channel] ? "[llength $in_channel] cells not wired to a macro, first [lindex $in_channel 0]" : "$pin_cells cells in the $macro_channel um channels, all wired to macro pins"}]
+item [expr {![llength $in_channel]}] pin_channels [expr {[llength $in_channel] ? "[llength $in_channel] cells other than buffers on macro pins, first [lindex $in_channel 0]" : "$pin_cells cells in the $macro_channel um channels, all buffers or ties on macro pins"}]
 
 # placement density
 lassign [densest_window $density_window $density_window_step] density x y
