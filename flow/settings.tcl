@@ -39,9 +39,12 @@ set m9_channel_spacing 0.6
 set cut_pitch 0.114
 
 # global placement
-# Cells fill 51% of the free area. The target stays close to that, because repair and
-# legalisation raise the densest 20 um window some 8 points above what global placement leaves.
-set place_density 0.54
+# The target is the uniform density (cell area over free area, 0.51) plus one point, and the
+# run goes on to 5% overflow. Global placement still packs the intake beside the sector pins
+# to about 60%, and port buffering and repair add 2 points there. At 3 points over uniform
+# and 10% overflow that window reached 65%.
+set place_density_margin 0.01
+set place_overflow 0.05
 # Legalisation may move a cell 40 um up or down, so that one left in a pin channel can leave
 # it past the end of the macro (33.6 um).
 set legalise_displacement {27 40}
