@@ -61,10 +61,15 @@ $(FLOW_DIR)/2_2_scan_swap.odb: $(call flow_stamp,$(FLOW_DIR)/2_1_floorplan.odb f
 $(FLOW_DIR)/2_3_pdn.odb: $(call flow_stamp,$(FLOW_DIR)/2_2_scan_swap.odb flow/pdn.tcl $(FLOW_COMMON))
 	$(call flow_openroad,flow/pdn.tcl,2_3_pdn)
 
-# placement: global placement, scan stitching by location, port buffering and electrical
-# repair, detailed placement, then timing at SS
-.PHONY: place
+# placement: global placement and legalisation, scan stitching by location, port buffering
+# and electrical repair, detailed placement, then timing at SS; place-global stops after the
+# stitching, which is as far as CI runs
+FLOW_GLOBAL_DB := $(FLOW_DIR)/3_2_scan_stitch.odb
+FLOW_PLACED_DB := $(FLOW_DIR)/3_4_detail_place.odb
+
+.PHONY: place place-global
 place: $(FLOW_DIR)/reports/3_5_timing.rpt
+place-global: $(FLOW_GLOBAL_DB)
 
 $(FLOW_DIR)/3_1_global_place.odb: $(call flow_stamp,$(FLOW_DIR)/2_3_pdn.odb flow/global_place.tcl scripts/window_density.tcl $(FLOW_COMMON))
 	$(call flow_openroad,flow/global_place.tcl,3_1_global_place)
@@ -81,22 +86,31 @@ $(FLOW_DIR)/3_4_detail_place.odb: $(call flow_stamp,$(FLOW_DIR)/3_3_resize.odb f
 $(FLOW_DIR)/reports/3_5_timing.rpt: $(call flow_stamp,$(FLOW_DIR)/3_4_detail_place.odb flow/report_timing.tcl $(FLOW_COMMON))
 	$(call flow_openroad,flow/report_timing.tcl,3_5_timing)
 
-# floorplan and scan targets on the placed design
+# floorplan and scan targets, on the detailed placement or on the stitched global placement
 flow_check = CHECK_PLACED_DB=$(1) CHECK_FLOORPLAN_DB=$(FLOW_DIR)/2_2_scan_swap.odb \
   $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(2) 2>&1
+flow_check_report = $(call flow_check,$(1),$(2)); status=$$?; \
+  grep -E '^(PASS|FAIL|check_floorplan)|rror' $(2); exit $$status
 
-.PHONY: check-floorplan check-floorplan-faults
-check-floorplan: $(FLOW_DIR)/3_4_detail_place.odb
-	@$(call flow_check,$(FLOW_DIR)/3_4_detail_place.odb,$(FLOW_DIR)/reports/check_floorplan.txt); status=$$?; \
-	  grep -E '^(PASS|FAIL|check_floorplan)|rror' $(FLOW_DIR)/reports/check_floorplan.txt; exit $$status
+.PHONY: check-floorplan check-floorplan-global check-floorplan-faults
+check-floorplan: $(FLOW_PLACED_DB)
+	@$(call flow_check_report,$(FLOW_PLACED_DB),$(FLOW_DIR)/reports/check_floorplan.txt)
 
-# The checker must fail on a rotated macro and on a pin moved to the wrong edge.
-check-floorplan-faults: $(FLOW_DIR)/3_4_detail_place.odb
+check-floorplan-global: $(FLOW_GLOBAL_DB)
+	@$(call flow_check_report,$(FLOW_GLOBAL_DB),$(FLOW_DIR)/reports/check_floorplan_global.txt)
+
+# The checker must fail on each planted fault. FLOW_FAULT_DB names the database that gets
+# them (the stitched global placement in CI).
+FLOW_FAULT_DB ?= $(FLOW_PLACED_DB)
+FLOW_FAULTS := macro_rotated:macro_orientation pin_moved:pin_sides channel_cell:pin_channels
+
+check-floorplan-faults: $(FLOW_FAULT_DB)
 	@mkdir -p $(FLOW_DIR)/faults
-	@for case in macro_rotated:macro_orientation pin_moved:pin_sides; do \
+	@for case in $(FLOW_FAULTS); do \
 	  fault=$${case%%:*}; item=$${case##*:}; \
-	  FAULT=$$fault FAULT_INPUT_DB=$(FLOW_DIR)/3_4_detail_place.odb FAULT_OUTPUT_DB=$(FLOW_DIR)/faults/$$fault.odb \
-	    $(OPENROAD) -no_init -exit scripts/floorplan_fault.tcl > $(FLOW_DIR)/faults/$$fault.log 2>&1 || exit 1; \
+	  FAULT=$$fault FAULT_INPUT_DB=$(FLOW_FAULT_DB) FAULT_OUTPUT_DB=$(FLOW_DIR)/faults/$$fault.odb \
+	    $(OPENROAD) -no_init -exit scripts/floorplan_fault.tcl > $(FLOW_DIR)/faults/$$fault.log 2>&1 || \
+	    { tail -5 $(FLOW_DIR)/faults/$$fault.log; echo "fault $$fault could not be planted"; exit 1; }; \
 	  if $(call flow_check,$(FLOW_DIR)/faults/$$fault.odb,$(FLOW_DIR)/faults/$$fault.txt); then \
 	    echo "check_floorplan passed a database with fault $$fault"; exit 1; fi; \
 	  grep "^FAIL $$item " $(FLOW_DIR)/faults/$$fault.txt || { echo "fault $$fault did not fail $$item"; exit 1; }; \

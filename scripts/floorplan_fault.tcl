@@ -1,4 +1,5 @@
 # Writes a copy of the placed database with one planted fault, for the checker's own test.
+source flow/settings.tcl
 read_db $::env(FAULT_INPUT_DB)
 set block [ord::get_db_block]
 switch $::env(FAULT) {
@@ -21,6 +22,18 @@ switch $::env(FAULT) {
     set height [$box getDY]
     odb::dbBox_destroy $box
     odb::dbBox_create $pin $layer 0 $y $width [expr {$y + $height}]
+  }
+  channel_cell {
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} break
+    }
+    set box [$inst getBBox]
+    set channel [expr {round($macro_channel * [$block getDbUnitsPerMicron])}]
+    foreach flop [$block getInsts] {
+      if {[string match SDF* [[$flop getMaster] getName]]} break
+    }
+    set x [expr {[$inst getOrient] eq "MY" ? [$box xMax] + $channel / 2 : [$box xMin] - $channel / 2}]
+    $flop setLocation $x [expr {([$box yMin] + [$box yMax]) / 2}]
   }
   default { error "unknown fault $::env(FAULT)" }
 }
