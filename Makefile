@@ -1,7 +1,7 @@
 SIGNOFF_CONFIG := signoff/dalesman_rxl.toml
 SIGNOFF_GROUPS ?= lock,design,bench,mutants,coverage
 
-.PHONY: test bench early signoff clean
+.PHONY: test bench early clean
 
 # checks that every landing passes
 test:
@@ -14,7 +14,7 @@ bench:
 -include model/model.mk
 
 early: place
-	signoff run $(SIGNOFF_CONFIG) --early build/flow/placed.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED_DB)
 
 clean:
 	rm -rf build/*
