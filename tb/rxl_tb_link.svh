@@ -173,10 +173,14 @@
     if (model.trace && !traffic_on && (far_tx.has_replay() || unacknowledged || far_rx_wait || far_rx_retry_pending))
       $display("cycle %0d: far end sends: replay %0b unacknowledged %0b far wait %0b far retry %0b open %0b send %0d next %0d acked %0d fresh %0b pending %0d",
                link_cycle, far_tx.has_replay(), unacknowledged, far_rx_wait, far_rx_retry_pending, far_tx.request_open, far_tx.send_number, far_tx.next_number, far_tx.acked, far_tx.have_fresh, far_tx.pending.size());
+    if (far_tx.stalled(link_cycle)) begin
+      if (model.trace) $display("cycle %0d: far end goes back to flit %0d", link_cycle, far_tx.acked + 1);
+      far_tx.go_back(link_cycle);
+    end
     if ((traffic_on && far_tx.flit_budget != 0) || far_tx.has_replay()) begin
       if (traffic_on && far_tx.flit_budget > 0) far_tx.flit_budget--;
       send_flit(far_tx.next_flit(traffic_on));
-    end else if ((unacknowledged || far_rx_wait) && link_cycle - last_flit_cycle > 96) begin
+    end else if (far_rx_wait && link_cycle - last_flit_cycle > 96) begin
       send_flit(far_tx.next_flit(0));
     end else if (far_rx_retry_pending) begin
       send_flit(far_tx.next_flit(0));
@@ -277,7 +281,7 @@
         far_rx_timer = link_cycle;
         far_rx_errors++;
       end
-      far_tx.reverse(r.ack, r.retry, r.retry_id);
+      far_tx.reverse(r.ack, r.retry, r.retry_id, link_cycle);
     end
     if (far_rx_wait && link_cycle - far_rx_timer > far_rx_timeout) begin
       far_rx_retry_pending = 1;

@@ -312,8 +312,9 @@ package rxl_tb_pkg;
     // error event at the failing sector, at the pins in cycle t
     function void error_event(longint t, int cause);
       longint t_event = t + 3;
-      if (trace) $display("model: error event cause %0d at sector in cycle %0d, flit %0d, expected %0d, retry %0d", cause, t, flit_number, expected, retry_number + 1);
-      retry_number = (retry_number + 1) % 16;
+      // in replay wait the request is repeated under the same number
+      if (!replay_wait) retry_number = (retry_number + 1) % 16;
+      if (trace) $display("model: error event cause %0d at sector in cycle %0d, flit %0d, expected %0d, retry %0d", cause, t, flit_number, expected, retry_number);
       retry_pulse_at[t_event + 1] = 1;
       retry_id_at[t_event + 1] = retry_number;
       wait_at[t_event + 1] = 1;
@@ -540,6 +541,10 @@ package rxl_tb_pkg;
     bit          request_seen;
     bit          request_open;
     int          replays;
+    int          go_backs;
+    int          early_acks;
+    int          stall_limit;
+    longint      stall_anchor;
 
     // traffic settings
     int          message_percent;
@@ -582,6 +587,9 @@ package rxl_tb_pkg;
       overspend_left = 0;
       sector_mask = 8'hFF;
       flit_budget = -1;
+      stall_limit = 256;
+      go_backs = 0;
+      early_acks = 0;
       for (int s = 0; s < STREAMS; s++) stream_used[s] = 0;
     endfunction
 
@@ -614,6 +622,7 @@ package rxl_tb_pkg;
       request_seen = 0;
       request_open = 0;
       replays = 0;
+      stall_anchor = 0;
       overspend_left = 0;
     endfunction
 
@@ -646,30 +655,59 @@ package rxl_tb_pkg;
       return acked + ((on_wire - acked) % SEQUENCE_MODULO + SEQUENCE_MODULO) % SEQUENCE_MODULO;
     endfunction
 
-    function void release_to(int number);
+    function void invalidate_contexts();
+      for (int s = 0; s < STREAMS; s++) context_valid[s] = 0;
+    endfunction
+
+    function void release_to(int number, longint cycle);
       while (buffer.size() > 0 && buffer[0].sequence_number <= number) begin
         for (int s = 0; s < 8; s++) credit_of.delete(buffer[0].sequence_number * 8 + s);
         void'(buffer.pop_front());
       end
-      if (number > acked) acked = number;
+      if (number <= acked) return;
+      acked = number;
+      stall_anchor = cycle;
+      // the receiver committed these flits as first sent, ahead of the replay now going out
+      if (send_number <= number) begin
+        send_number = number + 1;
+        invalidate_contexts();
+        early_acks++;
+      end
     endfunction
 
-    // acknowledgement and retry request from this port's transmitter
-    function void reverse(int ack_wire, bit retry, int retry_id);
+    // acknowledgement stalled with flits outstanding
+    function bit stalled(longint cycle);
+      if (next_number == acked + 1) stall_anchor = cycle;
+      return cycle - stall_anchor >= stall_limit;
+    endfunction
+
+    // a flit that vanished whole leaves the receiver nothing to detect, so resend from the oldest
+    function void go_back(longint cycle);
+      send_number = acked + 1;
+      invalidate_contexts();
+      stall_anchor = cycle;
+      go_backs++;
+    endfunction
+
+    // acknowledgement and retry request from this port's transmitter; a request also restarts
+    // the stall timer, so that a fresh replay is not sent twice over
+    function void reverse(int ack_wire, bit retry, int retry_id, longint cycle);
       int number = unwrap(ack_wire);
       message_t replayed[$];
       if (number >= next_number) begin
         fail($sformatf("acknowledgement %0d beyond the last flit sent", ack_wire));
         return;
       end
-      release_to(number);
+      release_to(number, cycle);
       if (!retry) return;
       replays++;
+      stall_anchor = cycle;
       // a request always gets a flit, even when nothing is left to replay
       request_open = 1;
       if (request_seen && retry_id == last_request) begin
-        // a repeated request: the buffered layout still matches the receiver's contexts
+        // a repeated request resends the buffered flits unchanged
         send_number = acked + 1;
+        invalidate_contexts();
         return;
       end
       foreach (buffer[i]) begin
@@ -691,7 +729,7 @@ package rxl_tb_pkg;
       buffer.delete();
       next_number = acked + 1;
       send_number = acked + 1;
-      for (int s = 0; s < STREAMS; s++) context_valid[s] = 0;
+      invalidate_contexts();
       echo = retry_id;
       last_request = retry_id;
       request_seen = 1;

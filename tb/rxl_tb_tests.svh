@@ -128,6 +128,8 @@
     if (latency_count > 0) $display("FIGURE first_message_latency_cycles %0d", latency_worst);
     $display("flits sent %0d, messages delivered %0d, error events %0d, timeout repeats %0d, far-end errors %0d",
              flits_sent, delivered_total, model.events, repeats_seen, far_rx_errors);
+    $display("far end: %0d go-backs on a stalled acknowledgement, %0d acknowledgements ahead of its replay",
+             far_tx.go_backs, far_tx.early_acks);
     if (errors > 0) begin
       $display("BENCH FAIL: %0d errors", errors);
     end else begin
@@ -502,6 +504,43 @@
       if (model.counter[COUNT_CRC] < base + 2) fail("the repeated replay case did not happen as planned");
     end
     check_link_registers("after repeated replays");
+
+    // a bad CRC on the accepted replay flit in replay wait repeats the request under the
+    // same number, the far end resends the flit unchanged and the link recovers
+    for (int i = 0; i < 4; i++) begin
+      int first_id = (tx_retry_id + 1) % 16;
+      int faults = (i % 2) ? 2 : 1;
+      int pulses = 0;
+      int crc_before = model.counter[COUNT_CRC];
+      longint start = link_cycle;
+      base = far_tx.replays;
+      for (int k = 1; k <= faults; k++) begin
+        a.replay_count = base + k;
+        a.offset = 0;
+        a.kind = FAULT_FLIP_LAST;
+        armed.push_back(a);
+      end
+      fault_next = FAULT_FLIP_LAST;
+      traffic_on = 1;
+      while (link_cycle - start < 5000 && (link_cycle - start < 300 || !drained())) begin
+        @(negedge clk_link);
+        if (link_cycle - start == 300) traffic_on = 0;
+        if (tx_retry_req === 1'b1) begin
+          pulses++;
+          if (tx_retry_id !== 4'(first_id)) begin
+            fail($sformatf("retry request %0d of a bad replay flit has tx_retry_id %0d, %0d expected", pulses, tx_retry_id, first_id));
+          end
+        end
+      end
+      armed.delete();
+      drain("bad CRC on the replay flit");
+      if (pulses < faults + 1 || model.counter[COUNT_CRC] != crc_before + faults + 1) begin
+        fail($sformatf("bad replay flit case: %0d requests and %0d CRC errors, %0d of each expected", pulses,
+                       model.counter[COUNT_CRC] - crc_before, faults + 1));
+      end
+      if (tx_retry_id !== 4'(first_id)) fail($sformatf("tx_retry_id is %0d after the bad replay flits, %0d expected", tx_retry_id, first_id));
+    end
+    check_link_registers("after bad CRC on the replay flit");
 
   endtask
 
