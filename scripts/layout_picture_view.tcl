@@ -13,4 +13,5 @@ if {![info exists ::env(PICTURE_ROUTING)]} {
 }
 
 set picture_height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-save_image -resolution [expr {$picture_height / 800.0}] $::env(PICTURE_PNG)
+set picture_pixels [expr {[info exists ::env(PICTURE_PIXELS)] ? $::env(PICTURE_PIXELS) : 800}]
+save_image -resolution [expr {$picture_height / double($picture_pixels)}] $::env(PICTURE_PNG)

@@ -1,0 +1,21 @@
+====
+Runs
+====
+
+Every run that reached placement, at SS with 5% OCV and the specification's uncertainties, ideal
+clocks. Cells are the synthesised netlist's (macros and clock gates included); area is the placed
+design's cell and macro area. Routing and DRC have not been run yet, so overflow and DRC count are
+empty. Records: trial synthesis, trial placement.
+
+====== ======== ========= ========== ========== ========== ========== =========== ========= ===========
+run    commit   stage     WNS link   TNS link   WNS fabric hold       overflow    DRC       area um2
+                          ps         ps         ps         ps (ideal) (global pl.)          (cells)
+====== ======== ========= ========== ========== ========== ========== =========== ========= ===========
+P1     e201a32  detailed  -594.4     -554,388   161.5      39.6       not kept    not run   not kept
+P2     7a8fb62  detailed  -21.1      -244.8     204.0      26.7       0.0999      not run   13,113
+P3     f84f3eb  detailed  1.2        0          267.2      25.0       0.0496      not run   12,836
+====== ======== ========= ========== ========== ========== ========== =========== ========= ===========
+
+P1 ran with four channels and the queue manager's first version (51,305 cells); P2 and P3 with three
+channels (46,457 and 46,566 cells). P1's commit is the queue's first commit; the working tree then held
+part of the later queue rework, so P1 does not rebuild exactly from it.
