@@ -19,3 +19,7 @@ P3     f84f3eb  detailed  1.2        0          267.2      25.0       0.0496    
 P1 ran with four channels and the queue manager's first version (51,305 cells); P2 and P3 with three
 channels (46,457 and 46,566 cells). P1's commit is the queue's first commit; the working tree then held
 part of the later queue rework, so P1 does not rebuild exactly from it.
+
+A run of ``.ci/run`` from a clean clone of commit 354322a, with an empty HOME, took 14 minutes 23
+seconds and gave P3's placement figures to the last digit (clk_link +1.2 ps, clk_fabric +267.2 ps,
+hold +25.0 ps, densest window 63.0%).
