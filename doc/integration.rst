@@ -21,6 +21,93 @@ full, and the bridge's credits start at ``BRIDGE_CREDITS``. The receiver raises 
 has loaded its configuration, 12 to 16 ``clk_link`` cycles after the reset with the fabric clock
 running and out of reset, and the link layer must not start the far transmitter before that.
 
+Clock and reset crossings
+=========================
+
+The two clock domains meet only between the register port (``u_register_port``, on ``clk_fabric``)
+and its link-side half (``u_register_link``, on ``clk_link``). Each signal of the configuration and
+read handshakes, and the link's ready state, enters the other domain through a two-flip-flop
+synchroniser of its own. The configuration, the read address and the read data cross as held data.
+Each is written with or before the handshake signal that announces it, stays unchanged until the other
+side has answered, and is sampled only under an enable or a clock gate driven from a synchroniser's
+output. ``rst_link_n`` is the only asynchronous input. ``ahb_hresetn`` is timed against ``clk_fabric``
+and resets the fabric domain alone, so it does not cross.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 22 22 32
+
+   * - crossing
+     - kind
+     - source
+     - destination
+     - reason
+   * - configuration request
+     - synchroniser
+     - ``u_register_link.config_request``
+     - ``u_sync_config_request``
+     - A level of the four-phase configuration handshake, held high until the acknowledgement arrives.
+   * - read acknowledgement
+     - synchroniser
+     - ``u_register_link.read_acknowledge``
+     - ``u_sync_read_acknowledge``
+     - A level of the four-phase read handshake, held high until the link sees the request fall.
+   * - link ready
+     - synchroniser
+     - ``u_register_link.link_ready``
+     - ``u_sync_link_ready``
+     - A slow level, low from the link reset until the configuration is loaded. The register port
+       answers link-domain accesses with ERROR while it is low.
+   * - configuration acknowledgement
+     - synchroniser
+     - ``u_register_port.config_acknowledge``
+     - ``u_sync_config_acknowledge``
+     - Follows the synchronised request and stays high until the request falls.
+   * - read request
+     - synchroniser
+     - ``u_register_port.read_request``
+     - ``u_sync_read_request``
+     - Raised only while the synchronised acknowledgement is low, and held until it rises.
+   * - configuration (24 + 16 x ``NUM_CHANNELS`` bits)
+     - qualified
+     - ``u_register_port.hold_*``
+     - ``u_register_link.cfg_*``
+     - Written only on the ``clk_fabric`` edge that raises the acknowledgement, and unchanged while it is
+       high. Loaded once through ``u_register_link.u_config_gate``, which the acknowledgement out of
+       ``u_sync_config_acknowledge`` enables.
+   * - read address (6 bits)
+     - qualified
+     - ``u_register_port.read_address``
+     - ``u_register_link.fetch_address``
+     - Written with the read request and unchanged until the read ends. Taken in the first cycle in
+       which the request out of ``u_sync_read_request`` is high.
+   * - read data (32 bits)
+     - qualified
+     - ``u_register_link.read_data``
+     - ``u_register_port.ahb_hrdata``
+     - Written on the ``clk_link`` edge that raises the acknowledgement, and unchanged until the request
+       falls. Taken only while the outputs of ``u_sync_read_acknowledge`` and ``u_sync_link_ready`` are
+       both high.
+   * - link reset
+     - reset
+     - ``rst_link_n``
+     - ``u_link_reset_sync``
+     - Clears both stages asynchronously and reaches nothing else. The release follows the second
+       ``clk_link`` edge at which ``rst_link_n`` is high. ``test_mode`` holds the output inactive.
+
+The constraints bound every path between the two clocks to 800 ps of data-path delay, with no hold
+check. At the earliest, held data is sampled two destination cycles after the first stage of its
+synchroniser has caught the announcing level. That is at least 1.6 ns after the source edge into
+``clk_link`` and 4 ns into ``clk_fabric``, well beyond the 800 ps bound. The synchroniser flops are
+scan flops in the chains of their own domain, and no chain ends on a synchroniser stage, so that in
+functional use each first stage feeds only its second stage.
+
+The sign-off's crossings check verifies the structure of every crossing above in ``func``. On a
+netlist with stitched chains it takes ``shift`` as pure shifting and does not search it. The check
+does not judge the stability of the held data or the handshakes under reset. Those are covered by the
+testbench, which applies each reset in every cycle of both transfers. RTL simulation never shows a
+first stage that resolves a cycle late, so that case is not tested.
+
 Configuration
 =============
 
