@@ -1,0 +1,100 @@
+FLOW_DIR ?= build/flow
+FLOW_VT ?= $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' flow/config.mk)
+OPENROAD ?= openroad
+MEASURE_DIR ?= build/measure
+MEASURE_THREADS ?= 4
+
+# database and parasitics; estimated parasitics serve only a database before routing
+MEASURE_DB ?= $(FLOW_DIR)/final.odb
+MEASURE_PARASITICS ?= spef
+MEASURE_SPEF_SLOW ?= $(FLOW_DIR)/final_slow.spef
+MEASURE_SPEF_FAST ?= $(FLOW_DIR)/final_fast.spef
+MEASURE_FLOORPLAN_DB ?= $(FLOW_DIR)/2_2_scan_swap.odb
+
+# limits in ps and percent
+MEASURE_INSERTION_LIMIT ?= 350
+MEASURE_SKEW_LIMIT ?= 80
+MEASURE_PORT_WINDOW ?= 30
+MEASURE_HOLD_LIMIT ?= 10
+MEASURE_SLVT_LIMIT ?= 25
+MEASURE_HOLD_PATTERN ?= hold*
+
+MEASURE_SETTINGS = FLOW_VT='$(FLOW_VT)' MEASURE_THREADS=$(MEASURE_THREADS) MEASURE_PARASITICS=$(MEASURE_PARASITICS) \
+  MEASURE_SPEF_SLOW=$(MEASURE_SPEF_SLOW) MEASURE_SPEF_FAST=$(MEASURE_SPEF_FAST) MEASURE_FLOORPLAN_DB=$(MEASURE_FLOORPLAN_DB) \
+  MEASURE_INSERTION_LIMIT=$(MEASURE_INSERTION_LIMIT) MEASURE_SKEW_LIMIT=$(MEASURE_SKEW_LIMIT) \
+  MEASURE_PORT_WINDOW=$(MEASURE_PORT_WINDOW) MEASURE_HOLD_LIMIT=$(MEASURE_HOLD_LIMIT) \
+  MEASURE_SLVT_LIMIT=$(MEASURE_SLVT_LIMIT) MEASURE_HOLD_PATTERN='$(MEASURE_HOLD_PATTERN)'
+measure_openroad = $(OPENROAD) -no_init -exit -threads $(MEASURE_THREADS)
+
+# A report passes only if the script exits 0 and prints its closing line, so a crash or a
+# missing file fails. Arguments: database, output folder, settings that override the above.
+measure_clock = mkdir -p $(2) && $(MEASURE_SETTINGS) MEASURE_DB=$(1) MEASURE_TABLE=$(2)/clock_table.txt $(3) \
+  $(measure_openroad) scripts/measure/clock_report.tcl > $(2)/clock_report.log 2>&1; status=$$?; \
+  grep -E '^(PASS|FAIL|INFO) ' $(2)/clock_report.log; \
+  grep -q '^clock_report: all items pass' $(2)/clock_report.log || status=1; \
+  grep -q -E '^(clock_report: |FAIL cannot_run)' $(2)/clock_report.log || \
+    { tail -5 $(2)/clock_report.log; echo "FAIL clock_report stopped, see $(2)/clock_report.log"; }; \
+  exit $$status
+
+# Pin sides come from the floorplan checker run on the same database. Its other items are
+# meant for a placed database (a routed one fails routing_layers), so only pin_sides is taken.
+measure_layout = mkdir -p $(2) && $(MEASURE_SETTINGS) MEASURE_DB=$(1) $(3) \
+  $(measure_openroad) scripts/measure/layout_report.tcl > $(2)/layout_report.log 2>&1; status=$$?; \
+  grep -E '^(PASS|FAIL|INFO) ' $(2)/layout_report.log; \
+  grep -q '^layout_report: all items pass' $(2)/layout_report.log || status=1; \
+  grep -q -E '^(layout_report: |FAIL cannot_run)' $(2)/layout_report.log || \
+    { tail -5 $(2)/layout_report.log; echo "FAIL layout_report stopped, see $(2)/layout_report.log"; }; \
+  CHECK_PLACED_DB=$(1) CHECK_FLOORPLAN_DB=$(MEASURE_FLOORPLAN_DB) \
+    $(measure_openroad) scripts/check_floorplan.tcl > $(2)/check_floorplan.txt 2>&1; \
+  pins=$$(grep -E '^(PASS|FAIL) +pin_sides ' $(2)/check_floorplan.txt); \
+  test -n "$$pins" || pins="FAIL pin_sides              check_floorplan.tcl printed no pin_sides item, see $(2)/check_floorplan.txt"; \
+  echo "$$pins; on $(notdir $(1))"; \
+  case "$$pins" in PASS*) ;; *) status=1 ;; esac; \
+  exit $$status
+
+.PHONY: measure clock-report layout-report measure-faults measure-faults-clock measure-faults-layout
+measure: clock-report layout-report
+
+clock-report:
+	@$(call measure_clock,$(MEASURE_DB),$(MEASURE_DIR))
+
+layout-report:
+	@$(call measure_layout,$(MEASURE_DB),$(MEASURE_DIR))
+
+# Each check must fail on a bad input: lowered limits, a planted database, or a missing
+# file. A fault is named with the items that must fail on it.
+MEASURE_FAULT_DIR := $(MEASURE_DIR)/faults
+MEASURE_PLACED_DB ?= $(FLOW_DIR)/3_4_detail_place.odb
+MEASURE_LAYOUT_FAULTS := slvt_swap:slvt_share hold_planted:hold_buffers pin_moved:pin_sides
+
+# runs a report that must fail, then looks for each item's FAIL line
+measure_expect = if ( $(1) ) > $(2).txt 2>&1; then cat $(2).txt; echo "$(notdir $(2)): the report passed"; exit 1; fi; \
+  for item in $(3); do \
+    grep -E "^FAIL $$item " $(2).txt || { cat $(2).txt; echo "$(notdir $(2)): $$item did not fail"; exit 1; }; \
+  done
+
+measure_plant = FAULT=$(1) FAULT_INPUT_DB=$(2) FAULT_OUTPUT_DB=$(MEASURE_FAULT_DIR)/$(1).odb \
+  $(measure_openroad) scripts/measure/plant_fault.tcl > $(MEASURE_FAULT_DIR)/$(1).log 2>&1 || \
+  { tail -5 $(MEASURE_FAULT_DIR)/$(1).log; echo "fault $(1) could not be planted"; exit 1; }
+
+measure-faults: measure-faults-clock measure-faults-layout
+	@echo "measurement scripts failed each fault as expected"
+
+measure-faults-clock:
+	@mkdir -p $(MEASURE_FAULT_DIR)
+	@$(call measure_expect,$(call measure_clock,$(MEASURE_DB),$(MEASURE_FAULT_DIR)/limits,\
+	  MEASURE_INSERTION_LIMIT=1 MEASURE_SKEW_LIMIT=0 MEASURE_PORT_WINDOW=0),$(MEASURE_FAULT_DIR)/limits,\
+	  clk_link_insertion clk_link_skew clk_fabric_insertion clk_fabric_skew port_registers)
+	@$(call measure_plant,sram_unclocked,$(MEASURE_PLACED_DB))
+	@$(call measure_expect,$(call measure_clock,$(MEASURE_FAULT_DIR)/sram_unclocked.odb,$(MEASURE_FAULT_DIR)/sram_unclocked,\
+	  MEASURE_PARASITICS=estimated),$(MEASURE_FAULT_DIR)/sram_unclocked,clk_link_tree sram_clocks)
+	@$(call measure_expect,$(call measure_clock,$(MEASURE_DB),$(MEASURE_FAULT_DIR)/no_spef,\
+	  MEASURE_PARASITICS=spef MEASURE_SPEF_FAST=$(MEASURE_FAULT_DIR)/missing.spef),$(MEASURE_FAULT_DIR)/no_spef,cannot_run)
+
+measure-faults-layout:
+	@mkdir -p $(MEASURE_FAULT_DIR)
+	@for case in $(MEASURE_LAYOUT_FAULTS); do \
+	  fault=$${case%%:*}; item=$${case##*:}; \
+	  $(call measure_plant,$$fault,$(MEASURE_DB)); \
+	  $(call measure_expect,$(call measure_layout,$(MEASURE_FAULT_DIR)/$$fault.odb,$(MEASURE_FAULT_DIR)/$$fault),$(MEASURE_FAULT_DIR)/$$fault,$$item); \
+	done

@@ -1,0 +1,305 @@
+source flow/settings.tcl
+source scripts/measure/report_item.tcl
+set platform $::env(FLOW_HOME)/platforms/asap7
+set database $::env(MEASURE_DB)
+set parasitics $::env(MEASURE_PARASITICS)
+set corners {slow SS fast FF}
+set_thread_count $::env(MEASURE_THREADS)
+
+# inputs
+if {![file exists $database]} { give_up "no database $database" }
+if {$parasitics eq "spef"} {
+  foreach {corner tag} $corners {
+    set spef($corner) $::env(MEASURE_SPEF_[string toupper $corner])
+    if {![file exists $spef($corner)]} {
+      give_up "no parasitics $spef($corner) for the $corner corner; set MEASURE_PARASITICS=estimated to time a database before routing"
+    }
+  }
+  set measured_on "[file tail $database] with [join [lmap {corner tag} $corners {file tail $spef($corner)}] { and }]"
+} elseif {$parasitics eq "estimated"} {
+  set measured_on "[file tail $database] with parasitics estimated from placement"
+} else {
+  give_up "MEASURE_PARASITICS is '$parasitics', not spef or estimated"
+}
+puts "clock_report: database $database"
+puts "clock_report: parasitics [expr {$parasitics eq "spef" ? [join [lmap {corner tag} $corners {set spef($corner)}] {, }] : "estimated from placement, not extracted"}]"
+
+# libraries by corner
+# The kit's RVT fast library has arcs that its slow one lacks (STA-1111), and the SRAM has one
+# typical view, read for both corners (STA-1140). Both warnings are expected here.
+source $platform/liberty_suppressions.tcl
+suppress_message STA 1111
+suppress_message STA 1140
+define_corners {*}[dict keys $corners]
+foreach {corner tag} $corners {
+  foreach vt $::env(FLOW_VT) {
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+  }
+  read_liberty -corner $corner $platform/lib/NLDM/$macro_master.lib
+}
+
+# design, constraints, parasitics
+read_db $database
+set ::clock_tree_built 1
+read_sdc constraints/dalesman_rxl.sdc
+if {$parasitics eq "spef"} {
+  foreach {corner tag} $corners {
+    read_spef -corner $corner $spef($corner)
+  }
+} else {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      give_up "$database is routed, so its parasitics must be read from SPEF, not estimated"
+    }
+  }
+  source $platform/setRC.tcl
+  if {[info exists clock_wire_layer]} {
+    set_wire_rc -clock -layer $clock_wire_layer
+    append measured_on ", clock wires as $clock_wire_layer"
+  }
+  estimate_parasitics -placement
+}
+sta::worst_slack_cmd max
+
+# clock tree: each clock propagated and buffered from its port, with no sink on the port net
+set block [ord::get_db_block]
+set clocks {clk_link clk_fabric}
+foreach clock $clocks {
+  set net [[$block findBTerm $clock] getNet]
+  set buffers 0
+  set direct 0
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue next]
+    foreach iterm [$next getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|HB)} $master]} {
+        incr buffers
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+        }
+      } elseif {$next eq $net} {
+        incr direct
+      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set gated [[$inst findITerm GCLK] getNet]
+        if {$gated ne "NULL"} { lappend queue $gated }
+      }
+    }
+  }
+  set propagated [[sta::find_clock $clock] is_propagated]
+  item [expr {$propagated && $buffers > 0 && $direct == 0}] ${clock}_tree \
+    "[expr {$propagated ? "propagated" : "ideal"}], $buffers buffers and inverters, $direct sinks on the port net"
+}
+
+# late clock arrival of each sink at each corner, in ps from the clock edge
+proc arrivals {pin} {
+  set found {}
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner clock]} continue
+    set time [expr {1e12 * ([$path arrival] - [[sta::find_clock $clock] time rise])}]
+    if {![dict exists $found $clock $corner] || $time > [dict get $found $clock $corner]} {
+      dict set found $clock $corner $time
+    }
+  }
+  $paths finish
+  return $found
+}
+
+# flops by clock; the timer counts the SRAMs among the registers
+set flops {}
+set clock_of {}
+set arrival {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[get_property [$pin instance] ref_name] eq $macro_master} continue
+  set found [arrivals $pin]
+  if {[dict size $found] != 1} {
+    dict lappend flops unclocked [get_full_name $pin]
+    continue
+  }
+  set clock [lindex [dict keys $found] 0]
+  set name [get_full_name $pin]
+  dict lappend flops $clock $name
+  dict set clock_of $name $clock
+  dict set arrival $name [dict get $found $clock]
+}
+
+# SRAM clock pins
+set macros [get_cells -filter "ref_name == $macro_master"]
+set sram_pins {}
+set unclocked {}
+foreach macro $macros {
+  foreach port {rclk wclk} {
+    set name [get_full_name $macro]/$port
+    set found [arrivals [get_pins $name]]
+    if {![dict exists $found clk_link]} {
+      lappend unclocked $name
+      continue
+    }
+    lappend sram_pins $name
+    dict set arrival $name [dict get $found clk_link]
+  }
+}
+set expected [expr {2 * [llength $macros]}]
+item [expr {![llength $unclocked] && [llength $sram_pins] == $expected && $expected > 0}] sram_clocks \
+  [expr {[llength $unclocked] ? "[llength $unclocked] of $expected not clocked by clk_link, first [lindex $unclocked 0]" : "[llength $sram_pins] of $expected clocked by clk_link"}]
+item [expr {![dict exists $flops unclocked]}] flop_clocks \
+  [expr {[dict exists $flops unclocked] ? "[llength [dict get $flops unclocked]] flops with no single clock, first [lindex [dict get $flops unclocked] 0]" : "[join [lmap clock $clocks {format "%d on %s" [llength [dict get $flops $clock]] $clock}] {, }]"}]
+
+proc spread {pins corner} {
+  global arrival
+  set times [lmap pin $pins { dict get $arrival $pin $corner }]
+  set low [tcl::mathfunc::min {*}$times]
+  set high [tcl::mathfunc::max {*}$times]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  return [list $low $mean $high]
+}
+
+proc latest {pins corner} {
+  global arrival
+  set worst ""
+  set time -1e9
+  foreach pin $pins {
+    if {[dict get $arrival $pin $corner] > $time} {
+      set time [dict get $arrival $pin $corner]
+      set worst $pin
+    }
+  }
+  return [list $time $worst]
+}
+
+# insertion and skew at slow, fast for reference
+set insertion_limit $::env(MEASURE_INSERTION_LIMIT)
+set skew_limit $::env(MEASURE_SKEW_LIMIT)
+foreach clock $clocks {
+  set sinks [dict get $flops $clock]
+  if {$clock eq "clk_link"} { set sinks [concat $sinks $sram_pins] }
+  lassign [latest $sinks slow] slow_insertion worst
+  lassign [latest $sinks fast] fast_insertion
+  item [expr {$slow_insertion <= $insertion_limit}] ${clock}_insertion \
+    [format "%.1f ps at slow to %s, limit %g ps; %.1f ps at fast" $slow_insertion $worst $insertion_limit $fast_insertion]
+  lassign [spread [dict get $flops $clock] slow] low mean high
+  lassign [spread [dict get $flops $clock] fast] fast_low fast_mean fast_high
+  item [expr {$high - $low <= $skew_limit}] ${clock}_skew \
+    [format "%.1f ps at slow over %d flops (%.1f to %.1f ps), limit %g ps; %.1f ps at fast" \
+    [expr {$high - $low}] [llength [dict get $flops $clock]] $low $high $skew_limit [expr {$fast_high - $fast_low}]]
+}
+
+# port registers: flops whose D is fed from a port with a budget, or whose output reaches one,
+# through logic only
+set budget_inputs [get_ports -quiet -filter "direction == input" {phy_* br_* ahb_*}]
+set budget_outputs [get_ports -quiet -filter "direction == output" {br_* tx_* ahb_*}]
+set port_registers {}
+foreach pin [get_fanout -from $budget_inputs -endpoints_only -flat] {
+  if {[get_property $pin lib_pin_name] ne "D"} continue
+  set clock_pin [get_full_name [$pin instance]]/CLK
+  if {[dict exists $clock_of $clock_pin]} { dict set port_registers $clock_pin 1 }
+}
+foreach pin [get_fanin -to $budget_outputs -startpoints_only -flat] {
+  set name [get_full_name $pin]
+  if {[dict exists $clock_of $name]} { dict set port_registers $name 1 }
+}
+set window $::env(MEASURE_PORT_WINDOW)
+set outside 0
+set worst_offset -1
+foreach {corner tag} $corners {
+  foreach clock $clocks {
+    set clock_mean($clock,$corner) [lindex [spread [dict get $flops $clock] $corner] 1]
+  }
+}
+foreach pin [dict keys $port_registers] {
+  set clock [dict get $clock_of $pin]
+  set beyond 0
+  foreach {corner tag} $corners {
+    set offset [expr {[dict get $arrival $pin $corner] - $clock_mean($clock,$corner)}]
+    if {abs($offset) > $window} { set beyond 1 }
+    if {abs($offset) > $worst_offset} {
+      set worst_offset [expr {abs($offset)}]
+      set worst [format "%+.1f ps at %s (%s)" $offset $corner $pin]
+    }
+  }
+  incr outside $beyond
+}
+if {![dict size $port_registers]} {
+  item 0 port_registers "no register found on a port with a budget"
+} else {
+  item [expr {$outside == 0}] port_registers [format "%d of %d beyond %g ps of their clock's mean, worst %s" \
+    $outside [dict size $port_registers] $window $worst]
+}
+
+# SRAM clock table
+set table [open $::env(MEASURE_TABLE) w]
+puts $table "SRAM clock table: late clock arrival in ps from the clock edge, derates applied"
+puts $table "database $database"
+puts $table "parasitics [expr {$parasitics eq "spef" ? [join [lmap {corner tag} $corners {set spef($corner)}] {, }] : "estimated from placement"}]"
+puts $table "input flops drive the pin's own inputs; output flops capture rdata_out; lead is the input flops' mean minus the pin"
+puts $table ""
+puts $table [format "%-58s %-6s %8s | %5s %8s %8s %8s %7s | %5s %8s %8s %8s" \
+  "SRAM clock pin" corner pin flops min mean max lead flops min mean max]
+set lead_low 1e9
+set lead_high -1e9
+set library_cell [lindex [get_lib_cells */$macro_master] 0]
+set clocked_by {}
+foreach arc_set [$library_cell timing_arc_sets] {
+  if {[string match -nocase setup* [$arc_set role]]} {
+    dict set clocked_by [[$arc_set to] name] [[$arc_set from] name]
+  }
+}
+foreach pin $sram_pins {
+  set macro [file dirname $pin]
+  set port [file tail $pin]
+  set inputs {}
+  dict for {data clock} $clocked_by {
+    if {$clock eq $port} { lappend inputs [get_pins $macro/$data] }
+  }
+  set drivers {}
+  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+    set name [get_full_name $start]
+    if {[dict exists $clock_of $name]} { lappend drivers $name }
+  }
+  set loads {}
+  if {$port eq "rclk"} {
+    foreach end [get_fanout -from [get_pins $macro/rdata_out*] -endpoints_only -flat] {
+      set name [get_full_name [$end instance]]/CLK
+      if {[dict exists $clock_of $name]} { lappend loads $name }
+    }
+    set loads [lsort -unique $loads]
+  }
+  foreach {corner tag} $corners {
+    set time [dict get $arrival $pin $corner]
+    set row [format "%-58s %-6s %8.1f |" $pin $corner $time]
+    if {[llength $drivers]} {
+      lassign [spread $drivers $corner] low mean high
+      append row [format " %5d %8.1f %8.1f %8.1f %7.1f |" [llength $drivers] $low $mean $high [expr {$mean - $time}]]
+      if {$corner eq "slow"} {
+        set lead_low [expr {min($lead_low, $mean - $time)}]
+        set lead_high [expr {max($lead_high, $mean - $time)}]
+      }
+    } else {
+      append row [format " %5d %8s %8s %8s %7s |" 0 - - - -]
+    }
+    if {[llength $loads]} {
+      lassign [spread $loads $corner] low mean high
+      append row [format " %5d %8.1f %8.1f %8.1f" [llength $loads] $low $mean $high]
+    } elseif {$port eq "rclk"} {
+      append row [format " %5d %8s %8s %8s" 0 - - -]
+    }
+    puts $table $row
+  }
+}
+close $table
+if {$lead_low <= $lead_high} {
+  note sram_lead [format "%.1f to %.1f ps at slow (positive where the SRAM clock pin is the earlier), in %s" \
+    $lead_low $lead_high $::env(MEASURE_TABLE)]
+} else {
+  note sram_lead "no SRAM clock pin has a driving flop, in $::env(MEASURE_TABLE)"
+}
+
+finish clock_report
