@@ -4,7 +4,7 @@ OPENROAD ?= openroad
 MEASURE_DIR ?= build/measure
 MEASURE_THREADS ?= 4
 
-# database and parasitics; estimated parasitics serve only a database before routing
+# database and parasitics, which may be estimated only before routing
 MEASURE_DB ?= $(FLOW_DIR)/final.odb
 MEASURE_PARASITICS ?= spef
 MEASURE_SPEF_SLOW ?= $(FLOW_DIR)/final_slow.spef
@@ -17,7 +17,7 @@ MEASURE_SKEW_LIMIT ?= 80
 MEASURE_PORT_WINDOW ?= 30
 MEASURE_HOLD_LIMIT ?= 10
 MEASURE_SLVT_LIMIT ?= 25
-MEASURE_HOLD_PATTERN ?= hold*
+MEASURE_HOLD_PATTERN ?= hold[0-9]*
 
 MEASURE_SETTINGS = FLOW_VT='$(FLOW_VT)' MEASURE_THREADS=$(MEASURE_THREADS) MEASURE_PARASITICS=$(MEASURE_PARASITICS) \
   MEASURE_SPEF_SLOW=$(MEASURE_SPEF_SLOW) MEASURE_SPEF_FAST=$(MEASURE_SPEF_FAST) MEASURE_FLOORPLAN_DB=$(MEASURE_FLOORPLAN_DB) \
@@ -27,7 +27,8 @@ MEASURE_SETTINGS = FLOW_VT='$(FLOW_VT)' MEASURE_THREADS=$(MEASURE_THREADS) MEASU
 measure_openroad = $(OPENROAD) -no_init -exit -threads $(MEASURE_THREADS)
 
 # A report passes only if the script exits 0 and prints its closing line, so a crash or a
-# missing file fails. Arguments: database, output folder, settings that override the above.
+# missing file fails. The arguments are the database, the output folder and any settings that
+# override those above.
 measure_clock = mkdir -p $(2) && $(MEASURE_SETTINGS) MEASURE_DB=$(1) MEASURE_TABLE=$(2)/clock_table.txt $(3) \
   $(measure_openroad) scripts/measure/clock_report.tcl > $(2)/clock_report.log 2>&1; status=$$?; \
   grep -E '^(PASS|FAIL|INFO) ' $(2)/clock_report.log; \
@@ -61,8 +62,8 @@ clock-report:
 layout-report:
 	@$(call measure_layout,$(MEASURE_DB),$(MEASURE_DIR))
 
-# Each check must fail on a bad input: lowered limits, a planted database, or a missing
-# file. A fault is named with the items that must fail on it.
+# Each check must fail on a bad input, which is a lowered limit, a planted database or a missing
+# file. Every fault is listed with the items that must fail on it.
 MEASURE_FAULT_DIR := $(MEASURE_DIR)/faults
 MEASURE_PLACED_DB ?= $(FLOW_DIR)/3_4_detail_place.odb
 MEASURE_LAYOUT_FAULTS := slvt_swap:slvt_share hold_planted:hold_buffers pin_moved:pin_sides

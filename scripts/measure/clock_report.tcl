@@ -65,7 +65,8 @@ if {$parasitics eq "spef"} {
 }
 sta::worst_slack_cmd max
 
-# clock tree: each clock propagated and buffered from its port, with no sink on the port net
+# clock trees
+# Each clock must be propagated and buffered from its port, with no sink left on the port net.
 set block [ord::get_db_block]
 set clocks {clk_link clk_fabric}
 foreach clock $clocks {
@@ -113,7 +114,8 @@ proc arrivals {pin} {
   return $found
 }
 
-# flops by clock; the timer counts the SRAMs among the registers
+# flops by clock
+# The timer counts the SRAMs among the registers, so they are skipped here.
 set flops {}
 set clock_of {}
 set arrival {}
@@ -175,7 +177,7 @@ proc latest {pins corner} {
   return [list $time $worst]
 }
 
-# insertion and skew at slow, fast for reference
+# insertion and skew, judged at slow
 set insertion_limit $::env(MEASURE_INSERTION_LIMIT)
 set skew_limit $::env(MEASURE_SKEW_LIMIT)
 foreach clock $clocks {
@@ -192,8 +194,9 @@ foreach clock $clocks {
     [expr {$high - $low}] [llength [dict get $flops $clock]] $low $high $skew_limit [expr {$fast_high - $fast_low}]]
 }
 
-# port registers: flops whose D is fed from a port with a budget, or whose output reaches one,
-# through logic only
+# port registers
+# These are flops whose D is fed from a port with a budget, or whose output reaches one, through
+# logic only. The port groups are those of the functional constraints.
 set budget_inputs [get_ports -quiet -filter "direction == input" {phy_* br_* ahb_*}]
 set budget_outputs [get_ports -quiet -filter "direction == output" {br_* tx_* ahb_*}]
 set port_registers {}

@@ -40,7 +40,8 @@ set cell_area [dict get $totals cell_area]
 set cell_count [dict get $totals cell_count]
 if {$cell_count == 0 || [dict get $totals core_area] == 0} { give_up "$database holds no standard cells or no core" }
 
-# hold buffers, by the name that the hold repair gives them
+# hold buffers
+# The hold repair (repair_timing -hold) names each buffer that it inserts hold and a number.
 set hold_pattern $::env(MEASURE_HOLD_PATTERN)
 set hold_limit $::env(MEASURE_HOLD_LIMIT)
 set hold_count 0

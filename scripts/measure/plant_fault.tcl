@@ -31,7 +31,7 @@ switch $::env(FAULT) {
     }
     set count [expr {int(0.2 * $area / ([$master getWidth] * [$master getHeight])) + 1}]
     for {set index 0} {$index < $count} {incr index} {
-      odb::dbInst_create $block $master hold_planted_$index
+      odb::dbInst_create $block $master hold${index}_planted
     }
   }
   default { error "unknown fault $::env(FAULT)" }
