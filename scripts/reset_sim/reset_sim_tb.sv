@@ -103,8 +103,13 @@ module reset_sim_tb;
   // clocks, out of phase so that no edges coincide
   always #(LINK_PERIOD / 2) clk_link = !clk_link;
   initial begin
-    #(FABRIC_PERIOD / 2 + 130);
-    forever #(FABRIC_PERIOD / 2) clk_fabric = !clk_fabric;
+    #(FABRIC_PERIOD + 130);
+    forever begin
+      clk_fabric = 1'b1;
+      #(FABRIC_PERIOD / 2);
+      clk_fabric = 1'b0;
+      #(FABRIC_PERIOD / 2);
+    end
   end
 
   // watched outputs: control outputs fail when unknown, the others are only reported
@@ -205,7 +210,7 @@ module reset_sim_tb;
       bits = value(index);
       samples[index]++;
       for (int bit_index = 0; bit_index < width(index); bit_index++) begin
-        if ($isunknown(bits[bit_index])) begin
+        if (bits[bit_index] !== 1'b0 && bits[bit_index] !== 1'b1) begin
           if (unknown_samples[index] == 0) first_unknown[index] = $time;
           unknown_samples[index]++;
           break;
@@ -224,15 +229,15 @@ module reset_sim_tb;
     end
   end
 
-  // link reset: asynchronous, held for its minimum length, released between edges
+  // Both resets are asserted from time zero for exactly their minimum lengths. The link reset
+  // is released at a falling edge, after four rising ones; the bus reset just after the second
+  // rising edge of clk_fabric, as a register would release it.
   initial begin
-    repeat (LINK_RESET_CYCLES) @(posedge clk_link);
-    #(LINK_PERIOD / 4);
+    #(LINK_RESET_CYCLES * LINK_PERIOD);
     rst_link_n = 1'b1;
     link_checking = 1'b1;
   end
 
-  // bus reset: released in step with clk_fabric, like a register after the edge
   initial begin
     repeat (FABRIC_RESET_CYCLES) @(posedge clk_fabric);
     #50;
@@ -243,7 +248,7 @@ module reset_sim_tb;
   function automatic string shown(input int index);
     logic [639:0] bits;
     bits = value(index);
-    if (width(index) > 32) return $sformatf("%0d bits, %0s", width(index), $isunknown(bits) ? "some unknown" : "all known");
+    if (width(index) > 32) return $sformatf("%0d bits, %0s", width(index), (^bits === 1'bx) ? "some unknown" : "all known");
     shown = $sformatf("%0d'b", width(index));
     for (int bit_index = width(index) - 1; bit_index >= 0; bit_index--) shown = {shown, $sformatf("%b", bits[bit_index])};
   endfunction

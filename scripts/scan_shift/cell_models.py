@@ -204,6 +204,9 @@ def truth_table(expression, inputs):
                  for bits in itertools.product((0, 1), repeat=len(inputs)))
 
 
+# Each function becomes a user-defined primitive whose table lists every prime implicant of the
+# function and of its complement. An unknown input then makes the output unknown only where the
+# output really depends on it, as in the silicon, and not wherever an expression would.
 def prime_cubes(table, count):
     """Every maximal cube on which the function is constant, as (pattern, value)."""
     constant = {}
@@ -309,7 +312,6 @@ def model(cell, primitives, delay):
         edge = polarity(ff['clocked_on'], clock_pins[0]) if len(clock_pins) == 1 else None
         if edge is None:
             raise ValueError(f'{name}: clock {ff["clocked_on"]} is not modelled')
-        clock = 'clocked'
         lines.append(f'  wire clocked = {"~" if edge == "inverter" else ""}{clock_pins[0]};')
         lines.append('  wire next;')
         lines.append(table_instance(primitives, 'next', ff['next_state'], pins, 'next'))
@@ -376,6 +378,8 @@ def main():
     parser.add_argument('--netlist', required=True)
     parser.add_argument('--liberty', nargs='+', required=True)
     parser.add_argument('--macro', action='append', default=[])
+    # Flop outputs change this many ps after the clock edge, so that a flop further down the
+    # clock tree still samples the old value of its neighbour.
     parser.add_argument('--delay', default='10')
     parser.add_argument('--verilog', required=True)
     parser.add_argument('--summary', required=True)

@@ -4,6 +4,7 @@ import json
 import os
 import sys
 
+sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from netlist import Netlist, plain  # noqa: E402
 from netlist_edit import NetlistEdit, master_of_kind  # noqa: E402

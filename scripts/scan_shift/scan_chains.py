@@ -6,6 +6,7 @@ import os
 import re
 import sys
 
+sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from cell_models import Expression  # noqa: E402
 from netlist import Netlist, plain  # noqa: E402
@@ -139,7 +140,7 @@ class Tracer:
         nets = self.netlist.instances[name][1].get(pin)
         return nets[0] if nets else None
 
-    def trace(self, number, entry):
+    def trace(self, entry):
         """Walk a chain from its scan output back to its scan input."""
         errors = []
         netlist = self.netlist
@@ -241,7 +242,7 @@ def command_trace(arguments):
     chained = set()
     for number in sorted(chains):
         entry = chains[number]
-        result = tracer.trace(number, entry)
+        result = tracer.trace(entry)
         chained.update(result['flops'])
         length = len(entry['flops'])
         parity = expected_parity(netlist, tracer, entry['flops'])
@@ -254,7 +255,9 @@ def command_trace(arguments):
         if result['errors']:
             structure.append(f'chain {number} fail ' + '; '.join(result['errors']))
         else:
-            structure.append(f'chain {number} ok {length} flops, {result["inverters"]} inverters between them')
+            between = f'{result["inverters"]} inverters' if result['inverters'] else 'no inverter'
+            structure.append(f'chain {number} ok traced from {entry["scan_in"]} to {entry["scan_out"]}, '
+                             f'{between} between flops')
 
     # every scan flop belongs to a chain, and every scan port to a listed chain
     scan_flops = {name for name, (master, _) in netlist.instances.items()

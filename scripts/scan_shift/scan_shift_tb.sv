@@ -5,6 +5,7 @@ module scan_shift_tb;
   parameter int NUM_CHANNELS = 3;
   localparam int CHANNEL_ID_WIDTH = $clog2(NUM_CHANNELS);
   localparam int SCAN_PORTS = 20;
+  localparam int MAX_CHAINS = 64;
   localparam int MAX_SHIFTS = 4096;
   localparam int PERIOD = 10000;
   localparam int COMPARED = 128;
@@ -100,15 +101,15 @@ module scan_shift_tb;
 
   // chain table
   int chain_count;
-  int chain_number [SCAN_PORTS];
-  int chain_clock [SCAN_PORTS];
-  int chain_in [SCAN_PORTS];
-  int chain_out [SCAN_PORTS];
-  int chain_length [SCAN_PORTS];
-  int chain_parity [SCAN_PORTS];
-  int shifts [SCAN_PORTS];
-  logic pattern [SCAN_PORTS][MAX_SHIFTS];
-  logic observed [SCAN_PORTS][MAX_SHIFTS];
+  int chain_number [MAX_CHAINS];
+  int chain_clock [MAX_CHAINS];
+  int chain_in [MAX_CHAINS];
+  int chain_out [MAX_CHAINS];
+  int chain_length [MAX_CHAINS];
+  int chain_parity [MAX_CHAINS];
+  int shifts [MAX_CHAINS];
+  logic pattern [MAX_CHAINS][MAX_SHIFTS];
+  logic observed [MAX_CHAINS][MAX_SHIFTS];
   int result_file;
 
   task automatic read_chains(input string path);
@@ -124,7 +125,7 @@ module scan_shift_tb;
     while (!$feof(file)) begin
       fields = $fscanf(file, "%d %d %d %d %d %d\n", values[0], values[1], values[2], values[3], values[4], values[5]);
       if (fields <= 0) break;
-      if (fields != 6 || chain_count == SCAN_PORTS) begin
+      if (fields != 6 || chain_count == MAX_CHAINS) begin
         $display("scan_shift_tb: cannot read line %0d of %s", chain_count + 1, path);
         $finish(1);
       end
@@ -152,7 +153,7 @@ module scan_shift_tb;
   task automatic shift_domain(input int clock);
     int longest;
     int count;
-    logic [31:0] state [SCAN_PORTS];
+    logic [31:0] state [MAX_CHAINS];
     longest = 0;
     for (int chain = 0; chain < chain_count; chain++) begin
       if (chain_clock[chain] == clock && chain_length[chain] > longest) longest = chain_length[chain];
@@ -216,7 +217,7 @@ module scan_shift_tb;
     ones = 0;
     first = -1;
     for (int shift = length; shift < shifts[chain]; shift++) begin
-      if ($isunknown(observed[chain][shift])) unknown++;
+      if (observed[chain][shift] !== 1'b0 && observed[chain][shift] !== 1'b1) unknown++;
       if (observed[chain][shift] === 1'b1) ones++;
       if (observed[chain][shift] !== (pattern[chain][shift - length] ^ parity[0])) begin
         wrong++;
@@ -224,8 +225,8 @@ module scan_shift_tb;
       end
     end
     if (wrong == 0) begin
-      $fdisplay(result_file, "chain %0d ok %0d bits shifted through, %0d compared, inverting %0s",
-                chain_number[chain], shifts[chain], compared, parity ? "yes" : "no");
+      $fdisplay(result_file, "chain %0d ok %0d shifts, last %0d compared, output %0s",
+                chain_number[chain], shifts[chain], compared, parity ? "inverted" : "not inverted");
       return;
     end
     if (unknown == compared) begin
