@@ -18,13 +18,18 @@ python3 "$tools/../scan_shift/cell_models.py" --netlist "$netlist" --liberty $CH
   exit 1
 }
 
+python3 "$tools/../scan_shift/sim_netlist.py" --netlist "$netlist" --cells "$work/cells.json" --out "$work/netlist.v" || {
+  echo "reset_sim: FAIL no simulation copy of $netlist"
+  exit 1
+}
+
 channels=$(sed -n 's/^ *input \[\([0-9]*\):0\] br_credit;.*/\1/p' "$netlist")
 if [ -z "$channels" ]; then
   echo "reset_sim: FAIL $netlist has no br_credit port to size the testbench from"
   exit 1
 fi
 if ! iverilog -g2012 -o "$work/reset_sim.vvp" -s reset_sim_tb -Preset_sim_tb.NUM_CHANNELS=$((channels + 1)) \
-     "$work/cells.v" sim/fakeregfile_128x64.sv "$netlist" "$tools/reset_sim_tb.sv" > "$work/build.log" 2>&1; then
+     "$work/cells.v" sim/fakeregfile_128x64.sv "$work/netlist.v" "$tools/reset_sim_tb.sv" > "$work/build.log" 2>&1; then
   grep -i error "$work/build.log" | head -5
   echo "reset_sim: FAIL the testbench could not be built on $netlist, see $work/build.log"
   exit 1

@@ -21,7 +21,11 @@ python3 "$tools/cell_models.py" --netlist "$netlist" --liberty $CHECKS_LIBERTY -
   echo "scan_shift: FAIL no cell models for $netlist"
   exit 1
 }
-python3 "$tools/scan_chains.py" trace --netlist "$netlist" --cells "$work/cells.json" --chains "$chains" \
+python3 "$tools/sim_netlist.py" --netlist "$netlist" --cells "$work/cells.json" --out "$work/netlist.v" || {
+  echo "scan_shift: FAIL no simulation copy of $netlist"
+  exit 1
+}
+python3 "$tools/scan_chains.py" trace --netlist "$work/netlist.v" --cells "$work/cells.json" --chains "$chains" \
   --expectations "$work/chains.txt" --structure "$work/structure.txt" || {
   echo "scan_shift: FAIL the chains of $netlist could not be traced"
   exit 1
@@ -34,7 +38,7 @@ if [ -z "$channels" ]; then
   exit 1
 fi
 if iverilog -g2012 -o "$work/scan_shift.vvp" -s scan_shift_tb -Pscan_shift_tb.NUM_CHANNELS=$((channels + 1)) \
-     "$work/cells.v" sim/fakeregfile_128x64.sv "$netlist" "$tools/scan_shift_tb.sv" > "$work/build.log" 2>&1; then
+     "$work/cells.v" sim/fakeregfile_128x64.sv "$work/netlist.v" "$tools/scan_shift_tb.sv" > "$work/build.log" 2>&1; then
   timeout "${CHECKS_TIMEOUT:-900}" vvp -n "$work/scan_shift.vvp" +chains="$work/chains.txt" \
     +result="$work/simulation.txt" > "$work/simulation.log" 2>&1 ||
     echo "scan_shift: the simulation stopped with status $?, see $work/simulation.log"
