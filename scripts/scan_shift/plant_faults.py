@@ -34,9 +34,9 @@ def main():
     inverter = master_of_kind(netlist, cells, 'inverter')
     tie_low = master_of_kind(netlist, cells, 'combinational', '0')
     link_chains = sorted(number for number, entry in chains.items() if entry['clock'] == 'clk_link')
-    if len(link_chains) < 8:
-        raise ValueError('fewer than eight link chains to plant faults in')
-    broken, inverted, shorted, enable, gated, short_list, wrong_clock = link_chains[1:8]
+    if len(link_chains) < 9:
+        raise ValueError('fewer than nine link chains to plant faults in')
+    broken, inverted, shorted, enable, gated, short_list, wrong_clock, cancelled = link_chains[1:9]
     expected = []
 
     def flop(chain, fraction):
@@ -52,7 +52,7 @@ def main():
     net = edit.new_net('tie')
     edit.add_cell(tie_low, 'tie', {'L': net})
     edit.reconnect(name, 'SI', net)
-    expected.append(f'{broken} broken after')
+    expected.append(f'{broken} broken [0-9]+ flops before')
 
     # an inverter between two flops that the chain list does not account for
     position, name = flop(inverted, 0.3)
@@ -60,6 +60,14 @@ def main():
     edit.add_cell(inverter, 'inverter', {'A': pin_net(name, 'SI'), 'Y': net})
     edit.reconnect(name, 'SI', net)
     expected.append(f'{inverted} inverted against the expectation')
+
+    # two inverters that cancel at the output but invert the flops between them
+    for fraction in (0.2, 0.7):
+        position, name = flop(cancelled, fraction)
+        net = edit.new_net('inverted')
+        edit.add_cell(inverter, 'inverter', {'A': pin_net(name, 'SI'), 'Y': net})
+        edit.reconnect(name, 'SI', net)
+    expected.append(f'{cancelled} 2 odd runs of inverters')
 
     # a flop's output short-circuited: the next flop takes its scan input
     position, name = flop(shorted, 0.45)
@@ -76,7 +84,7 @@ def main():
 
     # The test enable of a clock gate tied low, which the trace does not see. The gate is the
     # smallest one whose flops all sit in the chosen chain and the chains without faults.
-    spare = set(chains) - {broken, inverted, shorted, enable, short_list, wrong_clock}
+    spare = set(chains) - {broken, inverted, shorted, enable, short_list, wrong_clock, cancelled}
     chain_of = {escaped(netlist, member): number for number, entry in chains.items() for member in entry['flops']}
     gates = {}
     for instance, number in chain_of.items():

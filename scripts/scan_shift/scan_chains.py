@@ -155,28 +155,29 @@ class Tracer:
             errors.append(f'clock {entry["clock"]} is not a clock port')
 
         flops = []
-        extra_inversions = 0
         inverters = 0
+        odd_segments = []
         net = entry['scan_out']
         while True:
             try:
                 name, pin, inversions, passed = self.back(net)
             except ValueError as error:
-                errors.append(f'broken after {len(flops)} flops from {entry["scan_out"]}: {error}')
+                errors.append(f'broken {len(flops)} flops before {entry["scan_out"]}: {error}')
                 break
-            extra_inversions += inversions
             inverters += sum(self.cells[self.netlist.instances[cell][0]]['kind'] == 'inverter' for cell in passed)
+            if inversions % 2:
+                odd_segments.append(len(flops))
             if name == 'port':
                 if pin != entry['scan_in']:
                     errors.append(f'reaches port {pin} instead of {entry["scan_in"]}')
                 break
             master = netlist.instances[name][0]
             if self.cells[master]['kind'] != 'flop' or self.polarity.get(master) is None:
-                errors.append(f'broken after {len(flops)} flops: net {net} is driven by '
+                errors.append(f'broken {len(flops)} flops before {entry["scan_out"]}: net {net} is driven by '
                               f'{plain(name)} ({master}), not a scan flop, buffer or inverter')
                 break
-            if len(flops) > 100000:
-                errors.append('does not end')
+            if name in flops:
+                errors.append(f'loops back to {plain(name)}')
                 break
             flops.append(name)
             net = self.pin_net(name, 'SI')
@@ -194,8 +195,15 @@ class Tracer:
                 if found != expected:
                     errors.append(f'position {position} is {found} in the netlist, {expected} in the list')
                     break
-        if extra_inversions % 2:
-            errors.append(f'{inverters} inverters between the flops invert the chain once more, '
+
+        # Each flop inverts and nothing else may, or the flops hold other values than the chain
+        # list implies even where the output comes out right.
+        if odd_segments:
+            segment = odd_segments[-1]
+            position = len(flops) - segment
+            where = (f'after position {position - 1}' if position > 0 else 'at the chain input') \
+                if segment else 'at the chain output'
+            errors.append(f'{len(odd_segments)} odd run{"s" if len(odd_segments) > 1 else ""} of inverters, the first {where}, '
                           'which the chain list does not account for')
 
         # clock and scan enable of every traced flop

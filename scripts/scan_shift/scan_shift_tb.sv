@@ -140,8 +140,8 @@ module scan_shift_tb;
     $fclose(file);
   endtask
 
-  // Each chain gets its own xorshift sequence, so that no chain's pattern is a shifted copy of
-  // another's and a chain crossed with its neighbour fails.
+  // Each chain starts the xorshift sequence from its own seed, so that a chain crossed with
+  // another fails.
   function automatic logic [31:0] next_random(input logic [31:0] state);
     state ^= state << 13;
     state ^= state >> 17;
