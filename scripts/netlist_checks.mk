@@ -22,7 +22,9 @@ CHECKS_MISSING_FAULT := tx_peer_valid
 
 .PHONY: netlist-checks scan-shift scan-shift-faults reset-sim reset-sim-faults placed-netlist
 
-netlist-checks: scan-shift reset-sim scan-shift-faults reset-sim-faults
+# one simulation at a time, whatever -j make was given
+netlist-checks: $(NETLIST) $(SCAN_CHAINS)
+	@$(MAKE) --no-print-directory -j1 -f scripts/netlist_checks.mk scan-shift reset-sim scan-shift-faults reset-sim-faults
 
 # netlist of the detailed placement, for use before the flow writes its final netlist
 placed-netlist: $(CHECKS_DIR)/placed.v

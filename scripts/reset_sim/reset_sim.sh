@@ -29,7 +29,7 @@ if [ -z "$channels" ]; then
   exit 1
 fi
 if ! iverilog -g2012 -o "$work/reset_sim.vvp" -s reset_sim_tb -Preset_sim_tb.NUM_CHANNELS=$((channels + 1)) \
-     "$work/cells.v" sim/fakeregfile_128x64.sv "$work/netlist.v" "$tools/reset_sim_tb.sv" > "$work/build.log" 2>&1; then
+     "$work/cells.v" "$tools/../../sim/fakeregfile_128x64.sv" "$work/netlist.v" "$tools/reset_sim_tb.sv" > "$work/build.log" 2>&1; then
   grep -i error "$work/build.log" | head -5
   echo "reset_sim: FAIL the testbench could not be built on $netlist, see $work/build.log"
   exit 1

@@ -38,7 +38,7 @@ if [ -z "$channels" ]; then
   exit 1
 fi
 if iverilog -g2012 -o "$work/scan_shift.vvp" -s scan_shift_tb -Pscan_shift_tb.NUM_CHANNELS=$((channels + 1)) \
-     "$work/cells.v" sim/fakeregfile_128x64.sv "$work/netlist.v" "$tools/scan_shift_tb.sv" > "$work/build.log" 2>&1; then
+     "$work/cells.v" "$tools/../../sim/fakeregfile_128x64.sv" "$work/netlist.v" "$tools/scan_shift_tb.sv" > "$work/build.log" 2>&1; then
   timeout "${CHECKS_TIMEOUT:-900}" vvp -n "$work/scan_shift.vvp" +chains="$work/chains.txt" \
     +result="$work/simulation.txt" > "$work/simulation.log" 2>&1 ||
     echo "scan_shift: the simulation stopped with status $?, see $work/simulation.log"
