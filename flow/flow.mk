@@ -48,6 +48,7 @@ $(FLOW_DIR)/1_synth.v: $(call flow_stamp,$(FLOW_RTL) $(DESIGN_JSON) flow/config.
 
 # floorplan: outline, macros, pins and taps, then the scan swap and the power grid
 FLOW_COMMON := flow/load.tcl flow/settings.tcl $(FLOW_SDC)
+FLOW_LATE := flow/slack.tcl
 
 .PHONY: floorplan
 floorplan: $(FLOW_DIR)/2_3_pdn.odb
@@ -115,3 +116,51 @@ check-floorplan-faults: $(FLOW_FAULT_DB)
 	    echo "check_floorplan passed a database with fault $$fault"; exit 1; fi; \
 	  grep "^FAIL $$item " $(FLOW_DIR)/faults/$$fault.txt || { echo "fault $$fault did not fail $$item"; exit 1; }; \
 	done; echo "check_floorplan failed each planted fault as expected"
+
+# clock trees: both trees, the SRAM clock pins hung on the link tree, then timing repair with
+# the constraints read again against the built tree
+.PHONY: cts
+cts: $(FLOW_DIR)/4_2_cts_repair.odb
+
+$(FLOW_DIR)/4_1_cts.odb: $(call flow_stamp,$(FLOW_PLACED_DB) flow/cts.tcl $(FLOW_COMMON))
+	$(call flow_openroad,flow/cts.tcl,4_1_cts)
+
+$(FLOW_DIR)/4_2_cts_repair.odb: $(call flow_stamp,$(FLOW_DIR)/4_1_cts.odb flow/cts_repair.tcl $(FLOW_LATE) $(FLOW_COMMON))
+	$(call flow_openroad,flow/cts_repair.tcl,4_2_cts_repair)
+
+# routing: global route with repair and antennas, detailed route, then fill and the final
+# database, netlist, DEF and parasitics
+.PHONY: route final gds
+route: $(FLOW_DIR)/5_2_detail_route.odb
+final: $(FLOW_DIR)/final.odb
+
+$(FLOW_DIR)/5_1_global_route.odb: $(call flow_stamp,$(FLOW_DIR)/4_2_cts_repair.odb flow/global_route.tcl $(FLOW_LATE) $(FLOW_COMMON))
+	$(call flow_openroad,flow/global_route.tcl,5_1_global_route)
+
+$(FLOW_DIR)/5_2_detail_route.odb: $(call flow_stamp,$(FLOW_DIR)/5_1_global_route.odb flow/detail_route.tcl $(FLOW_LATE) $(FLOW_COMMON))
+	$(call flow_openroad,flow/detail_route.tcl,5_2_detail_route)
+
+$(FLOW_DIR)/final.odb: $(call flow_stamp,$(FLOW_DIR)/5_2_detail_route.odb flow/finish.tcl $(FLOW_LATE) $(FLOW_COMMON))
+	$(call flow_openroad,flow/finish.tcl,6_final)
+
+# GDS: klayout streams the DEF over the cells' layouts; the SRAM has no layout of its own, so
+# its cell may stay empty
+FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
+FLOW_CELL_LEFS := $(foreach vt,$(FLOW_VT),$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt:%VT=%)_1x_220121a.lef)
+FLOW_CELL_GDS := $(foreach vt,$(FLOW_VT),$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt:%VT=%)_220121a.gds)
+PYTHON_EXE ?= python3
+
+gds: $(FLOW_DIR)/final.gds
+
+$(FLOW_DIR)/klayout.lyt: $(call flow_stamp,flow/flow.mk)
+	cp $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(FLOW_DIR)/klayout_tech.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/KLayout/asap7.lyt \
+	  --output $@ --lef-files $(abspath $(FLOW_DIR)/klayout_tech.lef) $(FLOW_CELL_LEFS) \
+	  $(FLOW_PLATFORM)/lef/fakeregfile_128x64.lef --reference-dir $(abspath $(FLOW_DIR))
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=dalesman_rxl -rd in_def=$(FLOW_DIR)/final.def \
+	  -rd in_files="$(FLOW_CELL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/logs/6_gds.log 2>&1 || \
+	  { tail -20 $(FLOW_DIR)/logs/6_gds.log; exit 1; }
+	@grep -q "ERROR" $(FLOW_DIR)/logs/6_gds.log && { grep ERROR $(FLOW_DIR)/logs/6_gds.log; exit 1; } || true

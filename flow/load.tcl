@@ -5,15 +5,32 @@ set vt_tag [string range [lindex $::env(FLOW_VT) 0] 0 end-2]
 set_thread_count $::env(FLOW_THREADS)
 source $platform/liberty_suppressions.tcl
 
-# slow corner libraries, standard cells first so that the session works in ps and fF
-foreach vt $::env(FLOW_VT) {
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+# Stages up to placement time the slow corner alone. From the clock tree on, a stage sets
+# flow_corners to {slow fast} before sourcing this file, so that hold is repaired at the fast
+# corner too. The standard cells come first, so that the session works in ps and fF.
+if {![info exists flow_corners]} {
+  set flow_corners {}
 }
-read_liberty $platform/lib/NLDM/$macro_master.lib
+proc read_corner_libraries {process corner} {
+  global platform macro_master
+  set options [expr {$corner eq "" ? {} : [list -corner $corner]}]
+  foreach vt $::env(FLOW_VT) {
+    read_liberty {*}$options $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty {*}$options $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+    read_liberty {*}$options $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty {*}$options $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+    read_liberty {*}$options $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+  }
+  read_liberty {*}$options $platform/lib/NLDM/$macro_master.lib
+}
+if {$flow_corners eq ""} {
+  read_corner_libraries SS ""
+} else {
+  define_corners {*}$flow_corners
+  foreach corner $flow_corners {
+    read_corner_libraries [dict get {slow SS fast FF} $corner] $corner
+  }
+}
 
 proc read_physical_libraries {} {
   global platform macro_master

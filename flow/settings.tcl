@@ -63,3 +63,37 @@ set sync_pattern *u_sync*
 set signal_layer_min M2
 set signal_layer_max M7
 set supply_layers {M8 M9}
+
+# clock tree
+# Clock wires are estimated on M5, where they are routed; the platform's default estimate is
+# about three times M5's resistance.
+set clock_link_port clk_link
+set clock_fabric_port clk_fabric
+set clock_input_buffer BUFx24_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_routing_layers M5-M7
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_sink_cluster_size 40
+set clock_sink_cluster_diameter 60
+set clock_gate_sinks_max 160
+set clock_gate_sinks_target 128
+set macro_clock_pins {rclk wclk}
+set sram_clock_lead 50.0
+set sram_clock_buffer BUFx12_ASAP7_75t_L
+set sram_hang_passes 6
+set sram_hang_tolerance 10.0
+set sram_buffer_offset 2.0
+set sram_buffer_delay 30.0
+set clock_wire_delay_per_um 0.2
+
+# repair after the tree
+set setup_margin 10.0
+set hold_margin 10.0
+set hold_buffer_percent 10
+
+# routing
+# M2 carries the cells' pin access and the followpin rails, so it keeps more of its tracks free.
+set routing_adjustment 0.25
+set routing_adjustment_layers {M2 0.45 M3 0.3}
+set route_end_iteration 64

@@ -1,0 +1,300 @@
+set flow_corners {slow fast}
+source flow/load.tcl
+load_database 3_4_detail_place
+read_constraints
+check_constraints
+file delete $flow_dir/reports/4_1_cts.rpt
+set block [ord::get_db_block]
+proc um {value} { return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
+proc dbu {value} { return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}] }
+
+# pin channels open for the hold buffers of the macro inputs
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} { odb::dbBlockage_destroy $blockage }
+}
+
+# Clock gates with hundreds of registers spread over the block give deep trees below them,
+# and the staging slots' gates reach the whole output side. Such a gate is cloned, one copy
+# for each group of nearby registers, so that each subtree stays short.
+proc cluster_sinks {points count} {
+  set sorted [lsort -real -index 1 $points]
+  set centres {}
+  for {set i 0} {$i < $count} {incr i} {
+    lappend centres [lrange [lindex $sorted [expr {($i * [llength $sorted] + [llength $sorted] / 2) / $count}]] 1 2]
+  }
+  for {set pass 0} {$pass < 20} {incr pass} {
+    set groups [lrepeat $count {}]
+    foreach point $points {
+      lassign $point item x y
+      set best 0
+      set best_distance ""
+      for {set i 0} {$i < $count} {incr i} {
+        lassign [lindex $centres $i] cx cy
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$best_distance eq "" || $distance < $best_distance} { set best $i; set best_distance $distance }
+      }
+      lset groups $best [concat [lindex $groups $best] [list $point]]
+    }
+    for {set i 0} {$i < $count} {incr i} {
+      set group [lindex $groups $i]
+      if {![llength $group]} continue
+      set sx 0; set sy 0
+      foreach point $group { set sx [expr {$sx + [lindex $point 1]}]; set sy [expr {$sy + [lindex $point 2]}] }
+      lset centres $i [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+    }
+  }
+  return [list $groups $centres]
+}
+
+set clone_count 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gclk [[$inst findITerm GCLK] getNet]
+  set points {}
+  foreach iterm [$gclk getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lappend points [list $iterm {*}[[$iterm getInst] getLocation]]
+  }
+  if {[llength $points] <= $clock_gate_sinks_max} continue
+  set count [expr {int(ceil([llength $points] / double($clock_gate_sinks_target)))}]
+  lassign [cluster_sinks $points $count] groups centres
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $centres $i] x y
+    if {$i == 0} {
+      set gate $inst
+    } else {
+      set gate [odb::dbInst_create $block [$inst getMaster] [$inst getName]_clone$i]
+      foreach pin {CLK ENA SE} { [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet] }
+      set net [odb::dbNet_create $block [$gclk getName]_clone$i]
+      $net setSigType CLOCK
+      [$gate findITerm GCLK] connect $net
+      foreach point [lindex $groups $i] {
+        set iterm [lindex $point 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr clone_count
+    }
+    $gate setLocation [expr {round($x)}] [expr {round($y)}]
+    $gate setPlacementStatus PLACED
+  }
+}
+global_connect
+detailed_placement -max_displacement $legalise_displacement
+report_line 4_1_cts.rpt "clock gate clones: $clone_count"
+
+# The tree builder would put the SRAMs on a macro tree of their own, clocked well before the
+# registers, so their clock pins are taken off the net here and hung on the register tree after.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $macro_master} continue
+  foreach pin $macro_clock_pins {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getName] ne $clock_link_port} {
+      error "[$inst getName]/$pin is not on $clock_link_port"
+    }
+    $iterm disconnect
+    lappend sram_clock_pins $iterm
+  }
+}
+report_line 4_1_cts.rpt "SRAM clock pins taken off the tree: [llength $sram_clock_pins]"
+
+# tree
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $clock_sink_cluster_size \
+  -sink_clustering_max_diameter $clock_sink_cluster_diameter
+
+# The tree's root stands where its sinks are, far from the corner pin, and the port's driver
+# would take the whole wire to it. An input buffer at each clock pin takes that wire instead.
+foreach port [list $clock_link_port $clock_fabric_port] {
+  lassign [[$block findBTerm $port] getFirstPinLocation] found x y
+  insert_buffer -net $port -buffer_cell $clock_input_buffer -buffer_name ${port}_input_buffer \
+    -location [list [um $x] [um $y]]
+  set loads [[$block findNet $port] getITerms]
+  if {[llength $loads] != 1} { error "$port drives [llength $loads] pins after its input buffer" }
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# late slow-corner arrival of the clock's rising edge at a pin, in ps
+proc clock_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set arrival ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ slow \S+ \S+ \^ \(clock prop} [$path tag]]} continue
+    set time [expr {[$path arrival] * 1e12}]
+    if {$arrival eq "" || $time > $arrival} { set arrival $time }
+  }
+  $paths finish
+  return $arrival
+}
+
+proc sta_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# Registers that drive an SRAM's inputs, with their mean clock arrival.
+proc driver_arrival {inst} {
+  set times {}
+  set inputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+  foreach cell [get_fanin -to $inputs -startpoints_only -only_cells -flat] {
+    if {[get_property $cell ref_name] eq $::macro_master} continue
+    foreach clock [get_pins -of_objects $cell -filter "is_register_clock"] {
+      set arrival [clock_arrival $clock]
+      if {$arrival ne ""} { lappend times $arrival }
+    }
+  }
+  if {![llength $times]} { error "no register drives [$inst getName]" }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Tree nets that the SRAMs may hang on: the clock port's net and every net that a tree buffer
+# drives ahead of the clock gates, with the slow arrival at its driver.
+sta::worst_slack_cmd max
+set tree_nets {}
+set input_buffer [[lindex [[$block findNet $clock_link_port] getITerms] 0] getInst]
+set pending [list [[$input_buffer findITerm Y] getNet]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set driver [lindex [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"] 0]
+  set arrival [clock_arrival $driver]
+  set driver_inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+  dict set tree_nets [$net getName] [list $arrival {*}[$driver_inst getLocation]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} continue
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+    }
+  }
+}
+report_line 4_1_cts.rpt "tree nets ahead of the clock gates: [dict size $tree_nets]"
+
+# Each SRAM gets one buffer of its own beside its clock pins, fed from the tree net that
+# brings both pins closest to about 50 ps before the registers that drive the SRAM. A first
+# choice from an estimate per um is corrected from the measured arrival in a few passes.
+proc nearest_tree_net {wanted x y {skip {}}} {
+  global tree_nets
+  set best ""
+  dict for {name data} $tree_nets {
+    if {$name in $skip} continue
+    set miss [expr {abs([tree_net_estimate $name $x $y] - $wanted)}]
+    if {$best eq "" || $miss < [lindex $best 1]} { set best [list $name $miss] }
+  }
+  return [lindex $best 0]
+}
+
+# estimated arrival at a point fed from a tree net
+proc tree_net_estimate {name x y} {
+  global tree_nets clock_wire_delay_per_um
+  lassign [dict get $tree_nets $name] arrival net_x net_y
+  return [expr {$arrival + [um [expr {abs($net_x - $x) + abs($net_y - $y)}]] * $clock_wire_delay_per_um}]
+}
+
+set hung {}
+set hang_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $macro_master} continue
+  set target [expr {[driver_arrival $inst] - $sram_clock_lead}]
+  lassign [[$inst findITerm [lindex $macro_clock_pins 0]] getAvgXY] found pin_x pin_y
+  set buffer_x [expr {[[$inst getBBox] xMin] - [dbu $sram_buffer_offset]}]
+  set net_name [nearest_tree_net [expr {$target - $sram_buffer_delay}] $buffer_x $pin_y]
+  set buffer_name sram_clkbuf_[incr hang_count]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] $buffer_name]
+  $buffer setLocation $buffer_x $pin_y
+  $buffer setPlacementStatus PLACED
+  set leaf [odb::dbNet_create $block ${buffer_name}_net]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect [$block findNet $net_name]
+  [$buffer findITerm Y] connect $leaf
+  foreach pin $macro_clock_pins { [$inst findITerm $pin] connect $leaf }
+  dict set hung $inst [list $buffer $target]
+}
+
+# Each pass measures every SRAM, keeps what each tree net gave, and moves a buffer that is
+# off by more than the tolerance to a net not yet tried; the best net tried is kept at the end.
+set tried {}
+proc refresh_tree_arrivals {} {
+  global tree_nets
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  dict for {name data} $tree_nets {
+    set driver [lindex [get_pins -of_objects [get_nets $name] -filter "direction == output"] 0]
+    dict set tree_nets $name [lreplace $data 0 0 [clock_arrival $driver]]
+  }
+}
+for {set pass 1} {$pass <= $sram_hang_passes} {incr pass} {
+  refresh_tree_arrivals
+  set moved 0
+  dict for {inst data} $hung {
+    lassign $data buffer target
+    set input [$buffer findITerm A]
+    set net_name [[$input getNet] getName]
+    set miss [expr {[clock_arrival [get_pins [$inst getName]/[lindex $macro_clock_pins 0]]] - $target}]
+    dict lappend tried $inst [list $net_name $miss]
+    if {abs($miss) <= $sram_hang_tolerance} continue
+    lassign [$buffer getLocation] x y
+    set skip [lmap entry [dict get $tried $inst] { lindex $entry 0 }]
+    set better [nearest_tree_net [expr {[tree_net_estimate $net_name $x $y] - $miss}] $x $y $skip]
+    $input disconnect
+    $input connect [$block findNet $better]
+    incr moved
+  }
+  report_line 4_1_cts.rpt "SRAM clock pass $pass: $moved buffers moved to another tree net"
+  if {!$moved} break
+}
+if {$moved} {
+  refresh_tree_arrivals
+  dict for {inst data} $hung {
+    lassign $data buffer target
+    set input [$buffer findITerm A]
+    set miss [expr {[clock_arrival [get_pins [$inst getName]/[lindex $macro_clock_pins 0]]] - $target}]
+    dict lappend tried $inst [list [[$input getNet] getName] $miss]
+    set best [lindex [lsort -real -index 1 [lmap entry [dict get $tried $inst] { list [lindex $entry 0] [expr {abs([lindex $entry 1])}] }]] 0 0]
+    if {$best ne [[$input getNet] getName]} {
+      $input disconnect
+      $input connect [$block findNet $best]
+    }
+  }
+}
+
+# legal again with the new buffers, then the table of what was built
+detailed_placement -max_displacement $legalise_displacement
+check_legal_placement
+check_macros
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $macro_master} continue
+  set pin [get_pins [$inst getName]/rclk]
+  report_line 4_1_cts.rpt [format "%-36s rclk %6.1f ps, registers driving it %6.1f ps" \
+    [$inst getName] [clock_arrival $pin] [driver_arrival $inst]]
+}
+foreach clock {clk_link clk_fabric} {
+  set times {}
+  foreach cell [all_registers -clock [get_clocks $clock]] {
+    if {[get_property $cell ref_name] eq $macro_master} continue
+    set arrival [clock_arrival [get_pins -of_objects $cell -filter "is_register_clock"]]
+    if {$arrival ne ""} { lappend times $arrival }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  report_line 4_1_cts.rpt [format "%-10s registers %d, slow arrival %.1f to %.1f ps, mean %.1f ps" \
+    $clock [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean]
+}
+report_line 4_1_cts.rpt "setup WNS [format %.1f [sta::worst_slack -max]] ps, hold WNS [format %.1f [sta::worst_slack -min]] ps before repair"
+
+utl::teeStringBegin
+report_design_area
+set area [utl::teeStringEnd]
+report_line 4_1_cts.rpt [string trim $area]
+
+save_database 4_1_cts

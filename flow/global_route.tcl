@@ -1,0 +1,46 @@
+set flow_corners {slow fast}
+source flow/load.tcl
+load_database 4_2_cts_repair
+set ::clock_tree_built 1
+read_constraints
+check_constraints
+file delete $flow_dir/reports/5_1_global_route.rpt
+set block [ord::get_db_block]
+source flow/slack.tcl
+
+# signals on M2 to M7, clocks on M5 to M7
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_routing_layers
+set_global_routing_layer_adjustment $signal_layer_min-$signal_layer_max $routing_adjustment
+foreach {layer adjustment} $routing_adjustment_layers {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_report_file $flow_dir/reports/5_1_congestion.rpt -congestion_iterations 100
+estimate_parasitics -global_routing
+slack_line 5_1_global_route.rpt "global route"
+
+# repair on the routed estimate, test inputs free as after the tree
+set test_ports [get_ports {scan_en test_mode scan_in[*]}]
+unset_case_analysis $test_ports
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+global_route -start_incremental
+detailed_placement -max_displacement $legalise_displacement
+global_route -end_incremental -congestion_report_file $flow_dir/reports/5_1_congestion_repair.rpt
+check_legal_placement
+
+repair_antennas -iterations 5 -ratio_margin 10
+check_legal_placement
+check_antennas -report_file $flow_dir/reports/5_1_antennas.txt
+
+estimate_parasitics -global_routing
+set_case_analysis 0 $test_ports
+slack_line 5_1_global_route.rpt "repaired, functional"
+
+utl::teeStringBegin
+report_design_area
+set area [utl::teeStringEnd]
+report_line 5_1_global_route.rpt [string trim $area]
+
+save_database 5_1_global_route
