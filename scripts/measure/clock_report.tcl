@@ -1,53 +1,41 @@
 source flow/settings.tcl
 source scripts/measure/report_item.tcl
-set platform $::env(FLOW_HOME)/platforms/asap7
 set database $::env(MEASURE_DB)
 set parasitics $::env(MEASURE_PARASITICS)
-set corners {slow SS fast FF}
-set_thread_count $::env(MEASURE_THREADS)
+set corners {slow fast}
 
 # inputs
 if {![file exists $database]} { give_up "no database $database" }
 if {$parasitics eq "spef"} {
-  foreach {corner tag} $corners {
+  foreach corner $corners {
     set spef($corner) $::env(MEASURE_SPEF_[string toupper $corner])
     if {![file exists $spef($corner)]} {
       give_up "no parasitics $spef($corner) for the $corner corner; set MEASURE_PARASITICS=estimated to time a database before routing"
     }
   }
-  set measured_on "[file tail $database] with [join [lmap {corner tag} $corners {file tail $spef($corner)}] { and }]"
+  set measured_on "[file tail $database] with [join [lmap corner $corners {file tail $spef($corner)}] { and }]"
 } elseif {$parasitics eq "estimated"} {
   set measured_on "[file tail $database] with parasitics estimated from placement"
 } else {
   give_up "MEASURE_PARASITICS is '$parasitics', not spef or estimated"
 }
 puts "clock_report: database $database"
-puts "clock_report: parasitics [expr {$parasitics eq "spef" ? [join [lmap {corner tag} $corners {set spef($corner)}] {, }] : "estimated from placement, not extracted"}]"
+puts "clock_report: parasitics [expr {$parasitics eq "spef" ? [join [lmap corner $corners {set spef($corner)}] {, }] : "estimated from placement, not extracted"}]"
 
-# libraries by corner
+# libraries at both corners
 # The kit's RVT fast library has arcs that its slow one lacks (STA-1111), and the SRAM has one
 # typical view, read for both corners (STA-1140). Both warnings are expected here.
-source $platform/liberty_suppressions.tcl
 suppress_message STA 1111
 suppress_message STA 1140
-define_corners {*}[dict keys $corners]
-foreach {corner tag} $corners {
-  foreach vt $::env(FLOW_VT) {
-    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
-    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
-    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
-    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
-    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
-  }
-  read_liberty -corner $corner $platform/lib/NLDM/$macro_master.lib
-}
+set flow_corners $corners
+source flow/load.tcl
 
 # design, constraints, parasitics
 read_db $database
 set ::clock_tree_built 1
-read_sdc constraints/dalesman_rxl.sdc
+read_constraints
 if {$parasitics eq "spef"} {
-  foreach {corner tag} $corners {
+  foreach corner $corners {
     read_spef -corner $corner $spef($corner)
   }
 } else {
@@ -212,7 +200,7 @@ foreach pin [get_fanin -to $budget_outputs -startpoints_only -flat] {
 set window $::env(MEASURE_PORT_WINDOW)
 set outside 0
 set worst_offset -1
-foreach {corner tag} $corners {
+foreach corner $corners {
   foreach clock $clocks {
     set clock_mean($clock,$corner) [lindex [spread [dict get $flops $clock] $corner] 1]
   }
@@ -220,7 +208,7 @@ foreach {corner tag} $corners {
 foreach pin [dict keys $port_registers] {
   set clock [dict get $clock_of $pin]
   set beyond 0
-  foreach {corner tag} $corners {
+  foreach corner $corners {
     set offset [expr {[dict get $arrival $pin $corner] - $clock_mean($clock,$corner)}]
     if {abs($offset) > $window} { set beyond 1 }
     if {abs($offset) > $worst_offset} {
@@ -241,7 +229,7 @@ if {![dict size $port_registers]} {
 set table [open $::env(MEASURE_TABLE) w]
 puts $table "SRAM clock table: late clock arrival in ps from the clock edge, derates applied"
 puts $table "database $database"
-puts $table "parasitics [expr {$parasitics eq "spef" ? [join [lmap {corner tag} $corners {set spef($corner)}] {, }] : "estimated from placement"}]"
+puts $table "parasitics [expr {$parasitics eq "spef" ? [join [lmap corner $corners {set spef($corner)}] {, }] : "estimated from placement"}]"
 puts $table "input flops drive the pin's own inputs; output flops capture rdata_out; lead is the input flops' mean minus the pin"
 puts $table ""
 puts $table [format "%-58s %-6s %8s | %5s %8s %8s %8s %7s | %5s %8s %8s %8s" \
@@ -275,7 +263,7 @@ foreach pin $sram_pins {
     }
     set loads [lsort -unique $loads]
   }
-  foreach {corner tag} $corners {
+  foreach corner $corners {
     set time [dict get $arrival $pin $corner]
     set row [format "%-58s %-6s %8.1f |" $pin $corner $time]
     if {[llength $drivers]} {
