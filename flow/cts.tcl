@@ -105,7 +105,8 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_sink_cluster_size \
-  -sink_clustering_max_diameter $clock_sink_cluster_diameter
+  -sink_clustering_max_diameter $clock_sink_cluster_diameter \
+  -macro_clustering_size $clock_gate_cluster_size -macro_clustering_max_diameter $clock_gate_cluster_diameter
 
 # The tree's root stands where its sinks are, far from the corner pin, and the port's driver
 # would take the whole wire to it. An input buffer at each clock pin takes that wire instead.
@@ -265,6 +266,120 @@ if {$moved} {
     }
   }
 }
+
+# Scan chains keep their flops but are put in order of clock arrival, latest first, one leaf
+# net after another, so that each shift hop is captured no later than it is launched. Stitched
+# by location alone, four fifths of the hold misses after the tree were shift hops between
+# leaves that arrive up to 80 ps apart.
+refresh_tree_arrivals
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    dict set scan_flops [string map {\\ {}} [$inst getName]] $inst
+  }
+}
+set chain_file [open $flow_dir/scan_chains.txt]
+set members {}
+foreach line [split [read $chain_file] "\n"] {
+  if {[string match #* $line] || [string trim $line] eq ""} continue
+  lassign $line number clock scan_in scan_out position name
+  if {![dict exists $scan_flops $name]} { error "scan flop $name is not in the database" }
+  set inst [dict get $scan_flops $name]
+  dict lappend members $number $inst
+  dict set chain_clocks $number $clock
+}
+close $chain_file
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+set chain_file [open $flow_dir/scan_chains_cts.txt w]
+puts $chain_file "# chain clock scan_in scan_out position instance"
+dict for {number chain} $members {
+  set input_net [[[lindex $chain 0] findITerm SI] getNet]
+  set out_port [$block findBTerm "scan_out\[$number\]"]
+  set out_driver [driver_of [$out_port getNet]]
+  if {$out_driver eq ""} { error "scan_out\[$number\] has no driver" }
+
+  # leaves by mean arrival, latest first, and a walk to the nearest flop within each leaf
+  set leaves {}
+  foreach inst $chain {
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set ranked {}
+  dict for {leaf insts} $leaves {
+    set times [lmap inst $insts { clock_arrival [get_pins [$inst getName]/CLK] }]
+    lappend ranked [list $leaf [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+  }
+  set order {}
+  lassign [[lindex $chain 0] getLocation] x y
+  foreach entry [lsort -real -decreasing -index 1 $ranked] {
+    set left [dict get $leaves [lindex $entry 0]]
+    while {[llength $left]} {
+      set best 0
+      set best_distance ""
+      for {set i 0} {$i < [llength $left]} {incr i} {
+        lassign [[lindex $left $i] getLocation] fx fy
+        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$best_distance eq "" || $distance < $best_distance} { set best $i; set best_distance $distance }
+      }
+      set inst [lindex $left $best]
+      set left [lreplace $left $best $best]
+      lappend order $inst
+      lassign [$inst getLocation] x y
+    }
+  }
+
+  # a chain never ends on a synchroniser stage
+  for {set position [expr {[llength $order] - 1}]} {$position >= 0} {incr position -1} {
+    if {![string match $sync_pattern [[lindex $order $position] getName]]} break
+  }
+  set order [concat [lreplace $order $position $position] [list [lindex $order $position]]]
+
+  set net $input_net
+  set position 0
+  foreach inst $order {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $net
+    set net [[$inst findITerm QN] getNet]
+    puts $chain_file "$number [dict get $chain_clocks $number] scan_in\[$number\] scan_out\[$number\] $position [string map {\\ {}} [$inst getName]]"
+    incr position
+  }
+  if {[regexp {^BUF} [[[$out_driver getInst] getMaster] getName]]} {
+    set port_input [[$out_driver getInst] findITerm A]
+    $port_input disconnect
+    $port_input connect $net
+  } else {
+    $out_port disconnect
+    $out_port connect $net
+  }
+}
+close $chain_file
+
+# buffers left without loads by the new order
+set removed 0
+set again 1
+while {$again} {
+  set again 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL" || [$input getSigType] eq "CLOCK"} continue
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    incr removed
+    set again 1
+  }
+}
+report_line 4_1_cts.rpt "scan chains ordered by clock arrival, $removed buffers left without loads removed"
 
 # legal again with the new buffers, then the table of what was built
 detailed_placement -max_displacement $legalise_displacement

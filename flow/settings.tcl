@@ -77,6 +77,10 @@ set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_sink_cluster_size 40
 set clock_sink_cluster_diameter 60
 set clock_gate_sinks_max 160
+# The tree builder's default leaf clusters of clock gates spanned 67 um, and their wires, which
+# its model underrates, put the gated registers 60 ps late.
+set clock_gate_cluster_size 4
+set clock_gate_cluster_diameter 25
 set clock_gate_sinks_target 128
 set macro_clock_pins {rclk wclk}
 set sram_clock_lead 50.0
