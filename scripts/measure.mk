@@ -56,7 +56,12 @@ measure_layout = mkdir -p $(2) && $(MEASURE_SETTINGS) MEASURE_DB=$(1) $(3) \
   exit $$status
 
 .PHONY: measure clock-report layout-report measure-faults measure-faults-clock measure-faults-layout
-measure: clock-report layout-report
+# both reports run, whatever the first one finds
+measure:
+	@status=0; \
+	( $(call measure_clock,$(MEASURE_DB),$(MEASURE_DIR)) ) || status=1; \
+	( $(call measure_layout,$(MEASURE_DB),$(MEASURE_DIR)) ) || status=1; \
+	exit $$status
 
 clock-report:
 	@$(call measure_clock,$(MEASURE_DB),$(MEASURE_DIR))
@@ -92,7 +97,7 @@ measure-faults-clock:
 	@$(call measure_expect,$(call measure_clock,$(MEASURE_FAULT_DIR)/sram_unclocked.odb,$(MEASURE_FAULT_DIR)/sram_unclocked,\
 	  MEASURE_PARASITICS=estimated),$(MEASURE_FAULT_DIR)/sram_unclocked,clk_link_tree sram_clocks)
 	@$(call measure_expect,$(call measure_clock,$(MEASURE_DB),$(MEASURE_FAULT_DIR)/no_spef,\
-	  MEASURE_PARASITICS=spef MEASURE_SPEF_FAST=$(MEASURE_FAULT_DIR)/missing.spef),$(MEASURE_FAULT_DIR)/no_spef,cannot_run)
+	  MEASURE_PARASITICS=spef MEASURE_SPEF_SLOW=$(MEASURE_FAULT_DIR)/missing.spef),$(MEASURE_FAULT_DIR)/no_spef,cannot_run)
 
 measure-faults-layout:
 	@mkdir -p $(MEASURE_FAULT_DIR)
