@@ -1,7 +1,7 @@
 SIGNOFF_CONFIG := signoff/dalesman_rxl.toml
 SIGNOFF_GROUPS ?= lock,design,bench,mutants,coverage
 
-.PHONY: test bench early clean
+.PHONY: test bench early signoff clean
 
 # checks that every landing passes
 test:
@@ -15,6 +15,10 @@ bench:
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED_DB)
+
+# every result from the RTL to the GDS, then the project's checks and the whole sign-off run
+signoff: gds
+	scripts/project_checks.sh
 
 clean:
 	rm -rf build/*

@@ -267,6 +267,70 @@ if {$moved} {
   }
 }
 
+# The port budgets count from the mean clock arrival of the registers, so every link port
+# register is brought within a window of that mean. An early register moves onto a new leaf,
+# a buffer fed from its old one, and a register still early after that moves again.
+set port_registers {}
+foreach cell [concat \
+    [get_fanout -from [get_ports $link_input_ports] -endpoints_only -only_cells -flat] \
+    [get_fanin -to [get_ports $link_output_ports] -startpoints_only -only_cells -flat]] {
+  if {[get_property $cell ref_name] eq $macro_master || ![llength [get_pins -of_objects $cell -filter "is_register_clock"]]} continue
+  dict set port_registers [get_full_name $cell] 1
+}
+set port_registers [lmap name [dict keys $port_registers] { $block findInst $name }]
+report_line 4_1_cts.rpt "link port registers: [llength $port_registers]"
+
+proc link_mean {} {
+  set times {}
+  foreach cell [all_registers -clock [get_clocks $::clock_link_port]] {
+    if {[get_property $cell ref_name] eq $::macro_master} continue
+    lappend times [clock_arrival [get_pins -of_objects $cell -filter "is_register_clock"]]
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+set port_buffer_count 0
+for {set pass 1} {$pass <= $port_register_passes} {incr pass} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set mean [link_mean]
+  set early {}
+  set late 0
+  foreach inst $port_registers {
+    set clock [$inst findITerm CLK]
+    set arrival [clock_arrival [sta_pin $clock]]
+    if {$arrival < $mean - $port_register_window} {
+      dict lappend early [[$clock getNet] getName] $clock
+    } elseif {$arrival > $mean + $port_register_window} {
+      incr late
+    }
+  }
+  set moved 0
+  dict for {leaf clocks} $early {
+    set sx 0; set sy 0
+    foreach clock $clocks {
+      lassign [[$clock getInst] getLocation] x y
+      set sx [expr {$sx + $x}]; set sy [expr {$sy + $y}]
+    }
+    set name port_clkbuf_[incr port_buffer_count]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_register_buffer] $name]
+    $buffer setLocation [expr {$sx / [llength $clocks]}] [expr {$sy / [llength $clocks]}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$block findNet $leaf]
+    [$buffer findITerm Y] connect $net
+    foreach clock $clocks {
+      $clock disconnect
+      $clock connect $net
+    }
+    incr moved [llength $clocks]
+  }
+  report_line 4_1_cts.rpt [format "port register pass %d: mean %.1f ps, %d early moved to %d new leaves, %d late" \
+    $pass $mean $moved [dict size $early] $late]
+  if {!$moved} break
+}
+
 # Scan chains keep their flops but are put in order of clock arrival, latest first, one leaf
 # net after another, so that each shift hop is captured no later than it is launched. Stitched
 # by location alone, four fifths of the hold misses after the tree were shift hops between

@@ -101,3 +101,10 @@ set hold_buffer_percent 10
 set routing_adjustment 0.25
 set routing_adjustment_layers {M2 0.45 M3 0.3}
 set route_end_iteration 64
+
+# link port registers
+set link_input_ports {phy_data[*] phy_valid phy_sof br_ready br_credit[*]}
+set link_output_ports {br_valid br_data[*] br_channel[*] tx_*}
+set port_register_window 20.0
+set port_register_passes 4
+set port_register_buffer BUFx4_ASAP7_75t_L

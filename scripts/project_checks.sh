@@ -1,0 +1,56 @@
+#!/bin/bash
+# Runs the project's own checks on the final layout, then the sign-off command. A check that
+# fails while its key stands in signoff/pending counts as open; any other failure fails.
+set -u
+cd "$(dirname "$0")/.."
+
+pending=signoff/pending
+config=signoff/dalesman_rxl.toml
+log_dir=build/project_checks
+mkdir -p "$log_dir"
+
+checks=(
+  "clock_report|make --no-print-directory -f scripts/measure.mk clock-report"
+  "layout_report|make --no-print-directory -f scripts/measure.mk layout-report"
+  "measure_faults|make --no-print-directory -f scripts/measure.mk measure-faults"
+  "scan_shift|make --no-print-directory -f scripts/netlist_checks.mk scan-shift NETLIST=build/flow/final.v SCAN_CHAINS=build/flow/scan_chains_cts.txt"
+  "reset_sim|make --no-print-directory -f scripts/netlist_checks.mk reset-sim NETLIST=build/flow/final.v"
+  "netlist_faults|make --no-print-directory -f scripts/netlist_checks.mk scan-shift-faults reset-sim-faults NETLIST=build/flow/final.v SCAN_CHAINS=build/flow/scan_chains_cts.txt"
+)
+
+failed=0
+summary=()
+for entry in "${checks[@]}"; do
+  name=${entry%%|*}
+  command=${entry#*|}
+  echo "== $name: $command"
+  if $command > "$log_dir/$name.log" 2>&1; then
+    verdict=PASS
+  elif [ -f "$pending" ] && grep -q "^project:$name[[:space:]]" "$pending"; then
+    verdict=OPEN
+  else
+    verdict=FAIL
+    failed=1
+  fi
+  grep -E '^(PASS|FAIL|OPEN|INFO) ' "$log_dir/$name.log" | sed 's/^/   /'
+  [ "$verdict" = PASS ] || tail -3 "$log_dir/$name.log" | sed 's/^/   /'
+  summary+=("$verdict $name")
+done
+
+# a pending row of the project's own must name a check that still fails
+if [ -f "$pending" ]; then
+  while read -r key _; do
+    case "$key" in project:*) ;; *) continue ;; esac
+    printf '%s\n' "${summary[@]}" | grep -q "^OPEN ${key#project:}$" || \
+      { summary+=("FAIL pending row $key names no open check"); failed=1; }
+  done < "$pending"
+fi
+
+echo "== signoff run $config"
+signoff run "$config"
+signoff_status=$?
+[ $signoff_status -eq 0 ] || failed=1
+
+echo "== project checks"
+printf '   %s\n' "${summary[@]}"
+exit $failed
