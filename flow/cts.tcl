@@ -106,7 +106,8 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_sink_cluster_size \
   -sink_clustering_max_diameter $clock_sink_cluster_diameter \
-  -macro_clustering_size $clock_gate_cluster_size -macro_clustering_max_diameter $clock_gate_cluster_diameter
+  -macro_clustering_size $clock_gate_cluster_size -macro_clustering_max_diameter $clock_gate_cluster_diameter \
+  -apply_ndr none
 
 # The tree's root stands where its sinks are, far from the corner pin, and the port's driver
 # would take the whole wire to it. An input buffer at each clock pin takes that wire instead.
@@ -275,9 +276,9 @@ foreach cell [concat \
     [get_fanout -from [get_ports $link_input_ports] -endpoints_only -only_cells -flat] \
     [get_fanin -to [get_ports $link_output_ports] -startpoints_only -only_cells -flat]] {
   if {[get_property $cell ref_name] eq $macro_master || ![llength [get_pins -of_objects $cell -filter "is_register_clock"]]} continue
-  dict set port_registers [get_full_name $cell] 1
+  dict set port_registers [get_full_name $cell] $cell
 }
-set port_registers [lmap name [dict keys $port_registers] { $block findInst $name }]
+set port_registers [lmap cell [dict values $port_registers] { sta::sta_to_db_inst $cell }]
 report_line 4_1_cts.rpt "link port registers: [llength $port_registers]"
 
 proc link_mean {} {

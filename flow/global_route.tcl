@@ -8,6 +8,18 @@ file delete $flow_dir/reports/5_1_global_route.rpt
 set block [ord::get_db_block]
 source flow/slack.tcl
 
+# The tree's root nets carry a double-spacing rule, and the router, short of room on M5 to M7,
+# dropped them one net at a time with a restart of its overflow passes each, for over half an
+# hour. The rule is taken off before routing.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+report_line 5_1_global_route.rpt "non-default rules taken off $ndr_nets nets"
+
 # signals on M2 to M7, clocks on M5 to M7
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_routing_layers
 set_global_routing_layer_adjustment $signal_layer_min-$signal_layer_max $routing_adjustment
