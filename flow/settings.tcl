@@ -97,9 +97,12 @@ set hold_margin 10.0
 set hold_buffer_percent 10
 
 # routing
-# M2 carries the cells' pin access and the followpin rails, so it keeps more of its tracks free.
-set routing_adjustment 0.25
-set routing_adjustment_layers {M2 0.45 M3 0.3}
+# East-west wiring funnels over the west ends of the macro rows, where the macros block M4 and
+# leave M6 as the only horizontal layer. At 0.25 on every layer M4 and M6 overflowed there by
+# 4,500 gcells, with 3.5% of M7 in use. M4 and M6 keep nearly every track, and M2 keeps some
+# room for pin access beside its rails.
+set routing_adjustment 0.15
+set routing_adjustment_layers {M2 0.3 M4 0.05 M6 0.05}
 set route_end_iteration 64
 
 # link port registers
