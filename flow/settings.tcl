@@ -94,7 +94,9 @@ set clock_wire_delay_per_um 0.2
 # repair after the tree
 set setup_margin 10.0
 set hold_margin 10.0
-set hold_buffer_percent 10
+# The repair's cap counts cells, while the target is under 10% of cell area: one run needed
+# 5,800 hold buffers, 3.6% of the area, and stopped at a cap of 10% of the cells.
+set hold_buffer_percent 25
 
 # routing
 # East-west wiring funnels over the west ends of the macro rows, where the macros block M4 and
@@ -108,6 +110,6 @@ set route_end_iteration 64
 # link port registers
 set link_input_ports {phy_data[*] phy_valid phy_sof br_ready br_credit[*]}
 set link_output_ports {br_valid br_data[*] br_channel[*] tx_*}
-set port_register_window 20.0
+set port_register_window 25.0
 set port_register_passes 4
 set port_register_buffer BUFx4_ASAP7_75t_L

@@ -122,13 +122,17 @@ module rxl_output_arbiter #(
   end
 
   // output register
-  // The output register takes an enable, not a clock gate. A gate sits ahead of the clock tree
-  // and samples its enable about 170 ps before the registers, and br_ready arrives 400 ps into
-  // the cycle, so the gate's enable missed setup by 160 ps after the tree.
-  always_ff @(posedge clk_link) begin
-    if (output_capture) begin
-      br_data <= output_data;
-    end
+  logic output_clk;
+
+  rxl_clock_gate u_output_gate (
+    .clk         (clk_link),
+    .enable      (output_capture),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    br_data <= output_data;
   end
 
   always_ff @(posedge clk_link) begin
