@@ -45,7 +45,7 @@ their ``+test=`` argument.
        reset while a message is held against ``br_ready`` low.
      - serious
      - Reset also enables every clock gate whose registers hold a valid bit.
-     - ``link_reset`` run; four-state reset simulation (not written yet)
+     - ``link_reset`` run; four-state reset simulation of the layout netlist
    * - 5
      - A link reset alone in mid-traffic leaves the far transmitter's numbers, the queue's credits and
        the bridge's credits out of step.
@@ -59,7 +59,7 @@ their ``+test=`` argument.
      - serious
      - The tree builder builds from the pin with clock wires on M5 to M7; SRAM clock pins are hung
        afterwards; every port register within 30 ps of the mean.
-     - clock table and skew scripts on the first clock-tree run (not run yet)
+     - clock report (insertion, skew, port registers, SRAM clock table) on the routed layout of run R1
    * - 7
      - A corrupted sequence number reads as a duplicate and hides a bad CRC; an idle link then never
        replays the flit.
@@ -89,7 +89,7 @@ their ``+test=`` argument.
      - The macro pin figures were wrong (210 signal pins, 144 inputs, not 263).
      - moderate
      - Corrected; about one hold buffer per macro input at FF.
-     - hold-buffer area script after the clock tree (not written yet)
+     - layout report (hold-buffer area) on the routed layout of run R1
    * - 12
      - The latency margin was misstated (eight cycles against nine leaves one).
      - minor

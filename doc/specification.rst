@@ -553,6 +553,26 @@ insertion (limit 350 ps) to every flop and SRAM clock pin, 60 ps of skew across 
 (limit 80 ps), and every port register within 30 ps of the mean arrival at every corner. ``clk_fabric``
 has a small tree of its own in the north-west. Hold buffers stay under 10% of the cell area.
 
+The tree is built in these steps:
+
+#. A clock gate with more than 160 registers is cloned, one copy for each group of about 128
+   registers found by location, so that no gate drives a subtree across the block. The staging
+   slots' and intake's gates reach the whole output side and south edge otherwise.
+#. The tree builder places the clock gates in leaf clusters of at most 25 um and the registers in
+   clusters of 40, with BUFx12 to BUFx24 cells and no non-default rule.
+#. Each clock pin gets a BUFx24 input buffer at the pin. The tree's root stands at the centre of its
+   sinks, and the port's driver would otherwise carry the whole wire from the corner.
+#. Each SRAM gets its own BUFx12 beside its clock pins, fed from the tree net that brings both pins
+   closest to 50 ps before the registers that drive the SRAM. The choice is corrected from the
+   measured arrival in up to six passes.
+#. A link port register that arrives more than 25 ps before the mean moves to a new leaf, a BUFx4
+   fed from its old one, and moves again if still early.
+#. The scan chains keep their flops but are put in order of clock arrival, latest first, one leaf
+   after another, so that each shift hop is captured no later than it is launched.
+
+Timing repair after the tree reads the constraints again with propagated clocks, at SS and FF, with
+``scan_en``, ``test_mode`` and ``scan_in`` left free so that shift paths are repaired too.
+
 Protocol models
 ===============
 
