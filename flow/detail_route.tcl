@@ -7,8 +7,7 @@ file delete $flow_dir/reports/5_2_detail_route.rpt
 source flow/slack.tcl
 
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_routing_layers
-detailed_route -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
-  -output_drc $flow_dir/reports/5_2_route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+detailed_route -output_drc $flow_dir/reports/5_2_route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 save_database 5_2_detail_route
 
 set handle [open $flow_dir/reports/5_2_route_drc.rpt]
