@@ -93,7 +93,18 @@ Sign-off run
             wire_length_um=6.8335e+05 power_mw=165.09 setup_slack_ns=-0.17053 hold_slack_ns=-0.06934
    SIGNOFF FAIL dalesman_rxl (not signed off): 24 passed; failed: structure, slack, clocks, electrical
 
-The structure miss was 17 AHB inputs that the register port does not read (``ahb_htrans[0]`` and the
+A second whole run at commit cd3e688, with those inputs listed and the misses in
+``signoff/pending``, took 16 minutes and ended:
+
+::
+
+   OPEN  electrical   7 of 13 items passed
+   OPEN  slack        35 of 42 items passed
+   OPEN  clocks       13 of 16 items passed
+   SIGNOFF OPEN dalesman_rxl (not signed off): 26 passed; open: slack, clocks, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults
+
+The structure miss of the first run was 17 AHB inputs that the register port does not read (``ahb_htrans[0]`` and the
 upper half of ``ahb_hwdata``); they are now listed with their reason, and the structure group passes
 alone. Every other miss stands in ``signoff/pending`` with its figure and cause. The figures are in
 ``runs/signoff.csv``, written by that run.

@@ -26,9 +26,9 @@ The outline that the 52% starting utilisation gives is fixed with it: core 216.0
 
 Routed figures come from run R1 (RTL f84f3eb, flow 54c4f9c) and its whole sign-off run, on extracted
 parasitics at SS, TT and FF; the clock figures from `make -f scripts/measure.mk measure` on that
-layout; the bench figures from the same sign-off run. The block is not signed off: the sign-off run
-ends in FAIL on slack, clocks and electrical, each listed in `signoff/pending` (record:
-runs/routed_r1.rst).
+layout; the bench figures from the same sign-off run. The block is not signed off: the whole sign-off
+run at commit cd3e688 ends in SIGNOFF OPEN, with slack, clocks and electrical open and each miss listed in
+`signoff/pending` (record: runs/routed_r1.rst).
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
