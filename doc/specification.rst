@@ -1,6 +1,6 @@
-=========================
+==========================
 Dalesman-RXL specification
-=========================
+==========================
 
 Dalesman-RXL is the receive side of one 800 Gb/s scale-up link port. It takes one 80-byte sector per
 ``clk_link`` cycle from the PHY, checks each 640-byte flit's CRC-32 and sequence number, rebuilds

@@ -5,17 +5,17 @@ Runs
 Every run that reached placement, at SS with 5% OCV and the specification's uncertainties. P1 to
 P3 stop at detailed placement with ideal clocks; R1 is routed and its slack is the sign-off run's, on
 extracted parasitics. Cells are the synthesised netlist's (macros and clock gates included); area is
-the cell and macro area. Records: trial synthesis, trial placement, run R1.
+the cell and macro area. Overflow is that of global placement for P1 to P3 and of global routing for
+R1, whose hold figure is the shift mode's at FF. Records: trial synthesis, trial placement, run R1.
 
 ====== ======== ========= ========== ========== ========== ========== =========== ========= ===========
 run    commit   stage     WNS link   TNS link   WNS fabric hold       overflow    DRC       area um2
-                          ps         ps         ps         ps         (global pl.)          (cells)
+                          ps         ps         ps         ps         (global)              (cells)
 ====== ======== ========= ========== ========== ========== ========== =========== ========= ===========
 P1     e201a32  detailed  -594.4     -554,388   161.5      39.6       not kept    not run   not kept
 P2     7a8fb62  detailed  -21.1      -244.8     204.0      26.7       0.0999      not run   13,113
 P3     f84f3eb  detailed  1.2        0          267.2      25.0       0.0496      not run   12,836
-R1     54c4f9c  routed    -170.5     -2,997     met        -69.3      0 (global   0         13,954
-                                                           (shift FF) route)
+R1     54c4f9c  routed    -170.5     -2,997     met        -69.3      0           0         13,954
 ====== ======== ========= ========== ========== ========== ========== =========== ========= ===========
 
 P1 ran with four channels and the queue manager's first version (51,305 cells); P2 and P3 with three
