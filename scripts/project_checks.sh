@@ -32,8 +32,10 @@ for entry in "${checks[@]}"; do
     verdict=FAIL
     failed=1
   fi
-  grep -E '^(PASS|FAIL|OPEN|INFO) ' "$log_dir/$name.log" | sed 's/^/   /'
-  [ "$verdict" = PASS ] || tail -3 "$log_dir/$name.log" | sed 's/^/   /'
+  case "$name" in
+    *_faults) tail -2 "$log_dir/$name.log" | sed 's/^/   /' ;;
+    *) grep -E '^(PASS|FAIL|INFO) |^[a-z_]+: ' "$log_dir/$name.log" | sed 's/^/   /' ;;
+  esac
   summary+=("$verdict $name")
 done
 
