@@ -25,3 +25,14 @@ part of the later queue rework, so P1 does not rebuild exactly from it.
 A run of ``.ci/run`` from a clean clone of commit 354322a, with an empty HOME, took 14 minutes 23
 seconds and gave P3's placement figures to the last digit (clk_link +1.2 ps, clk_fabric +267.2 ps,
 hold +25.0 ps, densest window 63.0%).
+
+A run of ``.ci/run`` from a clean clone of commit 6e9019c, with an empty HOME, passed in 15 minutes 21
+seconds: ``make test``, placement at four threads, the floorplan checker and its faults, the early
+sign-off run, and the scan shift and reset simulations with their faults on the placed netlist.
+
+``make signoff`` has not been run whole from a clean checkout. A clean clone of commit cd3e688 at
+eight threads reached global routing in 31 minutes and was stopped there. Run R1 ran every stage
+under ``make`` except detailed routing and the final stage, which were started by hand on the same
+scripts after an incremental ``make`` began to rebuild the floorplan for no change of content that
+was found.
+
