@@ -69,7 +69,11 @@ Closed in this version:
   four-state reset simulation, each with planted faults that it fails;
 - the whole sign-off run in both modes, recorded in runs/routed_r1.rst and runs/signoff.csv.
 
-Open (each with its figure in `signoff/pending`):
+Open:
+- `make signoff` has not been run whole from a clean checkout (a clean clone reached global routing
+  in 31 minutes and was stopped; see runs/runs.rst).
+
+Open, each with its figure in `signoff/pending`:
 - setup at SS: br_ready into the output register's clock gate, which samples its enable about 170 ps
   before the registers; 10 br_data outputs;
 - hold in shift from the `scan_in` ports and 33 shift hops at FF in func, and slew on long scan hops:
