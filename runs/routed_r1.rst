@@ -109,6 +109,11 @@ upper half of ``ahb_hwdata``); they are now listed with their reason, and the st
 alone. Every other miss stands in ``signoff/pending`` with its figure and cause. The figures are in
 ``runs/signoff.csv``, written by that run.
 
+``scripts/project_checks.sh``, the last step of ``make signoff``, ran on R1's results at commit
+1642794 in 25 minutes: clock report open (its ``project:clock_report`` row), layout report, scan
+shift, reset simulation and the planted faults of both pass, and the whole sign-off run again ends in
+SIGNOFF OPEN, now with ``record`` passing against ``runs/signoff.csv``.
+
 Project checks on the final netlist: the scan shift passes on all 20 chains (20 of 20, 13,729 flops,
 order of ``build/flow/scan_chains_cts.txt``), and the four-state reset simulation leaves no control
 output unknown. Both fail as expected on their planted faults.
@@ -126,3 +131,7 @@ What failed or went unchecked
 * Insertion, skew and port registers, as in the table above.
 * The macro timing is typical only; signoff notes that paths through the SRAMs are estimates.
 * The deck ran on 56 of the die's 276 windows, as the sign-off command chose.
+* LVS traced the GDS's metal and vias to the cells' pins; the kit has no LVS deck, so no device was
+  extracted.
+* The IR-drop run fed each supply over its M9 pin shapes with ideal sources, not from bump positions.
+* Extraction uses the platform's single rule set, so the slow and fast parasitics are the same.
