@@ -2,9 +2,13 @@ set flow_corners {slow fast}
 source flow/load.tcl
 load_database 4_1_cts
 set ::clock_tree_built 1
+# Parasitics are estimated before the constraints are read, since the port budgets count from
+# the register nearest the mean clock arrival when the constraints are read; read on a tree
+# without wires, that register arrived 36 ps after the mean once the wires were estimated.
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
 read_constraints
 check_constraints
-set_wire_rc -clock -layer $clock_wire_layer
 file delete $flow_dir/reports/4_2_cts_repair.rpt
 set block [ord::get_db_block]
 
@@ -18,6 +22,13 @@ slack_line 4_2_cts_repair.rpt "after the tree"
 set test_ports [get_ports {scan_en test_mode scan_in[*]}]
 unset_case_analysis $test_ports
 slack_line 4_2_cts_repair.rpt "test inputs free"
+
+# The chains put in order of clock arrival make new hops between leaves, and the scan enable
+# now reaches the gate clones; nothing repaired slew after that in run R1, which ended with 351
+# pins over the 320 ps limit at SS. Electrical repair runs here with the test inputs free,
+# with a margin for what extraction adds to the placement estimate.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+slack_line 4_2_cts_repair.rpt "after electrical repair"
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 slack_line 4_2_cts_repair.rpt "after setup repair"

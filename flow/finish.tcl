@@ -2,7 +2,6 @@ set flow_corners {slow fast}
 source flow/load.tcl
 load_database 5_2_detail_route
 set ::clock_tree_built 1
-read_constraints
 file delete $flow_dir/reports/6_final.rpt
 set block [ord::get_db_block]
 source flow/slack.tcl
@@ -33,6 +32,8 @@ foreach corner $flow_corners {
 foreach corner $flow_corners {
   read_spef -corner $corner $flow_dir/final_$corner.spef
 }
+# read after the parasitics, so that the port budgets count from the register nearest the mean
+read_constraints
 slack_line 6_final.rpt "extracted"
 
 utl::teeStringBegin

@@ -16,6 +16,7 @@ FLOW_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG
 
 FLOW_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 FLOW_SDC := constraints/dalesman_rxl.sdc
+FLOW_SHIFT_SDC := constraints/dalesman_rxl_shift.sdc
 
 # Stages depend on content stamps, which are rewritten only when a file's content changes, so
 # a touched but unchanged input (or a stage that wrote the same database again) reruns nothing.
@@ -32,7 +33,7 @@ flow-force:
 # every openroad stage runs alike: settings in the environment, log and exit code kept
 flow_openroad = mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports && \
   FLOW_DIR=$(FLOW_DIR) FLOW_THREADS=$(FLOW_THREADS) FLOW_VT='$(FLOW_VT)' FLOW_DONT_USE='$(FLOW_DONT_USE)' \
-  FLOW_SDC='$(FLOW_SDC)' $(OPENROAD) -no_init -exit -threads $(FLOW_THREADS) $(1) > $(FLOW_DIR)/logs/$(2).log 2>&1 || \
+  FLOW_SDC='$(FLOW_SDC)' FLOW_SHIFT_SDC='$(FLOW_SHIFT_SDC)' $(OPENROAD) -no_init -exit -threads $(FLOW_THREADS) $(1) > $(FLOW_DIR)/logs/$(2).log 2>&1 || \
   { tail -40 $(FLOW_DIR)/logs/$(2).log; echo "$(2) failed, see $(FLOW_DIR)/logs/$(2).log"; exit 1; }
 
 # synthesis
@@ -118,9 +119,9 @@ check-floorplan-faults: $(FLOW_FAULT_DB)
 	done; echo "check_floorplan failed each planted fault as expected"
 
 # clock trees: both trees, the SRAM clock pins hung on the link tree, then timing repair with
-# the constraints read again against the built tree
+# the constraints read again against the built tree, and hold repair with the shift constraints
 .PHONY: cts
-cts: $(FLOW_DIR)/4_2_cts_repair.odb
+cts: $(FLOW_DIR)/4_3_shift_repair.odb
 
 $(FLOW_DIR)/4_1_cts.odb: $(call flow_stamp,$(FLOW_PLACED_DB) flow/cts.tcl $(FLOW_COMMON))
 	$(call flow_openroad,flow/cts.tcl,4_1_cts)
@@ -128,13 +129,16 @@ $(FLOW_DIR)/4_1_cts.odb: $(call flow_stamp,$(FLOW_PLACED_DB) flow/cts.tcl $(FLOW
 $(FLOW_DIR)/4_2_cts_repair.odb: $(call flow_stamp,$(FLOW_DIR)/4_1_cts.odb flow/cts_repair.tcl $(FLOW_LATE) $(FLOW_COMMON))
 	$(call flow_openroad,flow/cts_repair.tcl,4_2_cts_repair)
 
+$(FLOW_DIR)/4_3_shift_repair.odb: $(call flow_stamp,$(FLOW_DIR)/4_2_cts_repair.odb flow/shift_repair.tcl $(FLOW_SHIFT_SDC) $(FLOW_LATE) $(FLOW_COMMON))
+	$(call flow_openroad,flow/shift_repair.tcl,4_3_shift_repair)
+
 # routing: global route with repair and antennas, detailed route, then fill and the final
 # database, netlist, DEF and parasitics
 .PHONY: route final gds
 route: $(FLOW_DIR)/5_2_detail_route.odb
 final: $(FLOW_DIR)/final.odb
 
-$(FLOW_DIR)/5_1_global_route.odb: $(call flow_stamp,$(FLOW_DIR)/4_2_cts_repair.odb flow/global_route.tcl $(FLOW_LATE) $(FLOW_COMMON))
+$(FLOW_DIR)/5_1_global_route.odb: $(call flow_stamp,$(FLOW_DIR)/4_3_shift_repair.odb flow/global_route.tcl $(FLOW_LATE) $(FLOW_COMMON))
 	$(call flow_openroad,flow/global_route.tcl,5_1_global_route)
 
 $(FLOW_DIR)/5_2_detail_route.odb: $(call flow_stamp,$(FLOW_DIR)/5_1_global_route.odb flow/detail_route.tcl $(FLOW_LATE) $(FLOW_COMMON))

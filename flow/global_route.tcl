@@ -1,7 +1,12 @@
 set flow_corners {slow fast}
 source flow/load.tcl
-load_database 4_2_cts_repair
+load_database 4_3_shift_repair
 set ::clock_tree_built 1
+# Parasitics are estimated before the constraints are read, since the port budgets count from
+# the register nearest the mean clock arrival when the constraints are read; read on a tree
+# without wires, that register arrived 36 ps after the mean once the wires were estimated.
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
 read_constraints
 check_constraints
 file delete $flow_dir/reports/5_1_global_route.rpt
@@ -34,9 +39,9 @@ slack_line 5_1_global_route.rpt "global route"
 # repair on the routed estimate, test inputs free as after the tree
 set test_ports [get_ports {scan_en test_mode scan_in[*]}]
 unset_case_analysis $test_ports
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
 global_route -start_incremental
 detailed_placement -max_displacement $legalise_displacement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/5_1_congestion_repair.rpt

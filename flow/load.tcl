@@ -43,9 +43,10 @@ proc read_physical_libraries {} {
 
 # Any warning while the constraints are read stops the flow, since it means that a constraint
 # matched nothing (STA-0366 and the like) or was ignored.
-proc read_constraints {} {
+proc read_constraints {{files ""}} {
+  if {$files eq ""} { set files $::env(FLOW_SDC) }
   utl::teeStringBegin
-  foreach file $::env(FLOW_SDC) {
+  foreach file $files {
     read_sdc $file
   }
   set log [utl::teeStringEnd]

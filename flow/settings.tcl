@@ -52,6 +52,13 @@ set density_window 20.0
 set density_window_step 5.0
 set density_window_limit 0.65
 
+# the output register's cells, kept between the macros and the bridge pins on the east edge
+set output_register_pattern {u_queue.u_output_arbiter.br_*}
+set output_register_columns 4
+set output_register_column_pitch 1.6
+set output_ready_port br_ready
+set output_gate_enable u_queue.u_output_arbiter.u_output_gate.u_icg/ENA
+
 # scan
 set scan_chain_count 20
 set scan_chain_limit 1000
@@ -76,12 +83,16 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_sink_cluster_size 40
 set clock_sink_cluster_diameter 60
-set clock_gate_sinks_max 160
-# The tree builder's default leaf clusters of clock gates spanned 67 um, and their wires, which
-# its model underrates, put the gated registers 60 ps late.
-set clock_gate_cluster_size 4
-set clock_gate_cluster_diameter 25
-set clock_gate_sinks_target 128
+# Clock gates are cloned to about 64 registers each, and up to 10 gates within 50 um share a
+# leaf buffer of the tree above them. Against 128 registers on clusters of 4
+# within 25 um (run R1), that took the slow arrivals at placement from 366-454 ps (mean 398) to
+# 348-409 ps (mean 381), and every link port register to within 25 ps of the mean; clusters of
+# 20 within 80 um gave a mean of 405 ps. Clusters of 4 within 25 um had spanned 67 um with the
+# builder's defaults, and their wires, which its model underrates, put gated registers 60 ps late.
+set clock_gate_sinks_max 96
+set clock_gate_cluster_size 10
+set clock_gate_cluster_diameter 50
+set clock_gate_sinks_target 64
 set macro_clock_pins {rclk wclk}
 set sram_clock_lead 50.0
 set sram_clock_buffer BUFx12_ASAP7_75t_L
@@ -93,7 +104,16 @@ set clock_wire_delay_per_um 0.2
 
 # repair after the tree
 set setup_margin 10.0
+# Hold was repaired to 10 ps on the estimates in run R1, and 33 shift hops then missed by up
+# to 9 ps at FF on the extracted parasitics. A margin of 20 ps after the tree took 12,349 hold
+# buffers (4,735 at 10), so the wider margin is kept for the repair at global routing, whose
+# estimate is nearer the extracted one.
 set hold_margin 10.0
+set route_hold_margin 15.0
+# Slew and capacitance are repaired with margins in percent, since 351 pins that met the limit
+# on the global-route estimate were over it on the extracted parasitics in run R1.
+set slew_margin 20
+set cap_margin 10
 # The repair's cap counts cells, while the target is under 10% of cell area: one run needed
 # 5,800 hold buffers, 3.6% of the area, and stopped at a cap of 10% of the cells.
 set hold_buffer_percent 25
