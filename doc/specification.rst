@@ -513,6 +513,10 @@ Cells
 
 The intake and CRC sit along the western half of the south edge beside the PHY pins, the decompressor
 in the centre west of the context macros, and the queue manager and output side in and around the band.
+The output register is placed in that east strip: during global placement each of its flops is held
+beside its own ``br_*`` pin, in four columns 1.6 um apart at the core's east edge, and the gates
+between ``br_ready`` and the output clock gate's enable are held beside the ``br_ready`` pin, so that
+``br_ready`` reaches the gate, ``br_valid`` and ``br_channel`` without crossing the block.
 No 20 um window may exceed 65% cell density, because the output side (16 staging slots at three
 channels, the output register and the queue's write registers) does not fit the band at the core's
 average density.
@@ -555,10 +559,10 @@ has a small tree of its own in the north-west. Hold buffers stay under 10% of th
 
 The tree is built in these steps:
 
-#. A clock gate with more than 160 registers is cloned, one copy for each group of about 128
+#. A clock gate with more than 96 registers is cloned, one copy for each group of about 64
    registers found by location, so that no gate drives a subtree across the block. The staging
    slots' and intake's gates reach the whole output side and south edge otherwise.
-#. The tree builder places the clock gates in leaf clusters of at most 25 um and the registers in
+#. The tree builder puts up to ten clock gates within 50 um on one leaf buffer and the registers in
    clusters of 40, with BUFx12 to BUFx24 cells and no non-default rule.
 #. Each clock pin gets a BUFx24 input buffer at the pin. The tree's root stands at the centre of its
    sinks, and the port's driver would otherwise carry the whole wire from the corner.
@@ -570,8 +574,11 @@ The tree is built in these steps:
 #. The scan chains keep their flops but are put in order of clock arrival, latest first, one leaf
    after another, so that each shift hop is captured no later than it is launched.
 
-Timing repair after the tree reads the constraints again with propagated clocks, at SS and FF, with
-``scan_en``, ``test_mode`` and ``scan_in`` left free so that shift paths are repaired too.
+Timing repair after the tree reads the constraints again with propagated clocks, at SS and FF, after
+the parasitics have been estimated (the port budgets count from the register nearest the mean arrival
+when the constraints are read). ``scan_en``, ``test_mode`` and ``scan_in`` are left free so that shift
+hops are repaired too, slew and capacitance are repaired again with margins of 20% and 10%, and a
+second stage repairs hold with the ``shift`` constraints, which alone give ``scan_in`` a budget.
 
 Protocol models
 ===============

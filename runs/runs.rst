@@ -30,9 +30,16 @@ A run of ``.ci/run`` from a clean clone of commit 6e9019c, with an empty HOME, p
 seconds: ``make test``, placement at four threads, the floorplan checker and its faults, the early
 sign-off run, and the scan shift and reset simulations with their faults on the placed netlist.
 
-``make signoff`` has not been run whole from a clean checkout. A clean clone of commit cd3e688 at
-eight threads reached global routing in 31 minutes and was stopped there. Run R1 ran every stage
-under ``make`` except detailed routing and the final stage, which were started by hand on the same
-scripts after an incremental ``make`` began to rebuild the floorplan for no change of content that
-was found.
+``make signoff`` ran whole from a clean clone of commit ab6248a (the flow of run R1), with an empty
+HOME and only ``PATH``, ``FLOW_HOME`` and ``PYTHON_EXE`` in the environment, at eight threads, and
+exited 0 after 2 hours 7 minutes 39 seconds: synthesis 4.5 minutes, floorplan to detailed placement 4.5,
+clock trees and their repair 6, global routing and repair 18, detailed routing 65 (0 violations),
+fill, extraction and the GDS 3, the project's checks 9 and the whole sign-off run 17. It rebuilt run
+R1's figures: the clock report gave the same insertion (425.7 ps), skew (98.1 ps) and port-register
+count (551 of 1,519), the scan shift, reset simulation and every planted fault passed, and the sign-off
+run ended ``SIGNOFF OPEN dalesman_rxl (not signed off): 26 passed; open: slack, clocks, electrical``,
+with ``record`` passing 17 of 17 items against ``runs/signoff.csv``. The clone's tracked files were
+unchanged afterwards.
 
+A run of ``.ci/run`` from a clean clone of commit 21e2904 (the flow of run R2), with an empty HOME,
+passed in 18 minutes 52 seconds.

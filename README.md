@@ -67,11 +67,15 @@ Closed in this version:
 - the project's checks: floorplan checker, clock report (insertion, skew, port registers, SRAM clock
   table), layout report (hold buffers, SLVT share, utilisation, pin sides), scan shift simulation and
   four-state reset simulation, each with planted faults that it fails;
-- the whole sign-off run in both modes, recorded in runs/routed_r1.rst and runs/signoff.csv.
+- the whole sign-off run in both modes, recorded in runs/routed_r1.rst and runs/signoff.csv;
+- `make signoff` from a clean checkout: a clean clone of commit ab6248a at eight threads rebuilt run
+  R1 to the GDS, ran the project's checks and the whole sign-off run (SIGNOFF OPEN, `record` passing)
+  and exited 0 after 2 h 8 min (runs/runs.rst).
 
 Open:
-- `make signoff` has not been run whole from a clean checkout (a clean clone reached global routing
-  in 31 minutes and was stopped; see runs/runs.rst).
+- run R2, with the flow of commit 21e2904 (output register at the east edge, gate clones of 64
+  registers, a shift-mode hold stage, slew repair after the chain order), is not yet recorded; the
+  figures below are still R1's. Its trials are listed in that commit's message.
 
 Open, each with its figure in `signoff/pending`:
 - setup at SS: br_ready into the output register's clock gate, which samples its enable about 170 ps
@@ -114,7 +118,7 @@ and, for `make model` only, the Debian package `rumur`.
 | --- | --- |
 | `make test` | the test command: `signoff run signoff/dalesman_rxl.toml --only lock,design,bench,mutants,coverage` |
 | `make place` | synthesis, floorplan, scan swap, power grid, global placement, scan stitching, repair, detailed placement, timing |
-| `make cts`, `make route`, `make final`, `make gds` | clock trees and repair, global and detailed routing, fill and extraction, GDS |
+| `make cts`, `make route`, `make final`, `make gds` | clock trees and repair (and hold repair in shift), global and detailed routing, fill and extraction, GDS |
 | `make signoff` | every result to the GDS, the project's checks on the final layout, and the whole sign-off run |
 | `make check-floorplan` | the floorplan and scan checker on the placed database |
 | `make early` | `signoff run --early` on the placed database |
@@ -122,7 +126,7 @@ and, for `make model` only, the Debian package `rumur`.
 | `make -f scripts/netlist_checks.mk netlist-checks` | scan shift and reset simulations and their planted faults |
 | `make model` | the two Murphi models (outside CI, about six minutes) |
 
-`FLOW_THREADS` sets the threads of every stage (4 by default; R1 ran at 8). `make signoff` took about
-two hours at eight threads, most of it in detailed routing. CI (`.ci/run`) runs `make test`, the flow
+`FLOW_THREADS` sets the threads of every stage (4 by default; R1 ran at 8). `make signoff` took 2 h 8 min
+at eight threads from a clean checkout of commit ab6248a, half of it in detailed routing. CI (`.ci/run`) runs `make test`, the flow
 through detailed placement, the floorplan checker and its planted faults, `signoff run --early`, and the
 scan shift and reset simulations with their faults on the placed netlist.
