@@ -572,6 +572,7 @@
     quiet_settings();
     test_credit_order();
     test_context_banks();
+    test_unwritten_contexts();
   endtask
 
   // one flit of dropped headers only, counts[2 * channel + pool] of them; their credits are all
@@ -725,6 +726,67 @@
     gap_percent = 0;
     drain("both context banks");
     check_link_registers("after traffic over both context banks");
+  endtask
+
+  // Headers that reach S3 without writing a context: dropped headers of bank-0 streams, and
+  // headers of live bank-0 streams squashed by the error event of the flit ahead. Each is followed
+  // by compressed headers of the same streams read from the SRAM and through both bypasses.
+  task automatic test_unwritten_contexts();
+    flit_c f;
+    int first;
+    int second;
+    int crc_errors;
+    for (int i = 0; i < 4; i++) begin
+      first = 9 + 37 * i;
+      second = (first + 64) % 128;
+
+      // dropped ahead of the first full header, and one dropped header left in S3 for a while
+      link_reset(LINK_RESET_CYCLES);
+      f = far_tx.directed_flit();
+      far_tx.place(f, 0, far_tx.directed_message(first, i % NUM_CHANNELS, 1), -1);
+      far_tx.place(f, 1, far_tx.directed_message(first, (i + 1) % NUM_CHANNELS, 0), -1);
+      far_tx.place(f, 2, far_tx.directed_message(second, (i + 2) % NUM_CHANNELS, 1), -1);
+      far_tx.place(f, 3, far_tx.directed_message(first, i % NUM_CHANNELS, 1), -1);
+      far_tx.place(f, 6, far_tx.directed_message(first, (i + 1) % NUM_CHANNELS, 1), -1);
+      far_tx.place(f, 7, far_tx.directed_message(second, (i + 2) % NUM_CHANNELS, 1), -1);
+      f.gap[6] = 1;
+      send_directed(f);
+      f = far_tx.directed_flit();
+      far_tx.place(f, 0, far_tx.directed_message(first, i % NUM_CHANNELS, 1), -1);
+      far_tx.place(f, 1, far_tx.directed_message(second, (i + 1) % NUM_CHANNELS, 0), -1);
+      far_tx.place(f, 4, far_tx.directed_message(second, (i + 2) % NUM_CHANNELS, 1), -1);
+      far_tx.place(f, 5, far_tx.directed_message(first, i % NUM_CHANNELS, 1), -1);
+      send_directed(f);
+      drain("dropped headers of bank-0 streams");
+      if (model.counter[COUNT_DROPPED] != 3) fail($sformatf("%0d headers of bank-0 streams dropped, 3 expected", model.counter[COUNT_DROPPED]));
+
+      // sector 0 of the flit behind a bad CRC names a live stream and is squashed in S2
+      f = far_tx.directed_flit();
+      far_tx.place(f, 1, far_tx.directed_message(first, (i + 1) % NUM_CHANNELS, 0), -1);
+      far_tx.place(f, 2, far_tx.directed_message(second, i % NUM_CHANNELS, 1), -1);
+      send_directed(f);
+      crc_errors = model.counter[COUNT_CRC];
+      f = far_tx.directed_flit();
+      far_tx.place(f, 3, far_tx.directed_message(first, (i + 2) % NUM_CHANNELS, 1), -1);
+      // both flits are queued before the far end sends the first, so the second follows it
+      // without an idle cycle and its sector 0 is in S2 when the bad sector 7 is in S3
+      fault_next = FAULT_FLIP_LAST;
+      far_tx.push_directed(f);
+      f = far_tx.directed_flit();
+      far_tx.place(f, 0, far_tx.directed_message(first, i % NUM_CHANNELS, 1), -1);
+      far_tx.place(f, 1, far_tx.directed_message(second, (i + 1) % NUM_CHANNELS, 0), -1);
+      far_tx.place(f, 2, far_tx.directed_message(first, (i + 2) % NUM_CHANNELS, 0), -1);
+      send_directed(f);
+      drain("squashed headers of live bank-0 streams");
+      if (model.counter[COUNT_CRC] != crc_errors + 1) fail("the flit ahead of the squashed headers was not one CRC error");
+      f = far_tx.directed_flit();
+      far_tx.place(f, 0, far_tx.directed_message(first, (i + 1) % NUM_CHANNELS, 1), -1);
+      far_tx.place(f, 3, far_tx.directed_message(second, i % NUM_CHANNELS, 1), -1);
+      far_tx.place(f, 4, far_tx.directed_message(first, (i + 2) % NUM_CHANNELS, 1), -1);
+      send_directed(f);
+      drain("compressed headers after the squash");
+    end
+    check_link_registers("after headers that wrote no context");
   endtask
 
   // bridge back-pressure, per-channel starvation and credit errors
