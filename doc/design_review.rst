@@ -60,8 +60,8 @@ their ``+test=`` argument.
      - The tree builder builds from the pin with clock wires on M5 to M7; SRAM clock pins are hung
        afterwards; every port register within 30 ps of the mean.
      - clock report (insertion, skew, port registers, SRAM clock table) and sign-off ``clocks`` on the
-       routed layout of run R1: insertion 425.7 ps and skew 98.1 ps at SS, 551 port registers beyond
-       30 ps, all open
+       routed layout of run R2: insertion 423.4 ps and skew 81.5 ps at SS, 31 port registers beyond
+       30 ps (run R1: 425.7 ps, 98.1 ps, 551), all open
    * - 7
      - A corrupted sequence number reads as a duplicate and hides a bad CRC; an idle link then never
        replays the flit.
@@ -91,7 +91,8 @@ their ``+test=`` argument.
      - The macro pin figures were wrong (210 signal pins, 144 inputs, not 263).
      - moderate
      - Corrected; about one hold buffer per macro input at FF.
-     - layout report on the routed layout of run R1: 5,289 hold buffers, 3.85% of the cell area
+     - layout report on the routed layout of run R2: 4,519 hold buffers, 3.28% of the cell area (run
+       R1: 5,289, 3.85%)
    * - 12
      - The latency margin was misstated (eight cycles against nine leaves one).
      - minor

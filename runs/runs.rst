@@ -6,7 +6,8 @@ Every run that reached placement, at SS with 5% OCV and the specification's unce
 P3 stop at detailed placement with ideal clocks; R1 is routed and its slack is the sign-off run's, on
 extracted parasitics. Cells are the synthesised netlist's (macros and clock gates included); area is
 the cell and macro area. Overflow is that of global placement for P1 to P3 and of global routing for
-R1, whose hold figure is the shift mode's at FF. Records: trial synthesis, trial placement, run R1.
+R1 and R2, whose hold figures are the shift mode's (R1 at FF, R2 at SS). Records: trial synthesis,
+trial placement, run R1, run R2.
 
 ====== ======== ========= ========== ========== ========== ========== =========== ========= ===========
 run    commit   stage     WNS link   TNS link   WNS fabric hold       overflow    DRC       area um2
@@ -16,6 +17,7 @@ P1     e201a32  detailed  -594.4     -554,388   161.5      39.6       not kept  
 P2     7a8fb62  detailed  -21.1      -244.8     204.0      26.7       0.0999      not run   13,113
 P3     f84f3eb  detailed  1.2        0          267.2      25.0       0.0496      not run   12,836
 R1     54c4f9c  routed    -170.5     -2,997     met        -69.3      0           0         13,954
+R2     21e2904  routed    -30.2      -805.5     met        -47.5      0           0         13,965
 ====== ======== ========= ========== ========== ========== ========== =========== ========= ===========
 
 P1 ran with four channels and the queue manager's first version (51,305 cells); P2 and P3 with three
@@ -43,3 +45,13 @@ unchanged afterwards.
 
 A run of ``.ci/run`` from a clean clone of commit 21e2904 (the flow of run R2), with an empty HOME,
 passed in 18 minutes 52 seconds.
+
+Run R2 is ``make signoff`` itself, from a clean clone of commit 21e2904 at eight threads. It reached
+the GDS in 1 hour 30 minutes and ended after the project's checks and the whole sign-off run in 1 hour
+52 minutes, with exit status 2: the sign-off run failed ``record`` and one pending row, because
+``runs/signoff.csv`` and ``signoff/pending`` still held run R1's figures. Both were brought up to
+date from R2 afterwards (record: runs/routed_r2.rst).
+
+A repair on the extracted parasitics after detailed routing was tried on R2's routed database. It
+added 122 cells and put 1,176 nets back to the router, whose first pass then reported over a million
+violations, and it was stopped. It is not in the flow.

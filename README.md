@@ -8,12 +8,13 @@ bridge over a 640-bit valid/ready interface with per-channel credits. A 32-bit A
 fabric clock holds configuration, counters and status. It is one flat ASAP7 block of about 46,500
 cells and 14 SRAM macros (`fakeregfile_128x64`), with three bridge channels.
 
-![routed layout, run R1](runs/routed_small.png)
+![routed layout, run R2](runs/routed_r2_small.png)
 
-The picture is the routed layout of run R1 (commit 54c4f9c): the 14 macros in two rows in the east
-half, the intake and CRC along the south-west, the staging and output side in the band between the
-rows and west of it. `runs/routed.png` is the full-size picture, `runs/placement.png` the placed one
-of run P3.
+The picture is the routed layout of run R2 (commit 21e2904): the 14 macros in two rows in the east
+half, the output register in columns along the east edge beside its pins, the intake and CRC along
+the south-west, the staging and output side in the band between the rows and west of it.
+`runs/routed_r2.png` is the full-size picture; `runs/routed.png` is run R1's and `runs/placement.png`
+the placed one of run P3.
 
 ## RTL freeze
 
@@ -24,35 +25,36 @@ The outline that the 52% starting utilisation gives is fixed with it: core 216.0
 
 ## Targets and measured results
 
-Routed figures come from run R1 (RTL f84f3eb, flow 54c4f9c) and its whole sign-off run, on extracted
-parasitics at SS, TT and FF; the clock figures from `make -f scripts/measure.mk measure` on that
-layout; the bench figures from the same sign-off run. The block is not signed off: the whole sign-off
-run at commit cd3e688 ends in SIGNOFF OPEN, with slack, clocks and electrical open and each miss listed in
-`signoff/pending` (record: runs/routed_r1.rst).
+Routed figures come from run R2 (RTL f84f3eb, flow 21e2904, `make signoff` from a clean clone at eight
+threads) and the whole sign-off run on its results at commit 5dfd2e0, on extracted parasitics at SS,
+TT and FF; the clock and layout figures from the project's checks in that `make signoff`; the bench
+figures from the same sign-off run. The block is not signed off: the sign-off run ends in SIGNOFF OPEN,
+with slack, clocks and electrical open and each miss listed in `signoff/pending` (record:
+runs/routed_r2.rst; run R1's in runs/routed_r1.rst).
 
-| target | limit | measured | source |
-| --- | --- | --- | --- |
-| sustained headers per cycle | at least 1.0 | 1.000 | bench `workload` run |
-| first message latency | at most 9 cycles | 8 | bench `latency` run |
-| cells (estimate) | about 48,000, channels 3 to 6 | 46,552 at 3 channels (51,305 at 4) | R1 synthesis, runs/trial_synthesis.rst |
-| setup, all corners | 0 at sign-off | -170.5 ps at SS (br_ready to the output gate), 107 endpoints | R1 sign-off, pending |
-| output ports | 400 ps budget | -62.0 ps on 10 br_data outputs | R1 sign-off, pending |
-| hold | 0 at every corner | -9.1 ps (func FF), -69.3 ps (shift, from scan_in) | R1 sign-off, pending |
-| slew | 320 ps at SS | 351 pins over, worst 511 ps (scan hops) | R1 sign-off, pending |
-| link-clock insertion | at most 350 ps (aim 300) | 425.7 ps at SS, 302.0 ps at FF | R1 clock report, pending |
-| link-clock skew | at most 80 ps (aim 60) | 98.1 ps at SS | R1 clock report, pending |
-| port registers | within 30 ps of the mean | 551 of 1,519 beyond (sign-off: 106 over 40 ps) | R1 clock report and sign-off, pending |
-| SRAM clock pins | about 50 ps before their input registers | -0.9 to 103.8 ps at SS | R1 clock table |
-| hold buffers | under 10% of cell area | 3.85% (5,289 cells) | R1 layout report |
-| SLVT share | at most 25% of cells | 4.5% of cells, 3.1% of area | R1 layout report |
-| outline | 2:1, 52% start | core 216.00 x 108.00 um, 52.0% at floorplan, 59.8% routed | R1 |
-| global route overflow | none | 0 | R1 |
-| routing and DRC | clean | 0 router violations; sign-off routing, drc, lvs pass | R1 sign-off |
-| static IR drop | at most 3% per rail | passes | R1 sign-off `ir` |
-| scan | chains of one domain, at most 1,000 flops, shift clean | 20 chains, longest 712, all shift | R1 scan shift simulation |
-| reset | no control output unknown after reset | none unknown | R1 four-state reset simulation |
-| coverage | 90% lines and branches | 99.7% lines, 98.3% branches | `make test` |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | `make test` |
+| target | limit | measured (R2) | R1 | source |
+| --- | --- | --- | --- | --- |
+| sustained headers per cycle | at least 1.0 | 1.000 | 1.000 | bench `workload` run |
+| first message latency | at most 9 cycles | 8 | 8 | bench `latency` run |
+| cells (estimate) | about 48,000, channels 3 to 6 | 46,552 at 3 channels (51,305 at 4) | same | synthesis, runs/trial_synthesis.rst |
+| setup, all corners | 0 at sign-off | -30.2 ps at SS (intake CRC terms), 90 endpoints | -170.5 ps, 107 | sign-off, pending |
+| output ports | 400 ps budget | pass | -62.0 ps on 10 br_data | sign-off |
+| hold | 0 at every corner | -6.2 ps (func FF, 2 endpoints), -47.5 ps (shift SS, from scan_in) | -9.1 ps, -69.3 ps | sign-off, pending |
+| slew | 320 ps at SS | 50 pins over, worst 351 ps (scan enable at gate clones) | 351 pins, 511 ps | sign-off, pending |
+| link-clock insertion | at most 350 ps (aim 300) | 423.4 ps at SS, 290.1 ps at FF | 425.7 ps | clock report, pending |
+| link-clock skew | at most 80 ps (aim 60) | 81.5 ps at SS | 98.1 ps | clock report, pending |
+| port registers | within 30 ps of the mean | 31 of 1,519 beyond (sign-off: 3 over 40 ps) | 551 (106) | clock report and sign-off, pending |
+| SRAM clock pins | about 50 ps before their input registers | 31.5 to 136.4 ps at SS | -0.9 to 103.8 ps | clock table |
+| hold buffers | under 10% of cell area | 3.28% (4,519 cells) | 3.85% | layout report |
+| SLVT share | at most 25% of cells | 4.6% of cells, 3.3% of area | 4.5% | layout report |
+| outline | 2:1, 52% start | core 216.00 x 108.00 um, 52.0% at floorplan, 59.9% routed | 59.8% | layout report |
+| global route overflow | none | 0 | 0 | flow |
+| routing and DRC | clean | 0 router violations; sign-off routing, drc, lvs pass | same | sign-off |
+| static IR drop | at most 3% per rail | passes | passes | sign-off `ir` |
+| scan | chains of one domain, at most 1,000 flops, shift clean | 20 chains, longest 712, all shift | same | scan shift simulation |
+| reset | no control output unknown after reset | none unknown | same | four-state reset simulation |
+| coverage | 90% lines and branches | 99.7% lines, 98.3% branches | same | `make test` |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | same | `make test` |
 
 ## Status
 
@@ -67,28 +69,40 @@ Closed in this version:
 - the project's checks: floorplan checker, clock report (insertion, skew, port registers, SRAM clock
   table), layout report (hold buffers, SLVT share, utilisation, pin sides), scan shift simulation and
   four-state reset simulation, each with planted faults that it fails;
-- the whole sign-off run in both modes, recorded in runs/routed_r1.rst and runs/signoff.csv;
+- the whole sign-off run in both modes, recorded in runs/routed_r1.rst, runs/routed_r2.rst and
+  runs/signoff.csv;
 - `make signoff` from a clean checkout: a clean clone of commit ab6248a at eight threads rebuilt run
   R1 to the GDS, ran the project's checks and the whole sign-off run (SIGNOFF OPEN, `record` passing)
   and exited 0 after 2 h 8 min (runs/runs.rst).
 
-Open:
-- run R2, with the flow of commit 21e2904 (output register at the east edge, gate clones of 64
-  registers, a shift-mode hold stage, slew repair after the chain order), is not yet recorded; the
-  figures below are still R1's. Its trials are listed in that commit's message.
-
 Open, each with its figure in `signoff/pending`:
-- setup at SS: br_ready into the output register's clock gate, which samples its enable about 170 ps
-  before the registers; 10 br_data outputs;
-- hold in shift from the `scan_in` ports and 33 shift hops at FF in func, and slew on long scan hops:
-  the repair after the tree never saw the shift constraints, and nothing repaired slew after the chains
-  were put in arrival order;
-- link-clock insertion (425.7 ps), skew (98.1 ps) and the port registers behind late gate clones;
-- two mutants that the bench does not catch (a write clock inverted at one context macro, and a write
-  enable stuck on at another); no stimulus that the specification allows has shown either, and this
-  has not been proved;
+- setup at SS, -30.2 ps: the intake's sector register drives the CRC terms through a single-drive flop
+  output and an INVx1; the repair at global routing left 10 ps on its estimate;
+- hold at FF on two `br_ready` paths to `br_channel` (-6.2 ps), and hold in shift from the `scan_in`
+  ports to the first flop of their chains (-47.5 ps at SS): the shift-mode repair met those on the
+  placement estimate, and the routed tree clocks those flops up to 50 ps later;
+- slew on the scan enable of 50 clock-gate clones;
+- link-clock insertion (423.4 ps), skew (81.5 ps), and `br_valid` and `br_channel`, 44 ps after the
+  mean on a leaf of their own.
+
+Open, not in `signoff/pending`:
+- `make signoff` has been shown whole from a clean checkout of commit ab6248a (run R1's flow). Run R2
+  is itself a clean-checkout `make signoff` of commit 21e2904, which ended with exit status 2 only
+  because `runs/signoff.csv` and `signoff/pending` still held run R1's figures (both are now R2's); a
+  clean-checkout run of the current commit that exits 0 has not been made;
+- two mutants that the bench does not catch: the write clock inverted at `u_ctx_bank1_high`, and the
+  write enable stuck on at `u_ctx_bank0_high` (whose net also drives `u_ctx_bank0_low`). Directed
+  cases were added (headers that write no context on bank-0 streams, dropped ahead of a stream's first
+  full header or squashed behind a bad CRC, then compressed headers read from the SRAM and through
+  both bypasses), and both mutants survive them. By reading the RTL, neither can change an output.
+  The extra bank-0 writes come only from dropped headers, whose stream is invalid until a full header
+  rewrites the word, and from squashed headers, after which an error event clears every valid bit. The
+  inverted write clock only moves a write half a cycle earlier, and the one read it changes is of the
+  same stream, which the S3 bypass serves. This has not been proved in the repository;
 - the densest 20 um window beside the sector pins is 78% after the tree and repair (65% was the
-  placement target).
+  placement target);
+- a repair on the extracted parasitics after routing (for the slack and slew items above) was tried
+  once and stopped; it is not in the flow.
 
 ## Layout of the repository
 
@@ -126,7 +140,8 @@ and, for `make model` only, the Debian package `rumur`.
 | `make -f scripts/netlist_checks.mk netlist-checks` | scan shift and reset simulations and their planted faults |
 | `make model` | the two Murphi models (outside CI, about six minutes) |
 
-`FLOW_THREADS` sets the threads of every stage (4 by default; R1 ran at 8). `make signoff` took 2 h 8 min
-at eight threads from a clean checkout of commit ab6248a, half of it in detailed routing. CI (`.ci/run`) runs `make test`, the flow
+`FLOW_THREADS` sets the threads of every stage (4 by default; R1 and R2 ran at 8). `make signoff` took 2 h 8 min
+at eight threads from a clean checkout of commit ab6248a, and 1 h 52 min for run R2 (commit 21e2904),
+about half of it in detailed routing. CI (`.ci/run`) runs `make test`, the flow
 through detailed placement, the floorplan checker and its planted faults, `signoff run --early`, and the
 scan shift and reset simulations with their faults on the placed netlist.
