@@ -129,8 +129,9 @@ What is still open
 * Slew: the scan enable at 50 clock-gate clones, repaired with a 20% margin on the estimate.
 * Clocks: the insertion, the skew by 1.5 ps, and ``br_valid`` and ``br_channel``, 44 ps late.
 
-The first four call for a repair on the extracted parasitics after routing. A first try of such a
-stage on R2's routed database added 122 cells and sent 1,176 nets back to the router, whose first pass
-then reported over a million violations, so it was stopped and is not in the flow.
+The first four call for a repair on the extracted parasitics after routing. Two tries of such a stage
+on R2's routed database added 122 cells, but the detailed router then worked on every net that had a
+route guide, against the wires it kept, and reported about 1.28 million violations in its first pass.
+Both were stopped (run table), and the stage is not in the flow.
 
 The pictures ``runs/routed_r2.png`` and ``runs/routed_r2_small.png`` are of R2's final database.

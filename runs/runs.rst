@@ -52,6 +52,9 @@ the GDS in 1 hour 30 minutes and ended after the project's checks and the whole 
 ``runs/signoff.csv`` and ``signoff/pending`` still held run R1's figures. Both were brought up to
 date from R2 afterwards (record: runs/routed_r2.rst).
 
-A repair on the extracted parasitics after detailed routing was tried on R2's routed database. It
-added 122 cells and put 1,176 nets back to the router, whose first pass then reported over a million
-violations, and it was stopped. It is not in the flow.
+A repair on the extracted parasitics after detailed routing was tried twice on R2's routed database.
+It added 122 cells and took the wires off the nets whose pins had changed (1,176, and 744 with every
+unchanged cell locked during legalisation), but the detailed router then assigned tracks to every net
+that had a route guide, not only to those, and its first pass reported about 1.28 million violations
+against the wires it kept. Both tries were stopped. An incremental route needs the unchanged nets out
+of the router's work, or all wires taken off and the whole block routed again; it is not in the flow.
