@@ -44,7 +44,8 @@ with ``record`` passing 17 of 17 items against ``runs/signoff.csv``. The clone's
 unchanged afterwards.
 
 A run of ``.ci/run`` from a clean clone of commit 21e2904 (the flow of run R2), with an empty HOME,
-passed in 18 minutes 52 seconds.
+passed in 18 minutes 52 seconds, and from a clean clone of commit 6cb3959 (with the bench's new cases)
+in 13 minutes 3 seconds.
 
 Run R2 is ``make signoff`` itself, from a clean clone of commit 21e2904 at eight threads. It reached
 the GDS in 1 hour 30 minutes and ended after the project's checks and the whole sign-off run in 1 hour
