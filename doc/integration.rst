@@ -152,3 +152,13 @@ The budgets are those of the constraints, counted from the mean clock arrival at
 PHY inputs 280 ps, bridge inputs and outputs 400 ps, transmit-side outputs 360 ps, AHB-Lite 1.0 ns
 each way, scan ports 3.0 ns in ``shift``. Every port is driven by, or drives, the equivalent of a
 ``BUFx2`` with 4 fF of load.
+
+The mean clock arrival at the port registers, which the parent's own registers at these ports should
+match, was in run R2:
+
+=============== ========= ========= =========
+clock           SS        TT        FF
+=============== ========= ========= =========
+``clk_link``    352.4 ps  276.9 ps  233.5 ps
+``clk_fabric``  183.9 ps  139.2 ps  114.3 ps
+=============== ========= ========= =========
