@@ -53,6 +53,13 @@ the GDS in 1 hour 30 minutes and ended after the project's checks and the whole 
 ``runs/signoff.csv`` and ``signoff/pending`` still held run R1's figures. Both were brought up to
 date from R2 afterwards (record: runs/routed_r2.rst).
 
+``make signoff`` from a clean clone of commit 24e5ba6 (R2's flow, with R2's pending rows and
+``runs/signoff.csv``), empty HOME, eight threads, exited 0 after 1 hour 41 minutes. It rebuilt R2's
+figures (clock report 423.4 ps, 81.5 ps, 31 port registers; hold buffers 3.28%), every project check
+and planted fault passed, and the sign-off run ended ``SIGNOFF OPEN dalesman_rxl (not signed off): 26
+passed; open: slack, clocks, electrical``, with ``record`` passing 17 of 17. The flow has not changed
+since that commit.
+
 A repair on the extracted parasitics after detailed routing was tried twice on R2's routed database.
 It added 122 cells and took the wires off the nets whose pins had changed (1,176, and 744 with every
 unchanged cell locked during legalisation), but the detailed router then assigned tracks to every net

@@ -73,7 +73,9 @@ Closed in this version:
   runs/signoff.csv;
 - `make signoff` from a clean checkout: a clean clone of commit ab6248a at eight threads rebuilt run
   R1 to the GDS, ran the project's checks and the whole sign-off run (SIGNOFF OPEN, `record` passing)
-  and exited 0 after 2 h 8 min (runs/runs.rst).
+  and exited 0 after 2 h 8 min; a clean clone of commit 24e5ba6 (run R2's flow, unchanged since)
+  rebuilt run R2 the same way and exited 0 after 1 h 41 min, SIGNOFF OPEN with `record` passing
+  (runs/runs.rst).
 
 Open, each with its figure in `signoff/pending`:
 - setup at SS, -30.2 ps: the intake's sector register drives the CRC terms through a single-drive flop
@@ -86,10 +88,6 @@ Open, each with its figure in `signoff/pending`:
   mean on a leaf of their own.
 
 Open, not in `signoff/pending`:
-- `make signoff` has been shown whole from a clean checkout of commit ab6248a (run R1's flow). Run R2
-  is itself a clean-checkout `make signoff` of commit 21e2904, which ended with exit status 2 only
-  because `runs/signoff.csv` and `signoff/pending` still held run R1's figures (both are now R2's); a
-  clean-checkout run of the current commit that exits 0 has not been made;
 - two mutants that the bench does not catch: the write clock inverted at `u_ctx_bank1_high`, and the
   write enable stuck on at `u_ctx_bank0_high` (whose net also drives `u_ctx_bank0_low`). Directed
   cases were added (headers that write no context on bank-0 streams, dropped ahead of a stream's first
