@@ -37,7 +37,23 @@ proc report_state {label} {
   set_case_analysis 0 $test_ports
 }
 
+# The repair is judged by the sum of the worst negative slacks: setup at both corners in the
+# functional case, hold at both corners with the test inputs free.
+proc violation_total {} {
+  set total 0.0
+  foreach corner {slow fast} {
+    set total [expr {$total + min(0.0, [sta::worst_slack -max -corner $corner])}]
+  }
+  free_test_ports
+  foreach corner {slow fast} {
+    set total [expr {$total + min(0.0, [sta::worst_slack -min -corner $corner])}]
+  }
+  set_case_analysis 0 $::test_ports
+  return $total
+}
+
 report_state "routed, extracted"
+set total_before [violation_total]
 
 # pins and cells before the repair
 proc net_pins {} {
@@ -134,13 +150,22 @@ foreach {layer adjustment} $routing_adjustment_layers {
 }
 global_route -start_incremental
 free_test_ports
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+# Slew and capacitance are repaired only where the extraction shows a violation. Run on R3,
+# whose extraction had none, the margin's repair put 13 buffers into 22 nets that passed,
+# one into the long wire from br_ready to br_channel, and setup fell from -64.3 to -164.1 ps.
+set design_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {$design_violations} {
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+}
+report_line 5_3_eco.rpt "slew and capacitance violations before the repair: $design_violations"
 # Setup is repaired by sizing alone: buffers added here have no wires to time until the
 # route, and on run R2 the br_ready fan-out rebuffered this way met before the route and
 # missed by 57 ps after it.
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 set_case_analysis 0 $test_ports
+# on the extracted wires of the nets kept and without wires for the new ones
+slack_line 5_3_eco.rpt "repaired, before the route"
 report_line 5_3_eco.rpt "cells added: [expr {[llength [$block getInsts]] - [dict size $masters_before]}]"
 
 # Every cell that kept its master is locked while the new and resized cells are legalised,
@@ -262,7 +287,10 @@ foreach net [$block getNets] {
 }
 report_line 5_3_eco.rpt "nets routed again for pins reached away from their access points: $off_access"
 
-global_route -end_incremental -congestion_report_file $flow_dir/reports/5_3_congestion.rpt
+# With the wires of every kept net counted, the incremental route of the changed nets ended
+# with congestion on R3 (GRT-0116) when only sizing and hold buffers had changed; the detailed
+# router then resolves it, and its violation count below decides.
+global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/reports/5_3_congestion.rpt
 set unrouted 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
@@ -285,11 +313,14 @@ close $handle
 report_line 5_3_eco.rpt "routing violations: $violations"
 set antennas [check_antennas -report_file $flow_dir/reports/5_3_antennas.txt]
 report_line 5_3_eco.rpt "nets with antenna violations: $antennas"
-if {$violations || $antennas} {
-  save_database 5_3_eco_failed
-  error "the route after the repair left $violations violations and $antennas antenna nets, see $flow_dir/reports"
-}
 save_database 5_3_eco
+# A route that is not clean is not kept either; the repaired database stays for a look.
+if {$violations || $antennas} {
+  file copy -force $flow_dir/5_3_eco.odb $flow_dir/5_3_eco_failed.odb
+  file copy -force $flow_dir/5_2_detail_route.odb $flow_dir/5_3_eco.odb
+  report_line 5_3_eco.rpt "repair rejected: the route left $violations violations and $antennas antenna nets (5_3_eco_failed.odb); the routed database goes on"
+  exit
+}
 
 # extraction after the route, which rewrites the wires, so it follows the save
 define_process_corner -ext_model_index 0 X
@@ -300,6 +331,20 @@ foreach corner $flow_corners {
 }
 read_constraints
 report_state "rerouted, extracted"
+set total_after [violation_total]
+
+# A repair that leaves the block worse than it found it is not kept: the routed database then
+# goes on unchanged. On run R3 the first version of this stage met shift hold (-13.3 to +5.5 ps
+# at FF), but setup fell from -64.3 to -164.1 ps on a new net that it could not time before the
+# route.
+if {$total_after < $total_before} {
+  report_line 5_3_eco.rpt [format "repair rejected: worst negative slacks sum to %.1f ps after it, %.1f ps before; the routed database goes on" \
+    $total_after $total_before]
+  file copy -force $flow_dir/5_2_detail_route.odb $flow_dir/5_3_eco.odb
+} else {
+  report_line 5_3_eco.rpt [format "repair kept: worst negative slacks sum to %.1f ps after it, %.1f ps before" \
+    $total_after $total_before]
+}
 
 utl::teeStringBegin
 report_design_area

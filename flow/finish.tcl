@@ -1,6 +1,6 @@
 set flow_corners {slow fast}
 source flow/load.tcl
-load_database 5_2_detail_route
+load_database 5_3_eco
 set ::clock_tree_built 1
 file delete $flow_dir/reports/6_final.rpt
 set block [ord::get_db_block]

@@ -139,9 +139,9 @@ $(FLOW_DIR)/4_2_cts_repair.odb: $(call flow_stamp,$(FLOW_DIR)/4_1_cts.odb flow/c
 $(FLOW_DIR)/4_3_shift_repair.odb: $(call flow_stamp,$(FLOW_DIR)/4_2_cts_repair.odb flow/shift_repair.tcl $(FLOW_SHIFT_SDC) $(FLOW_LATE) $(FLOW_COMMON))
 	$(call flow_openroad,flow/shift_repair.tcl,4_3_shift_repair)
 
-# routing: global route with repair and antennas, detailed route, then fill and the final
-# database, netlist, DEF and parasitics; the repair on the extracted parasitics (eco) stands
-# apart, since on run R3 it fixed shift hold but took setup from -64 to -164 ps
+# routing: global route with repair and antennas, detailed route, the repair on the extracted
+# parasitics (eco), which keeps the routed database unchanged when it leaves the slack worse,
+# then fill and the final database, netlist, DEF and parasitics
 .PHONY: route eco final gds
 route: $(FLOW_DIR)/5_2_detail_route.odb
 eco: $(FLOW_DIR)/5_3_eco.odb
@@ -159,7 +159,7 @@ $(FLOW_DIR)/5_3_eco.odb: $(call flow_stamp,$(FLOW_DIR)/5_2_detail_route.odb flow
 	$(call flow_openroad,flow/eco_extract.tcl,5_3_eco_extract)
 	$(call flow_openroad,flow/eco.tcl,5_3_eco)
 
-$(FLOW_DIR)/final.odb: $(call flow_stamp,$(FLOW_DIR)/5_2_detail_route.odb flow/finish.tcl $(FLOW_LATE) $(FLOW_COMMON))
+$(FLOW_DIR)/final.odb: $(call flow_stamp,$(FLOW_DIR)/5_3_eco.odb flow/finish.tcl $(FLOW_LATE) $(FLOW_COMMON))
 	$(call flow_openroad,flow/finish.tcl,6_final)
 
 # GDS: klayout streams the DEF over the cells' layouts; the SRAM has no layout of its own, so

@@ -145,6 +145,7 @@ set port_register_buffer BUFx4_ASAP7_75t_SL
 # This repair reads the extracted parasitics that sign-off reads, so its margins only cover
 # the nets that are routed again and the new buffers, whose wires it cannot see yet. On run
 # R2 a slew margin of 10% left the new scan-enable buffers at up to 610 ps after the route.
+# Slew and capacitance are repaired only when the extraction shows a violation (see eco.tcl).
 set eco_setup_margin 5.0
 set eco_hold_margin 5.0
 set eco_slew_margin 25

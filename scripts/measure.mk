@@ -18,6 +18,8 @@ MEASURE_SKEW_LIMIT ?= 80
 MEASURE_PORT_WINDOW ?= 30
 MEASURE_HOLD_LIMIT ?= 10
 MEASURE_SLVT_LIMIT ?= 25
+# pin access on M1 to M4 for the link tree's nets above the leaf drivers, in um
+MEASURE_CLOCK_ACCESS_LIMIT ?= 5
 MEASURE_HOLD_PATTERN ?= hold[0-9]*
 
 MEASURE_SETTINGS = FLOW_VT='$(FLOW_VT)' FLOW_DIR=$(FLOW_DIR) FLOW_THREADS=$(MEASURE_THREADS) FLOW_SDC=$(MEASURE_SDC) \
@@ -25,7 +27,7 @@ MEASURE_SETTINGS = FLOW_VT='$(FLOW_VT)' FLOW_DIR=$(FLOW_DIR) FLOW_THREADS=$(MEAS
   MEASURE_SPEF_SLOW=$(MEASURE_SPEF_SLOW) MEASURE_SPEF_FAST=$(MEASURE_SPEF_FAST) MEASURE_FLOORPLAN_DB=$(MEASURE_FLOORPLAN_DB) \
   MEASURE_INSERTION_LIMIT=$(MEASURE_INSERTION_LIMIT) MEASURE_SKEW_LIMIT=$(MEASURE_SKEW_LIMIT) \
   MEASURE_PORT_WINDOW=$(MEASURE_PORT_WINDOW) MEASURE_HOLD_LIMIT=$(MEASURE_HOLD_LIMIT) \
-  MEASURE_SLVT_LIMIT=$(MEASURE_SLVT_LIMIT) MEASURE_HOLD_PATTERN='$(MEASURE_HOLD_PATTERN)'
+  MEASURE_SLVT_LIMIT=$(MEASURE_SLVT_LIMIT) MEASURE_CLOCK_ACCESS_LIMIT=$(MEASURE_CLOCK_ACCESS_LIMIT) MEASURE_HOLD_PATTERN='$(MEASURE_HOLD_PATTERN)'
 measure_openroad = $(OPENROAD) -no_init -exit -threads $(MEASURE_THREADS)
 
 # A report passes only if the script exits 0 and prints its closing line, so a crash or a
@@ -117,8 +119,8 @@ measure-faults: measure-faults-clock measure-faults-layout
 measure-faults-clock:
 	@mkdir -p $(MEASURE_FAULT_DIR)
 	@$(call measure_expect,$(call measure_clock,$(MEASURE_DB),$(MEASURE_FAULT_DIR)/limits,\
-	  MEASURE_INSERTION_LIMIT=1 MEASURE_SKEW_LIMIT=0 MEASURE_PORT_WINDOW=0),$(MEASURE_FAULT_DIR)/limits,\
-	  clk_link_insertion clk_link_skew clk_fabric_insertion clk_fabric_skew port_registers)
+	  MEASURE_INSERTION_LIMIT=1 MEASURE_SKEW_LIMIT=0 MEASURE_PORT_WINDOW=0 MEASURE_CLOCK_ACCESS_LIMIT=0.1),$(MEASURE_FAULT_DIR)/limits,\
+	  clk_link_insertion clk_link_skew clk_fabric_insertion clk_fabric_skew port_registers clock_layers)
 	@$(call measure_plant,sram_unclocked,$(MEASURE_PLACED_DB))
 	@$(call measure_expect,$(call measure_clock,$(MEASURE_FAULT_DIR)/sram_unclocked.odb,$(MEASURE_FAULT_DIR)/sram_unclocked,\
 	  MEASURE_PARASITICS=estimated),$(MEASURE_FAULT_DIR)/sram_unclocked,clk_link_tree sram_clocks)

@@ -268,6 +268,86 @@ if {![dict size $port_registers]} {
     $outside [dict size $port_registers] $window $worst]
 }
 
+# Routed layers of the link tree above the leaf drivers. The specification routes these nets on
+# M5 to M7; every cell pin is on M1, so each pin is reached by a via stack whose landings lie on
+# M2 to M4. A piece of wire on M1 to M4 passes if both its ends lie within the access distance
+# of one of its net's pins, so that a run between cells on a lower layer fails.
+set access_limit $::env(MEASURE_CLOCK_ACCESS_LIMIT)
+set upper {}
+set queue [list [[$block findBTerm clk_link] getNet]]
+while {[llength $queue]} {
+  set queue [lassign $queue next]
+  set drives_cells 0
+  foreach iterm [$next getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[regexp {^(BUF|INV|HB)} $master]} {
+      set drives_cells 1
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+      }
+    } elseif {[string match ICG* $master]} {
+      set drives_cells 1
+    }
+  }
+  if {$drives_cells} { lappend upper $next }
+}
+set units [$block getDbUnitsPerMicron]
+proc pin_distance {boxes x y} {
+  set best 1e18
+  foreach box $boxes {
+    set dx [expr {max(0, max([$box xMin] - $x, $x - [$box xMax]))}]
+    set dy [expr {max(0, max([$box yMin] - $y, $y - [$box yMax]))}]
+    set best [expr {min($best, $dx + $dy)}]
+  }
+  return $best
+}
+set decoder [odb::dbWireDecoder]
+set layer_length {}
+set unwired 0
+set off_access {}
+set farthest 0.0
+foreach net $upper {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { incr unwired; continue }
+  set boxes [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]]
+  $decoder begin $wire
+  set previous ""
+  set layer ""
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      set layer [[$decoder getLayer] getName]
+      set previous ""
+    } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$previous ne ""} {
+        lassign $previous x0 y0
+        lassign $point x1 y1
+        dict incr layer_length $layer [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$layer in {M1 M2 M3 M4}} {
+          set distance [expr {max([pin_distance $boxes $x0 $y0], [pin_distance $boxes $x1 $y1]) / double($units)}]
+          set farthest [expr {max($farthest, $distance)}]
+          if {$distance > $access_limit} { lappend off_access [$net getName] }
+        }
+      }
+      set previous $point
+    } elseif {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+      set via [expr {$opcode == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+      set layer [expr {$layer eq [[$via getBottomLayer] getName] ? [[$via getTopLayer] getName] : [[$via getBottomLayer] getName]}]
+    }
+  }
+}
+set lengths [join [lmap layer [lsort [dict keys $layer_length]] {
+  format "%s %.0f" $layer [expr {[dict get $layer_length $layer] / double($units)}] }] ", "]
+if {$parasitics eq "spef"} {
+  set off_access [lsort -unique $off_access]
+  item [expr {[llength $upper] > 0 && !$unwired && ![llength $off_access]}] clock_layers \
+    [format "%d link-tree nets above the leaf drivers, %d without wire, %d with wire on M1 to M4 beyond %g um of their pins (farthest %.2f um); um by layer: %s" \
+      [llength $upper] $unwired [llength $off_access] $access_limit $farthest $lengths]
+} else {
+  note clock_layers "not routed, layers not measured"
+}
+
 # SRAM clock table
 set table [open $::env(MEASURE_TABLE) w]
 puts $table "SRAM clock table: late clock arrival in ps from the clock edge, derates applied"
