@@ -602,14 +602,24 @@ The tree is built in these steps:
 #. The scan chains keep their flops but are put in order of clock arrival, latest first, one leaf
    after another, so that each shift hop is captured no later than it is launched.
 
-Clock wires route on M5 to M7 above the leaf drivers. Between a leaf driver and its registers the
-router uses M2 and M3 like any short net.
+Clock wires route on M5 to M7 above the leaf drivers. Every cell pin is on M1, so each is reached
+by a via stack whose landings lie on M2 to M4; a wire piece on M1 to M4 of these nets lies within
+5 um of one of its net's pins, and the clock report fails any other. Between a leaf driver and its
+registers the router uses M2 and M3 like any short net.
 
 Timing repair after the tree reads the constraints again with propagated clocks, at SS and FF, after
 the parasitics have been estimated (the port budgets count from the register nearest the mean arrival
 when the constraints are read). ``scan_en``, ``test_mode`` and ``scan_in`` are left free so that shift
 hops are repaired too, slew and capacitance are repaired again with margins of 20% and 10%, and a
 second stage repairs hold with the ``shift`` constraints, which alone give ``scan_in`` a budget.
+
+After detailed routing the block is extracted and repaired once more on those parasitics, as
+sign-off reads them: slew and capacitance only where the extraction shows a violation, setup by
+sizing alone (a new buffer's wire cannot be timed before it is routed), and hold with the test
+inputs free and the ``shift`` budget on ``scan_in``. Only the nets whose pins changed, and those
+whose wires reach a pin away from its access point, are routed again. The repair is kept only if
+that route is clean and the sum of the worst negative slacks (setup at SS and FF, hold at SS and FF)
+is no worse on the new extraction; otherwise the routed block goes on unchanged.
 
 Protocol models
 ===============

@@ -8,7 +8,8 @@ extracted parasitics. Cells are the synthesised netlist's (macros and clock gate
 the cell and macro area. Overflow is that of global placement for P1 to P3 and of global routing for
 R1 to R3, whose hold figures are the shift mode's (R1 and R3 at FF, R2 at SS). R3E is the repair
 after routing (``make eco``) on R3's routed database, with its figures from the stage's own
-extraction, not from a sign-off run. Records: trial synthesis, trial placement, runs R1, R2 and R3.
+extraction, not from a sign-off run; R3E2 is the same with the stage of commit 3536643, which the
+chain to the GDS now holds. Records: trial synthesis, trial placement, runs R1, R2 and R3.
 
 ====== ======== ========= ========== ========== ========== ========== =========== ========= ===========
 run    commit   stage     WNS link   TNS link   WNS fabric hold       overflow    DRC       area um2
@@ -21,6 +22,7 @@ R1     54c4f9c  routed    -170.5     -2,997     met        -69.3      0         
 R2     21e2904  routed    -30.2      -805.5     met        -47.5      0           0         13,965
 R3     4eb2078  routed    -64.7      -779       met        -13.2      0           0         13,707
 R3E    24a2d98  repaired  -164.1     not read   met        +5.5       n/a         0         not read
+R3E2   3536643  repaired  -60.8      not read   met        +5.4       n/a         0         not read
 ====== ======== ========= ========== ========== ========== ========== =========== ========= ===========
 
 P1 ran with four channels and the queue manager's first version (51,305 cells); P2 and P3 with three
@@ -96,3 +98,26 @@ margin, against 38 in R3), and at the end of that stage, after hold repair and l
 
 A run of ``.ci/run`` from a clean clone of commit 38c2028 (with the ``br_ready`` placement change), with
 an empty HOME, passed in 15 minutes 59 seconds; its placement's densest 20 um window was 63.4%.
+
+A ``make signoff`` from a clean clone of commit 3e2d753 (run R4, with the ``br_ready`` placement
+change) at eight threads was stopped during global routing, 25 minutes in, once the repair after
+routing had been changed to go into the chain: run R5 rebuilds the same stages from the same inputs
+and adds that repair. At the tree stage it gave the link registers 322.3 to 368.0 ps at SS on the
+estimate (mean 347.6 ps), against R3's 318.0 to 365.7 ps.
+
+Two trials of the tree builder's sink clusters were run at the tree stage on R3's placement, to see
+whether a level of the distribution could be saved (R3's latest leaf driver sits below the root and
+four BUFx24 levels of about 37 ps each). With clusters of up to 40 sinks within 60 um, the mean
+arrival of the link registers at SS on the estimate was 344.0 ps; with 30 within 80 um, 337.9 ps,
+but 31 port registers arrived more than 25 ps after the mean. R3's setting (20 within 60 um) gave
+344.7 ps. Neither was taken; both stopped before the scan chains were ordered.
+
+The repair after routing was changed (commit 3536643) and tried on R3's routed database before it
+joined the chain (R3E2, six threads): it repaired slew and capacitance only where the extraction
+showed a violation (none on R3), so it added 4 hold buffers and resized 9 cells. The incremental
+global route of the changed nets first stopped with GRT-0116 (congestion), and passed once the stage
+allowed the detailed router to resolve it. The route of 143 nets took 18.9 minutes with 0 violations
+and 0 antenna nets. On its own extraction, setup at SS went from -64.3 to -60.8 ps (-49.2 ps on the
+kept wires before the route) and hold at FF with the test inputs free from -13.3 to +5.4 ps; the
+worst negative slacks summed -80.6 ps before and -60.8 ps after, so the stage's rule would have kept
+it.
