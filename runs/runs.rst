@@ -114,7 +114,7 @@ but 31 port registers arrived more than 25 ps after the mean. R3's setting (20 w
 
 The repair after routing was changed (commit 3536643) and tried on R3's routed database before it
 joined the chain (R3E2, six threads): it repaired slew and capacitance only where the extraction
-showed a violation (none on R3), so it added 4 hold buffers and resized 9 cells. The incremental
+showed a violation (none on R3), so it added 4 hold buffers, resized 12 cells and swapped pins on 3. The incremental
 global route of the changed nets first stopped with GRT-0116 (congestion), and passed once the stage
 allowed the detailed router to resolve it. The route of 143 nets took 18.9 minutes with 0 violations
 and 0 antenna nets. On its own extraction, setup at SS went from -64.3 to -60.8 ps (-49.2 ps on the
