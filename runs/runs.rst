@@ -121,3 +121,12 @@ and 0 antenna nets. On its own extraction, setup at SS went from -64.3 to -60.8 
 kept wires before the route) and hold at FF with the test inputs free from -13.3 to +5.4 ps; the
 worst negative slacks summed -80.6 ps before and -60.8 ps after, so the stage's rule would have kept
 it.
+
+The trunk's rule was tried on R3's routed database. R3's trunk kept minimum width at double spacing on
+M6, and the clock report's new layer item found its horizontal run at y = 34.7 um dropping to M4 under
+15 supply-strap columns (pieces of 0.4 to 2.6 um, up to 79 um from a pin). With M6 at minimum spacing,
+the trunk's wire was taken off and routed again alone (incremental global route, the repair stage's
+access-point rule, detailed route at six threads: 0 violations). On the new extraction the trunk stayed
+on M6 and M5 to M7, and the root buffer's output arrived at 115.4 ps at SS against 129.2 ps: 13.8 ps
+of the 79.6 ps trunk. Six other nets of the distribution still drop to M4 for pieces of 0.1 to 0.5
+um, 9 to 17 um from their pins. The change is in the flow of commit (below, run R6).
