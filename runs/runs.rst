@@ -129,4 +129,4 @@ the trunk's wire was taken off and routed again alone (incremental global route,
 access-point rule, detailed route at six threads: 0 violations). On the new extraction the trunk stayed
 on M6 and M5 to M7, and the root buffer's output arrived at 115.4 ps at SS against 129.2 ps: 13.8 ps
 of the 79.6 ps trunk. Six other nets of the distribution still drop to M4 for pieces of 0.1 to 0.5
-um, 9 to 17 um from their pins. The change is in the flow of commit (below, run R6).
+um, 9 to 17 um from their pins. The change is in the flow of commit f79f8f8, built as run R6.
