@@ -130,3 +130,6 @@ access-point rule, detailed route at six threads: 0 violations). On the new extr
 on M6 and M5 to M7, and the root buffer's output arrived at 115.4 ps at SS against 129.2 ps: 13.8 ps
 of the 79.6 ps trunk. Six other nets of the distribution still drop to M4 for pieces of 0.1 to 0.5
 um, 9 to 17 um from their pins. The change is in the flow of commit f79f8f8, built as run R6.
+
+A run of ``.ci/run`` from a clean clone of commit 33ddb34 (the repair after routing in the chain),
+with an empty HOME, passed in 16 minutes 14 seconds.
