@@ -150,8 +150,8 @@ and, for `make model` only, the Debian package `rumur`.
 | --- | --- |
 | `make test` | the test command: `signoff run signoff/dalesman_rxl.toml --only lock,design,bench,mutants,coverage` |
 | `make place` | synthesis, floorplan, scan swap, power grid, global placement, scan stitching, repair, detailed placement, timing |
-| `make cts`, `make route`, `make final`, `make gds` | clock trees and repair (and hold repair in shift), global and detailed routing, fill and extraction, GDS |
-| `make eco` | repair on the extracted parasitics of the routed block and a route of the changed nets (not in the chain to the GDS) |
+| `make cts`, `make route`, `make final`, `make gds` | clock trees and repair (and hold repair in shift), global and detailed routing, the repair after routing, fill and extraction, GDS |
+| `make eco` | repair on the extracted parasitics of the routed block and a route of the changed nets; part of the chain to the GDS, and kept only if it routes clean and the worst slacks improve |
 | `make signoff` | every result to the GDS, the project's checks on the final layout (with `tb/context_port.sh`), the whole sign-off run, and the SRAM clock table from it |
 | `make handoff`, `make handoff-faults` | hand-off views into `build/handoff` with their SDC and pin-edge checks, and those checks on planted faults |
 | `make -f scripts/measure.mk clock-table` | the SRAM clock table (doc/clock_table.rst) from the last sign-off run's database |
