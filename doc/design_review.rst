@@ -194,8 +194,10 @@ the cells' Liberty and technology data. Rows C1 to C6 give what that reading sho
      - Fixed. The trunk rule is 0.12 um on M5 and 0.16 um on M7; the trunk is budgeted at 70 ps.
        Its resistance is read from the extracted parasitics. Run R3 kept M6 at minimum width and
        double spacing, and the router then took the horizontal run down to M4 under each of 15
-       strap columns; from run R6 on, M6 has minimum width and spacing, and a reroute of R3's trunk
-       so stayed on M6 and reached the root 13.8 ps earlier (runs/runs.rst).
+       strap columns. A reroute of R3's trunk alone with M6 at minimum width and spacing stayed on
+       M6 and reached the root 13.8 ps earlier, but the whole flow with that rule (run R6) did not
+       converge in detailed routing, so the flow keeps double spacing and the trunk's dips to M4
+       stay open under the clock report's layer item (Runs).
      - routed DRC (sign-off ``drc``) and the trunk segment in the clock report, run R3
    * - C5
      - The clock plan makes the tree buffers and leaf drivers SLVT (about 1,450 cells, 3% of the

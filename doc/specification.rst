@@ -590,9 +590,11 @@ The tree is built in these steps:
    327 to 384 ps.
 #. Each clock pin gets a BUFx24 input buffer at the pin. The net from the link clock's input buffer
    to the tree's root is the trunk, and it alone keeps a non-default rule: 0.12 um wide on M5 and
-   0.16 um on M7, a fifth of the minimum-width resistance, and minimum width and spacing on M6. A
-   wide M6 wire cannot cross a supply strap, whose via stacks leave 0.238 um between pads where it
-   needs 0.304 um; at double spacing the router took the trunk down to M4 under each strap column.
+   0.16 um on M7, a fifth of the minimum-width resistance, and minimum width at double spacing on
+   M6. A wide M6 wire cannot cross a supply strap, whose via stacks leave 0.238 um between pads
+   where it needs 0.304 um. At double spacing the router takes the trunk down to M4 under the strap
+   columns, which the clock layers' rule below does not allow; minimum spacing on M6 keeps it on M6
+   but has not yet routed clean in a whole run (Runs, R6).
 #. Each SRAM gets its own BUFx12 beside its clock pins, fed from the tree net that brings both pins
    closest to 50 ps before the registers that drive the SRAM. The choice is corrected from the
    measured arrival in up to six passes. An SRAM that still leads by more than 70 ps gets BUFx4

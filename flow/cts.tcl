@@ -161,11 +161,13 @@ foreach port [list $clock_link_port $clock_fabric_port] {
 # The link clock's trunk, from its input buffer to the tree's root, is the longest clock wire.
 # Its vertical runs are drawn five tracks wide on M5 and M7, the next width those layers allow,
 # for a fifth of the resistance. A wide M6 wire cannot pass the supply straps' via stacks,
-# whose pads stand 0.27 um apart where it needs 0.304 um, so M6 keeps the minimum width and
-# spacing. At double spacing (run R3) the router took the trunk's horizontal run down to M4
-# under each of 15 strap columns; rerouted at minimum spacing on R3's routed block, the run
-# stayed on M6 and the root buffer's output came 13.8 ps earlier at SS.
-create_ndr -name $clock_trunk_rule -width {M5 0.12 M6 0.032 M7 0.16} -spacing {M5 0.048 M6 0.032 M7 0.064}
+# whose pads stand 0.27 um apart where it needs 0.304 um, so M6 keeps its width at double
+# spacing. At double spacing (runs R3 and R5) the router takes the trunk's horizontal run down to
+# M4 under the strap columns. Minimum spacing on M6 kept it on M6 when the trunk alone was routed
+# again on R3's routed block (13.8 ps earlier at the root, SS), but the whole flow with it (run
+# R6, six threads) did not converge in detailed routing: 3 violations were left after 14
+# optimisation passes and three hours, where they were not located. It stays out until it routes.
+create_ndr -name $clock_trunk_rule -width {M5 0.12 M6 0.032 M7 0.16} -spacing {M5 0.048 M6 0.064 M7 0.064}
 set trunk [[[[lindex [[$block findNet $clock_link_port] getITerms] 0] getInst] findITerm Y] getNet]
 $trunk setNonDefaultRule [$block findNonDefaultRule $clock_trunk_rule]
 report_line 4_1_cts.rpt "trunk [$trunk getName] to [llength [$trunk getITerms]] pins, rule $clock_trunk_rule"
