@@ -9,7 +9,9 @@ the cell and macro area. Overflow is that of global placement for P1 to P3 and o
 R1 to R3, whose hold figures are the shift mode's (R1 and R3 at FF, R2 at SS). R3E is the repair
 after routing (``make eco``) on R3's routed database, with its figures from the stage's own
 extraction, not from a sign-off run; R3E2 is the same with the stage of commit 3536643, which the
-chain to the GDS now holds. Records: trial synthesis, trial placement, runs R1, R2 and R3.
+chain to the GDS holds from run R5 on, whose figures are the sign-off run's after that stage. R6
+was stopped in detailed routing. Records: trial synthesis, trial placement, runs R1, R2, R3 and R5
+(with R6).
 
 ====== ======== ========= ========== ========== ========== ========== =========== ========= ===========
 run    commit   stage     WNS link   TNS link   WNS fabric hold       overflow    DRC       area um2
@@ -23,6 +25,8 @@ R2     21e2904  routed    -30.2      -805.5     met        -47.5      0         
 R3     4eb2078  routed    -64.7      -779       met        -13.2      0           0         13,707
 R3E    24a2d98  repaired  -164.1     not read   met        +5.5       n/a         0         not read
 R3E2   3536643  repaired  -60.8      not read   met        +5.4       n/a         0         not read
+R5     33ddb34  routed    -11.0      -49.6      met        +5.2       0           0         13,901
+R6     b634df8  stopped   not routed not routed not routed not routed 0           3 (router) not kept
 ====== ======== ========= ========== ========== ========== ========== =========== ========= ===========
 
 P1 ran with four channels and the queue manager's first version (51,305 cells); P2 and P3 with three
@@ -133,3 +137,13 @@ um, 9 to 17 um from their pins. The change is in the flow of commit f79f8f8, bui
 
 A run of ``.ci/run`` from a clean clone of commit 33ddb34 (the repair after routing in the chain),
 with an empty HOME, passed in 16 minutes 14 seconds.
+
+Runs R5 and R6 were started on one machine from clean clones, R5 of commit 33ddb34 at eight threads
+and R6 of commit b634df8 (the trunk's M6 at minimum spacing) at six; earlier starts of both on
+another machine were lost with it. R5 ran whole: ``make signoff`` ended ``SIGNOFF FAIL`` on setup
+(-11.0 ps at SS, 17 endpoints), slew (15 pins) and ``record`` (R3's figures), with the link clock's
+insertion at 345.0 ps at SS (limit 350), skew 74.8 ps and no port register beyond 30 ps; both the
+setup and the slew misses come from one net made by the repair after routing, which timed its new
+nets without wires (record: runs/routed_r5.rst). R6 reached the same setup at global routing (+5.3
+ps) but its detailed routing was stopped after three hours with 3 violations left, so the trunk's
+rule is out of the flow again.
