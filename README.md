@@ -8,42 +8,43 @@ bridge over a 640-bit valid/ready interface with per-channel credits. A 32-bit A
 fabric clock holds configuration, counters and status. It is one flat ASAP7 block of about 46,500
 cells and 14 SRAM macros (`fakeregfile_128x64`), with three bridge channels.
 
-![routed layout, run R3](runs/routed_r3_small.png)
+![routed layout, run R5](runs/routed_r5_small.png)
 
-The picture is the routed layout of run R3 (flow of commit 4eb2078): the 14 macros in two rows in the
-east half, the output register in columns along the east edge beside its pins, the intake and CRC
-along the south-west, the staging and output side in the band between the rows and west of it.
-`runs/routed_r3.png` is the full-size picture and `runs/clock_tree_r3.png` the link clock tree above
-its leaf drivers.
+The picture is the routed layout of run R5 (clean clone of commit 33ddb34): the 14 macros in two
+rows in the east half, the output register in columns along the east edge beside its pins, the
+intake and CRC along the south-west, the staging and output side in the band between the rows and
+west of it. `runs/routed_r5.png` is the full-size picture and `runs/clock_tree_r5.png` the link clock
+tree above its leaf drivers.
 
 ## Targets and measured results
 
-Routed figures come from run R3 (RTL f84f3eb, flow of commit 4eb2078, built at eight threads in the
-working folder, record runs/routed_r3.rst) and the whole sign-off run on its results at commit
-c88eec9, on extracted parasitics at SS, TT and FF; the clock and layout figures from the
-project's clock and layout reports on the same database. The block is not signed off: the sign-off
-run ends in SIGNOFF OPEN, with setup and shift hold open, and the clock report misses its insertion
-limit; each miss stands in `signoff/pending`.
+Routed figures come from run R5: `make signoff` from a clean clone of commit 33ddb34 at eight
+threads (record runs/routed_r5.rst), with the whole sign-off run on extracted parasitics at SS, TT
+and FF; the clock and layout figures come from the project's clock and layout reports on the same
+database. The block is not signed off: the sign-off run ends in SIGNOFF FAIL, with setup and slew
+failing on one net that the repair after routing made, and `record` failing against run R3's
+figures (since brought up to R5's). Each miss stands in `signoff/pending`.
 
-| target | limit | measured (R3) | R2 | source |
+| target | limit | measured (R5) | R3 | source |
 | --- | --- | --- | --- | --- |
 | sustained headers per cycle | at least 1.0 | 1.000 | 1.000 | bench `workload` run |
 | first message latency | at most 9 cycles | 8 | 8 | bench `latency` run |
 | cells (estimate) | about 48,000, channels 3 to 6 | 46,552 at 3 channels (51,305 at 4) | same | synthesis, runs/trial_synthesis.rst |
-| setup, all corners | 0 at sign-off | -64.7 ps at SS, 36 endpoints from `br_ready`; TT and FF pass | -30.2 ps, 90 | sign-off, pending |
-| output ports | 400 ps budget | pass (+113.3 ps) | pass | sign-off |
-| hold | 0 at every corner | func passes (+5.4 ps at FF); shift -13.2 ps at FF, 2 endpoints from `scan_in` | -6.2 ps, -47.5 ps | sign-off, pending |
-| slew | 320 ps at SS | pass, worst 297 ps | 50 pins over | sign-off |
-| link-clock insertion | at most 350 ps (aim 300) | 360.0 ps at SS, 257.2 ps at FF | 423.4 ps | clock report, pending |
-| link-clock skew | at most 80 ps (aim 60) | 55.1 ps at SS | 81.5 ps | clock report |
-| port registers | within 30 ps of the mean | 1 of 1,519 beyond (+30.4 ps); sign-off port skew passes | 31 (3 over 40 ps) | clock report and sign-off, pending |
-| SRAM clock pins | 30 to 70 ps before their input registers | 26.6 to 60.6 ps at SS | 31.5 to 136.4 ps | clock table |
-| hold buffers | under 10% of cell area | 3.40% (4,558 cells) | 3.28% | layout report |
-| SLVT share | at most 25% of cells | 6.7% of cells, 7.8% of area | 4.6% | layout report |
-| outline | 2:1, 52% start | core 216.00 x 108.00 um, 52.0% at floorplan, 58.8% routed | 59.9% | layout report |
+| setup, all corners | 0 at sign-off | -11.0 ps at SS, 17 endpoints, through one net of the repair after routing; TT and FF pass | -64.7 ps, 36 | sign-off, pending |
+| output ports | 400 ps budget | pass (+111.3 ps) | pass (+113.3 ps) | sign-off |
+| hold | 0 at every corner | pass in both modes, worst +5.2 ps at FF | shift -13.2 ps at FF | sign-off |
+| slew | 320 ps at SS | 15 pins over, worst 386 ps, on the same net and five clock-gate test enables | pass (297 ps) | sign-off, pending |
+| link-clock insertion | at most 350 ps (aim 300) | 345.0 ps at SS, 247.9 ps at FF | 360.0 ps | clock report |
+| link-clock skew | at most 80 ps (aim 60) | 74.8 ps at SS | 55.1 ps | clock report |
+| port registers | within 30 ps of the mean | 0 of 1,519 beyond (worst +22.7 ps at FF); sign-off port skew passes | 1 beyond | clock report and sign-off |
+| link-clock layers | M5 to M7 above the leaf drivers, M1 to M4 only within 5 um of a pin | 7 of 84 nets beyond, the trunk's M6 run dropping to M4 under the strap columns (74.5 um from a pin) | 17% of the wire on M2 to M4 | clock report, pending |
+| SRAM clock pins | 30 to 70 ps before their input registers | 25.8 to 77.0 ps at SS | 26.6 to 60.6 ps | clock table |
+| hold buffers | under 10% of cell area | 3.12% (4,199 cells) | 3.40% | layout report |
+| SLVT share | at most 25% of cells | 8.2% of cells, 8.8% of area | 6.7% | layout report |
+| outline | 2:1, 52% start | core 216.00 x 108.00 um, 52.0% at floorplan, 58.9% routed | 58.8% | layout report |
 | global route overflow | none | 0 | 0 | flow |
 | routing and DRC | clean | 0 router violations; sign-off routing, drc, lvs pass | same | sign-off |
-| static IR drop | at most 3% per rail | passes | passes | sign-off `ir` |
+| static IR drop | at most 3% per rail | passes, 1.57% | passes | sign-off `ir` |
 | scan | chains of one domain, at most 1,000 flops, shift clean | 20 chains, longest 712, all shift | same | scan shift simulation |
 | reset | no control output unknown after reset | none unknown | same | four-state reset simulation |
 | coverage | 90% lines and branches | 99.7% lines, 98.3% branches | same | `make test` |
@@ -51,33 +52,29 @@ limit; each miss stands in `signoff/pending`.
 
 ## Release
 
-No release has been made, because the block is not signed off. The release run (`signoff run
-signoff/dalesman_rxl.toml --release`) on R3's results, with the pending rows of commit c88eec9, ended `SIGNOFF FAIL
-dalesman_rxl (not signed off): 28 passed; failed: slack`, since the release bars allow no pending row.
-What stands:
+No release has been made, because the block is not signed off. What stands after run R5:
 
-- Passing in the sign-off run on R3 (27 groups): function, equivalence, crossings, functional hold at
-  every corner, output budgets, clocks and port skew, slew, capacitance, placement, routing, DRC, LVS,
-  IR drop, power. Only `SIGNOFF PASS` signs the block off, and that run ends `SIGNOFF OPEN`.
-- Open, with figure and cause (run R3):
-  - setup at SS, -64.7 ps on 36 endpoints fed from `br_ready`. A NAND2 of the arbiter, placed among
-    the staging slots, drives 41.7 fF of wire to the OA21 before `br_channel` at the east edge; the
-    placement holds only the gates before the output clock gate's enable beside the pin;
-  - shift hold, -13.2 ps at FF from `scan_in[5]` and `scan_in[6]`: met by the repair after routing
-    (`make eco`), which is not in the chain to the GDS because on R3 it took setup to -164.1 ps;
-  - link-clock insertion, 360.0 ps at SS against 350: trunk 79.6 ps (its horizontal run can only be M6
-    at minimum width, since a wide M6 wire cannot cross the supply straps' via stacks), distribution up
-    to 186.4 ps. Three tree structures have missed it (runs R1, R2, R3);
-  - one port register 30.4 ps after the mean, and two SRAM clock pins 26.6 and 28.5 ps ahead of their
-    input registers, against a window of 30 to 70 ps;
-  - 17% of the routed wire of the link tree above its leaf drivers is on M2 to M4, where the
-    specification names M5 to M7;
+- Passing in R5's sign-off run (26 groups): function, equivalence, crossings, hold in both modes at
+  every corner, output budgets, clocks and port skew, capacitance, placement, routing, DRC, LVS, IR
+  drop, power. Only `SIGNOFF PASS` signs the block off.
+- Open, with figure and cause (run R5):
+  - setup at SS, -11.0 ps on 17 endpoints, and slew, 15 pins over 320 ps (worst 386 ps). The repair
+    after routing timed the nets it made without any wire: it split the output arbiter's 90 um
+    select net by a buffer beside its driver, and the new 83 um net, routed mostly on M2 and M3,
+    takes 127 ps to its far loads. Five test enables of one staging slot's clock-gate clones are the
+    other slew pins. The stage now estimates the wires of the nets it makes (flow of the head
+    commit); that is not yet measured in a whole run;
+  - the link tree's layers: the trunk's M6 run drops to M4 under the supply-strap columns. Minimum
+    spacing on M6 keeps it there when the trunk alone is routed again, but the whole flow with it
+    (run R6) did not route clean in three hours, so it is not in the flow;
+  - SRAM clock leads of 25.8 to 77.0 ps at SS against the specification's 30 to 70 ps;
   - two mutants that the sign-off's bench cannot catch (below).
 - Hand-off views: `make handoff` builds them from the final database (doc/integration.rst, Views).
-  Built from R3's final database and parasitics (14 minutes at three threads), every view was written,
-  the written SDC timed the block as the project's does in both modes at SS and FF (largest
-  difference 2.42 ps against a tolerance of 2.5 ps), and the abstract's 1,482 signal pins sat on their
-  edges with `VDD` and `VSS` on M9. The views are of a block that is not signed off.
+  They were last built from run R3's final database (14 minutes at three threads): every view was
+  written, the written SDC timed the block as the project's does in both modes at SS and FF (largest
+  difference 2.42 ps against a tolerance of 2.5 ps), and the abstract's 1,482 signal pins sat on
+  their edges with `VDD` and `VSS` on M9. They have not been built from R5, and they are views of a
+  block that is not signed off.
 
 ## Status
 
@@ -94,15 +91,13 @@ Closed in this version:
   the reference model expects;
 - constraints for `func` and `shift`, synthesis, floorplan, power grid, scan, placement, the designed
   link tree (leaf drivers, distribution, wide trunk, SRAM hang with a lead window), timing repair with
-  the estimate's capacitance fitted to extraction, routing, fill, extraction and the GDS, all as
-  scripted stages under `make`;
-- the repair after routing as a scripted stage (`make eco`): extraction in a session of its own, repair
-  on its parasitics, and a route of the changed nets only, which routes clean;
+  the estimate's capacitance fitted to extraction, routing, the repair after routing, fill,
+  extraction and the GDS, all as scripted stages under `make`;
 - the hand-off views and their checks (`make handoff`, `make handoff-faults`);
 - the project's checks: floorplan checker, clock report (insertion by segment, skew, port registers,
-  SRAM leads), layout report, scan shift and four-state reset simulations, the SRAM clock table, each
-  with planted faults that it fails;
-- `make signoff` from a clean checkout of earlier flows (runs R1 and R2, runs/runs.rst).
+  SRAM leads, layers), layout report, scan shift and four-state reset simulations, the SRAM clock
+  table, each with planted faults that it fails;
+- `make signoff` from clean clones (runs R1, R2 and R5, runs/runs.rst).
 
 Open, not in `signoff/pending`:
 - two mutants that the sign-off's mutant run does not catch: the write enable stuck on at
@@ -112,15 +107,13 @@ Open, not in `signoff/pending`:
   bound into the SRAM model, which compares every write at the context macros (bank, word, data and
   clock edge) with the writes that the reference model expects; it passes on the RTL and fails on a
   copy of the RTL with either fault planted;
-- the densest 20 um window beside the sector pins is 74.8% after global routing (65% was the
+- the densest 20 um window beside the sector pins is 74.7% after global routing (65% was the
   placement target);
 - the clock review's rows C1 (leaf drivers sized to one delay), C2 (late port registers), C3 (the
   SRAM buffers' load on the tree) and C6 (chain order in arrival bins);
-- `make signoff` has not been run from a clean clone of the R3 flow;
-- the flow at the head of the repository also holds the gates between `br_ready` and `br_valid` and
-  `br_channel` beside the `br_ready` pin during global placement, a fix for R3's setup miss that was
-  judged through global routing only (runs/runs.rst), so its routed figures differ from R3's and are
-  not yet measured; `make signoff` will report the `record` check against R3's figures until they are.
+- the flow at the head of the repository differs from R5's in the repair after routing (it estimates
+  the wires of the nets it makes) and is not yet measured in a whole run; `make signoff` compares
+  its figures with R5's in `runs/signoff.csv`.
 
 ## Layout of the repository
 
@@ -161,8 +154,9 @@ and, for `make model` only, the Debian package `rumur`.
 | `make -f scripts/netlist_checks.mk netlist-checks` | scan shift and reset simulations and their planted faults |
 | `make model` | the two Murphi models (outside CI, about six minutes) |
 
-`FLOW_THREADS` sets the threads of every stage (4 by default; R1 to R3 ran at 8). `make signoff` took 2 h 8 min
-at eight threads from a clean checkout of commit ab6248a and 1 h 41 min from one of commit 24e5ba6 (run
-R2's flow), about half of it in detailed routing (54 minutes in run R3). CI (`.ci/run`) runs `make test`, the flow through detailed placement, the floorplan checker and its
+`FLOW_THREADS` sets the threads of every stage (4 by default; R1 to R3 and R5 ran at 8). `make signoff`
+took 2 h 8 min at eight threads from a clean checkout of commit ab6248a, 1 h 41 min from one of commit
+24e5ba6 (run R2's flow) and about 3 h 10 min from one of commit 33ddb34 (run R5, with the repair after
+routing, sharing the machine with another run), about a third of it in detailed routing. CI (`.ci/run`) runs `make test`, the flow through detailed placement, the floorplan checker and its
 planted faults, `signoff run --early`, and the scan shift and reset simulations with their faults on the
 placed netlist.
