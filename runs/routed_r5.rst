@@ -109,7 +109,15 @@ Every other group passed, among them clocks (port skew 19.4 ps at SS against 40,
 (1.57%) and routing. The record and the shift-hold row failed because ``runs/signoff.csv`` and
 ``signoff/pending`` still held R3's figures; both were then brought up to R5 (``signoff run
 signoff/dalesman_rxl.toml --record`` in the same clone, with the pending rows of setup, slew and the
-clock report's layer item).
+clock report's layer item). That run took 32 minutes 45 seconds, beside other work, and ended:
+
+::
+
+   OPEN  electrical   7 of 13 items passed
+   OPEN  slack        41 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN dalesman_rxl (not signed off): 26 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Project checks
 ==============

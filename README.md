@@ -21,9 +21,11 @@ tree above its leaf drivers.
 Routed figures come from run R5: `make signoff` from a clean clone of commit 33ddb34 at eight
 threads (record runs/routed_r5.rst), with the whole sign-off run on extracted parasitics at SS, TT
 and FF; the clock and layout figures come from the project's clock and layout reports on the same
-database. The block is not signed off: the sign-off run ends in SIGNOFF FAIL, with setup and slew
-failing on one net that the repair after routing made, and `record` failing against run R3's
-figures (since brought up to R5's). Each miss stands in `signoff/pending`.
+database. The block is not signed off: the sign-off run of `make signoff` ended in SIGNOFF FAIL, with
+setup and slew failing on one net that the repair after routing made and `record` failing against run
+R3's figures. With R5's pending rows, `signoff run signoff/dalesman_rxl.toml --record` on the same
+results ended `SIGNOFF OPEN dalesman_rxl (not signed off): 26 passed; open: slack, electrical` and
+wrote R5's figures to `runs/signoff.csv`. Each miss stands in `signoff/pending`.
 
 | target | limit | measured (R5) | R3 | source |
 | --- | --- | --- | --- | --- |
