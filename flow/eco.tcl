@@ -337,9 +337,11 @@ set total_after [violation_total]
 # goes on unchanged. On run R3 the first version of this stage met shift hold (-13.3 to +5.5 ps
 # at FF), but setup fell from -64.3 to -164.1 ps on a new net that it could not time before the
 # route.
+# The rejected database is kept with its extraction for a look (trial R5E lost its own here).
 if {$total_after < $total_before} {
-  report_line 5_3_eco.rpt [format "repair rejected: worst negative slacks sum to %.1f ps after it, %.1f ps before; the routed database goes on" \
+  report_line 5_3_eco.rpt [format "repair rejected: worst negative slacks sum to %.1f ps after it, %.1f ps before; the routed database goes on (5_3_eco_rejected.odb)" \
     $total_after $total_before]
+  file copy -force $flow_dir/5_3_eco.odb $flow_dir/5_3_eco_rejected.odb
   file copy -force $flow_dir/5_2_detail_route.odb $flow_dir/5_3_eco.odb
 } else {
   report_line 5_3_eco.rpt [format "repair kept: worst negative slacks sum to %.1f ps after it, %.1f ps before" \

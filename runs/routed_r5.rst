@@ -81,10 +81,30 @@ new net, ``net19115``, was routed with 53 um on M2, 69 um on M3 and 29 um on M4,
 The other five slew pins are the test enables of five clock-gate clones of staging slot 2 in channel
 0 (335 to 357 ps), which the stage's slew repair reached but did not bring under the limit.
 
-Fix: the stage now estimates parasitics from the placement before it reads the extraction, so that
-the extraction replaces the estimate on every routed net and any net that the repair makes or
-changes is timed on its estimated wire. Its trial on R5's routed database is R5E (runs table, and
-below once it has run).
+Trial R5E: the stage was run again on R5's routed database (``5_2_detail_route.odb`` and its
+extraction, copied into a folder of its own, eight threads) with one change: parasitics estimated from
+the placement before the extraction was read, so that the extraction replaces the estimate on every
+routed net and a net that the repair makes or changes is timed on its estimated wire. The
+``EST-0027`` warning was gone. Its first try was stopped by the kernel's out-of-memory killer during
+the route, with runs R5's sign-off and R6 on the machine; the second ran alone beside R5's record run
+and hand-off views:
+
+::
+
+   repaired, before the route  slow setup     5.3 ps, hold    19.0 ps  fast setup   132.0 ps, hold     5.3 ps
+   cells added: 32
+   nets routed again: 101
+   detailed route: 28.0 min
+   routing violations: 0
+   rerouted, extracted     slow setup   -45.5 ps, hold    19.0 ps  fast setup    83.3 ps, hold     5.2 ps
+                           slew violations 12, capacitance violations 0
+   repair rejected: worst negative slacks sum to -45.5 ps after it, -22.4 ps before; the routed database goes on
+
+So the estimate alone made setup worse (-45.5 ps against R5's -11.0 ps) and left 12 slew pins
+(R5: 16). The stage's rule rejected the repair and, as written then, copied the routed database over
+the repaired one, so the paths of the -45.5 ps were not read. The change is not in the flow; the
+stage now keeps a rejected database as ``5_3_eco_rejected.odb``. The next step is to read those
+paths, and the buffers' places beside the wires they were routed on, before any further change.
 
 Sign-off
 ========
@@ -159,8 +179,8 @@ were not located. The rule is out of the flow again until it routes clean.
 What is open
 ============
 
-* Setup at SS, -11.0 ps, and 15 slew pins, both from the repair after routing's new net (above);
-  the stage's fix is in the flow, and the next run rebuilds from it.
+* Setup at SS, -11.0 ps, and 15 slew pins, both from the repair after routing's new net (above).
+  Estimating the new nets' wires (trial R5E) made setup worse, -45.5 ps, and is not in the flow.
 * The clock report's layer item: the trunk's horizontal M6 run drops to M4 under the strap columns.
 * SRAM leads of 25.8 to 77.0 ps at SS against the specification's 30 to 70 ps.
 * Design review rows C1, C2, C3 and C6 were measured, not changed.

@@ -10,8 +10,10 @@ R1 to R3, whose hold figures are the shift mode's (R1 and R3 at FF, R2 at SS). R
 after routing (``make eco``) on R3's routed database, with its figures from the stage's own
 extraction, not from a sign-off run; R3E2 is the same with the stage of commit 3536643, which the
 chain to the GDS holds from run R5 on, whose figures are the sign-off run's after that stage. R6
-was stopped in detailed routing. Records: trial synthesis, trial placement, runs R1, R2, R3 and R5
-(with R6).
+was stopped in detailed routing. R5E is the repair after routing on R5's routed database with the
+new nets' wires estimated (the stage of commit 33ddb34 with that one change, never committed),
+rejected by the stage's own rule. Records: trial
+synthesis, trial placement, runs R1, R2, R3 and R5 (with R6 and R5E).
 
 ====== ======== ========= ========== ========== ========== ========== =========== ========= ===========
 run    commit   stage     WNS link   TNS link   WNS fabric hold       overflow    DRC       area um2
@@ -27,6 +29,7 @@ R3E    24a2d98  repaired  -164.1     not read   met        +5.5       n/a       
 R3E2   3536643  repaired  -60.8      not read   met        +5.4       n/a         0         not read
 R5     33ddb34  routed    -11.0      -49.6      met        +5.2       0           0         13,901
 R6     b634df8  stopped   not routed not routed not routed not routed 0           3 (router) not kept
+R5E    33ddb34* repaired  -45.5      not read   met        +5.2       n/a         0         13,903
 ====== ======== ========= ========== ========== ========== ========== =========== ========= ===========
 
 P1 ran with four channels and the queue manager's first version (51,305 cells); P2 and P3 with three
@@ -147,3 +150,7 @@ setup and the slew misses come from one net made by the repair after routing, wh
 nets without wires (record: runs/routed_r5.rst). R6 reached the same setup at global routing (+5.3
 ps) but its detailed routing was stopped after three hours with 3 violations left, so the trunk's
 rule is out of the flow again.
+
+A run of ``.ci/run`` from a clean clone of commit f90dabe, with an empty HOME, passed in 25 minutes
+47 seconds, sharing the machine with a trial of the repair stage, R5's record run and its hand-off
+views.

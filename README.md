@@ -64,19 +64,19 @@ No release has been made, because the block is not signed off. What stands after
     after routing timed the nets it made without any wire: it split the output arbiter's 90 um
     select net by a buffer beside its driver, and the new 83 um net, routed mostly on M2 and M3,
     takes 127 ps to its far loads. Five test enables of one staging slot's clock-gate clones are the
-    other slew pins. The stage now estimates the wires of the nets it makes (flow of the head
-    commit); that is not yet measured in a whole run;
+    other slew pins. Timing the new nets on estimated wires (trial R5E) made setup worse (-45.5 ps),
+    so that change is not in the flow, and the cause of the -45.5 ps was not read;
   - the link tree's layers: the trunk's M6 run drops to M4 under the supply-strap columns. Minimum
     spacing on M6 keeps it there when the trunk alone is routed again, but the whole flow with it
     (run R6) did not route clean in three hours, so it is not in the flow;
   - SRAM clock leads of 25.8 to 77.0 ps at SS against the specification's 30 to 70 ps;
   - two mutants that the sign-off's bench cannot catch (below).
 - Hand-off views: `make handoff` builds them from the final database (doc/integration.rst, Views).
-  They were last built from run R3's final database (14 minutes at three threads): every view was
-  written, the written SDC timed the block as the project's does in both modes at SS and FF (largest
-  difference 2.42 ps against a tolerance of 2.5 ps), and the abstract's 1,482 signal pins sat on
-  their edges with `VDD` and `VSS` on M9. They have not been built from R5, and they are views of a
-  block that is not signed off.
+  Built from R5's final database and parasitics in R5's clone (27 minutes at three threads, beside
+  other work), every view was written, the written SDC timed the block as the project's does in both
+  modes at SS and FF (largest difference 0.90 ps against a tolerance of 2.5 ps), and the abstract's
+  1,482 signal pins sat on their edges with `VDD` and `VSS` on M9. They are views of a block that is
+  not signed off, and `make handoff-faults` was not run on them (it last ran on R3's views).
 
 ## Status
 
@@ -113,9 +113,10 @@ Open, not in `signoff/pending`:
   placement target);
 - the clock review's rows C1 (leaf drivers sized to one delay), C2 (late port registers), C3 (the
   SRAM buffers' load on the tree) and C6 (chain order in arrival bins);
-- the flow at the head of the repository differs from R5's in the repair after routing (it estimates
-  the wires of the nets it makes) and is not yet measured in a whole run; `make signoff` compares
-  its figures with R5's in `runs/signoff.csv`.
+- the flow at the head of the repository differs from R5's only in comments, the SRAM clock table's
+  run name (R7) and keeping a rejected repair's database after routing (`5_3_eco_rejected.odb`), so
+  a new `make signoff` should give R5's figures within the sign-off's `record` tolerance; that is not
+  yet shown.
 
 ## Layout of the repository
 
