@@ -12,9 +12,9 @@ trunk's M6 at minimum spacing, six threads) ran beside it and was stopped in det
 Times: synthesis 6 minutes, floorplan to detailed placement 9, clock trees and their repair 14,
 global routing and its repair 40, detailed routing 67 (0 violations), the repair after routing 39
 (its route 25.4), fill, extraction and the GDS 6, then the project's checks and the whole sign-off
-run. ``make signoff`` exited after 3 hours 10 minutes (the
-time includes the project checks and the SRAM clock table), while run R6 and, for its last hour, a
-trial of the repair stage shared the machine.
+run. ``make signoff`` exited with status 2 (the sign-off run failed) after 4 hours 18 minutes, 3 hours
+1 minute of it to the GDS, while run R6 and, for its last hours, trials of the repair stage and R5's
+record run shared the machine.
 
 Clock tree and placement
 ========================

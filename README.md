@@ -159,7 +159,8 @@ and, for `make model` only, the Debian package `rumur`.
 
 `FLOW_THREADS` sets the threads of every stage (4 by default; R1 to R3 and R5 ran at 8). `make signoff`
 took 2 h 8 min at eight threads from a clean checkout of commit ab6248a, 1 h 41 min from one of commit
-24e5ba6 (run R2's flow) and about 3 h 10 min from one of commit 33ddb34 (run R5, with the repair after
-routing, sharing the machine with another run), about a third of it in detailed routing. CI (`.ci/run`) runs `make test`, the flow through detailed placement, the floorplan checker and its
+24e5ba6 (run R2's flow) and 4 h 18 min from one of commit 33ddb34 (run R5, with the repair after
+routing, sharing the machine with other runs): 3 h 1 min to the GDS, 67 minutes of it in detailed
+routing, then the project's checks, the sign-off run and the SRAM clock table. CI (`.ci/run`) runs `make test`, the flow through detailed placement, the floorplan checker and its
 planted faults, `signoff run --early`, and the scan shift and reset simulations with their faults on the
 placed netlist.
