@@ -109,6 +109,9 @@ Open, not in `signoff/pending`:
   bound into the SRAM model, which compares every write at the context macros (bank, word, data and
   clock edge) with the writes that the reference model expects; it passes on the RTL and fails on a
   copy of the RTL with either fault planted;
+- the SRAM clock leads are 25.8 to 77.0 ps at SS against the specification's window of 30 to 70 ps;
+  the clock report prints them as information and fails no item on them, and the tree stage's lead
+  passes (up to six) did not hold the routed leads inside the window;
 - the densest 20 um window beside the sector pins is 74.7% after global routing (65% was the
   placement target);
 - the clock review's rows C1 (leaf drivers sized to one delay), C2 (late port registers), C3 (the
