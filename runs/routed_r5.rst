@@ -106,6 +106,33 @@ the repaired one, so the paths of the -45.5 ps were not read. The change is not 
 stage now keeps a rejected database as ``5_3_eco_rejected.odb``. The next step is to read those
 paths, and the buffers' places beside the wires they were routed on, before any further change.
 
+Trial E2: the stage of commit 408d6d6, unchanged, was run a second time on R5's repaired database
+(``5_3_eco.odb`` with the extraction that the first round made of it), to see whether a second
+round on the real wires of the first round's nets closes what the first left:
+
+::
+
+   routed, extracted       slow setup   -11.0 ps, hold    19.0 ps  fast setup   127.8 ps, hold     5.2 ps
+                           slew violations 16, capacitance violations 0
+   repaired, before the route  slow setup     5.1 ps, hold    19.0 ps  fast setup   135.3 ps, hold     5.2 ps
+   cells added: 5
+   nets routed again: 14
+   nets routed again for pins reached away from their access points: 6
+   detailed route: 22.9 min
+   routing violations: 0
+   rerouted, extracted     slow setup   -17.1 ps, hold    19.0 ps  fast setup   119.1 ps, hold     5.2 ps
+                           slew violations 5, capacitance violations 0
+   repair rejected: worst negative slacks sum to -17.1 ps after it, -11.0 ps before; the routed database goes on (5_3_eco_rejected.odb)
+
+A second round took the slew pins from 16 to 5 but setup from -11.0 to -17.1 ps, so each round of
+this stage still loses 16 to 22 ps of setup between its estimate before the route (+5.1 to +5.3 ps)
+and the extraction after it. That loss, not the number of rounds, is what the stage must fix first.
+The worst path of E2 (read from its rejected database and extraction) is R5's path with one more
+buffer: the second round put a BUFx12f (``wire19169``) after ``wire19139``, again near the driver,
+and moved 14 far loads onto it (41.6 fF); the wire from it to ``clone17319/A`` still takes 109 ps at
+SS. The repair splits the long net at its driver end, because it times the new net without a wire,
+where the net needs a buffer part way along its route.
+
 Sign-off
 ========
 

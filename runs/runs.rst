@@ -12,8 +12,9 @@ extraction, not from a sign-off run; R3E2 is the same with the stage of commit 3
 chain to the GDS holds from run R5 on, whose figures are the sign-off run's after that stage. R6
 was stopped in detailed routing. R5E is the repair after routing on R5's routed database with the
 new nets' wires estimated (the stage of commit 33ddb34 with that one change, never committed),
-rejected by the stage's own rule. Records: trial
-synthesis, trial placement, runs R1, R2, R3 and R5 (with R6 and R5E).
+rejected by the stage's own rule; E2 is a second round of the stage on R5's repaired database, also
+rejected. Records: trial
+synthesis, trial placement, runs R1, R2, R3 and R5 (with R6, R5E and E2).
 
 ====== ======== ========= ========== ========== ========== ========== =========== ========= ===========
 run    commit   stage     WNS link   TNS link   WNS fabric hold       overflow    DRC       area um2
@@ -30,6 +31,7 @@ R3E2   3536643  repaired  -60.8      not read   met        +5.4       n/a       
 R5     33ddb34  routed    -11.0      -49.6      met        +5.2       0           0         13,901
 R6     b634df8  stopped   not routed not routed not routed not routed 0           3 (router) not kept
 R5E    33ddb34* repaired  -45.5      not read   met        +5.2       n/a         0         13,903
+E2     408d6d6  repaired  -17.1      not read   met        +5.2       n/a         0         13,902
 ====== ======== ========= ========== ========== ========== ========== =========== ========= ===========
 
 P1 ran with four channels and the queue manager's first version (51,305 cells); P2 and P3 with three
