@@ -154,10 +154,99 @@ free_test_ports
 # whose extraction had none, the margin's repair put 13 buffers into 22 nets that passed,
 # one into the long wire from br_ready to br_channel, and setup fell from -64.3 to -164.1 ps.
 set design_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+report_line 5_3_eco.rpt "slew and capacitance violations before the repair: $design_violations"
+# A net over its slew or capacitance limit on the extraction is split by location first: the
+# loads beyond half the driver's farthest reach go to a new buffer placed at the nearest of
+# them, so that each part spans about half the wire. The resizer cannot do this here, since
+# it times the nets it makes without wire (EST-0027): on run R5 it put a BUFx16f at the driver
+# of the output arbiter's select net (28 loads over 82 um, 352 ps at the far loads), the
+# 83 um net behind it was routed on M2 and M3, and the far loads reached 386 ps.
+proc violating_nets {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set log [utl::teeStringEnd]
+  set nets {}
+  foreach line [split $log "\n"] {
+    if {![regexp {^\s*(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+      error "slew and capacitance report: no pin or port $name"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      dict set nets [get_full_name $net] 1
+    }
+  }
+  return [dict keys $nets]
+}
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set split_count 0
+proc split_far_loads {name} {
+  global block split_count eco_split_buffer
+  set net [$block findNet $name]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] < 2} {
+    report_line 5_3_eco.rpt "split: $name has no cell driver or one load, left to the resizer"
+    return
+  }
+  lassign [inst_centre [$driver getInst]] dx dy
+  set reach 0
+  set placed {}
+  foreach load $loads {
+    lassign [inst_centre [$load getInst]] x y
+    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+    lappend placed [list $distance $x $y "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+    set reach [expr {max($reach, $distance)}]
+  }
+  set far [lsort -integer -index 0 [lmap load $placed { expr {[lindex $load 0] > $reach / 2 ? $load : [continue]} }]]
+  if {[llength $far] == [llength $placed]} {
+    report_line 5_3_eco.rpt "split: every load of $name is far from its driver, left to the resizer"
+    return
+  }
+  lassign [lindex $far 0] distance x y
+  set buffer eco_split_[incr split_count]
+  insert_buffer -buffer_cell $eco_split_buffer -net $name -load_pins [lmap load $far { lindex $load 3 }] \
+    -buffer_name $buffer -net_name ${buffer}_net
+  # insert_buffer appends a number to the names it is given: the buffer is found as the new
+  # driver of a far load
+  lassign [split [lindex $far 0 3] /] load_inst load_pin
+  set inst ""
+  foreach iterm [[[[$block findInst $load_inst] findITerm $load_pin] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+    }
+  }
+  if {$inst eq "" || ![string match ${buffer}* [$inst getName]]} {
+    error "split: no new buffer drives $load_inst/$load_pin"
+  }
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  report_line 5_3_eco.rpt [format "split: %s, %d loads within %.1f um of its driver; %d beyond %.1f um moved to %s at (%.1f, %.1f)" \
+    $name [llength $placed] [expr {$reach / 1000.0}] [llength $far] [expr {$reach / 2000.0}] [$inst getName] \
+    [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+foreach name [violating_nets] {
+  split_far_loads $name
+}
+set design_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+report_line 5_3_eco.rpt "slew and capacitance violations after the split: $design_violations"
 if {$design_violations} {
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 }
-report_line 5_3_eco.rpt "slew and capacitance violations before the repair: $design_violations"
 # Setup is repaired by sizing alone: buffers added here have no wires to time until the
 # route, and on run R2 the br_ready fan-out rebuffered this way met before the route and
 # missed by 57 ps after it.

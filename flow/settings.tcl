@@ -150,3 +150,5 @@ set eco_setup_margin 5.0
 set eco_hold_margin 5.0
 set eco_slew_margin 25
 set eco_cap_margin 10
+# the buffer that takes the far loads of a net split by location (eco.tcl)
+set eco_split_buffer BUFx6f_ASAP7_75t_SL
