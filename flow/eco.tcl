@@ -1,8 +1,21 @@
 set flow_corners {slow fast}
 source flow/load.tcl
-load_database 5_2_detail_route
+# The stage runs in rounds, each in a session of its own, since the detailed router misreads
+# wires that an extraction in the same session has rewritten (see eco_extract.tcl). The first
+# round repairs the routed database on the extraction of eco_extract.tcl; a second round
+# repairs the first round's kept result on that round's own extraction (settings: eco_rounds).
+set round [expr {[info exists ::env(FLOW_ECO_ROUND)] ? $::env(FLOW_ECO_ROUND) : 1}]
+if {$round == 1} {
+  set source_database 5_2_detail_route
+  set source_spef 5_3_eco_routed.spef
+  file delete $flow_dir/reports/5_3_eco.rpt
+} else {
+  set source_database 5_3_eco_[expr {$round - 1}]
+  set source_spef 5_3_eco_[expr {$round - 1}].spef
+}
+load_database $source_database
 set ::clock_tree_built 1
-file delete $flow_dir/reports/5_3_eco.rpt
+report_line 5_3_eco.rpt "round $round, on $source_database.odb and $source_spef"
 set block [ord::get_db_block]
 source flow/slack.tcl
 
@@ -10,7 +23,7 @@ source flow/slack.tcl
 # block, as sign-off does. The constraints are read after the parasitics, so that the port
 # budgets count from the register nearest the mean clock arrival.
 foreach corner $flow_corners {
-  read_spef -corner $corner $flow_dir/5_3_eco_routed.spef
+  read_spef -corner $corner $flow_dir/$source_spef
 }
 read_constraints
 
@@ -406,8 +419,8 @@ save_database 5_3_eco
 # A route that is not clean is not kept either; the repaired database stays for a look.
 if {$violations || $antennas} {
   file copy -force $flow_dir/5_3_eco.odb $flow_dir/5_3_eco_failed.odb
-  file copy -force $flow_dir/5_2_detail_route.odb $flow_dir/5_3_eco.odb
-  report_line 5_3_eco.rpt "repair rejected: the route left $violations violations and $antennas antenna nets (5_3_eco_failed.odb); the routed database goes on"
+  file copy -force $flow_dir/$source_database.odb $flow_dir/5_3_eco.odb
+  report_line 5_3_eco.rpt "repair rejected: the route left $violations violations and $antennas antenna nets (5_3_eco_failed.odb); $source_database.odb goes on"
   exit
 }
 
@@ -427,11 +440,14 @@ set total_after [violation_total]
 # at FF), but setup fell from -64.3 to -164.1 ps on a new net that it could not time before the
 # route.
 # The rejected database is kept with its extraction for a look (trial R5E lost its own here).
-if {$total_after < $total_before} {
-  report_line 5_3_eco.rpt [format "repair rejected: worst negative slacks sum to %.1f ps after it, %.1f ps before; the routed database goes on (5_3_eco_rejected.odb)" \
-    $total_after $total_before]
+set kept [expr {$total_after >= $total_before}]
+if {!$kept} {
+  report_line 5_3_eco.rpt [format "repair rejected: worst negative slacks sum to %.1f ps after it, %.1f ps before; %s.odb goes on (5_3_eco_rejected.odb)" \
+    $total_after $total_before $source_database]
   file copy -force $flow_dir/5_3_eco.odb $flow_dir/5_3_eco_rejected.odb
-  file copy -force $flow_dir/5_2_detail_route.odb $flow_dir/5_3_eco.odb
+  file copy -force $flow_dir/5_3_eco.spef $flow_dir/5_3_eco_rejected.spef
+  file copy -force $flow_dir/$source_database.odb $flow_dir/5_3_eco.odb
+  file copy -force $flow_dir/$source_spef $flow_dir/5_3_eco.spef
 } else {
   report_line 5_3_eco.rpt [format "repair kept: worst negative slacks sum to %.1f ps after it, %.1f ps before" \
     $total_after $total_before]
@@ -441,3 +457,17 @@ utl::teeStringBegin
 report_design_area
 set area [utl::teeStringEnd]
 report_line 5_3_eco.rpt [string trim $area]
+
+# Another round, in a session of its own, when this one was kept and left a violation. On R5's
+# routed database one round left setup at -1.4 ps at SS (trial E3): the resized cells' nets,
+# routed again, came out 6.7 ps slower than their old wires, which the repair had timed. A round
+# changes fewer nets than the one before it, so its error is smaller.
+if {$kept && $round < $eco_rounds && ($total_after < 0.0 || [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0)} {
+  file copy -force $flow_dir/5_3_eco.odb $flow_dir/5_3_eco_$round.odb
+  file copy -force $flow_dir/5_3_eco.spef $flow_dir/5_3_eco_$round.spef
+  set ::env(FLOW_ECO_ROUND) [expr {$round + 1}]
+  set log $flow_dir/logs/5_3_eco_round[expr {$round + 1}].log
+  if {[catch {exec openroad -no_init -exit -threads $::env(FLOW_THREADS) flow/eco.tcl > $log 2>@1} message]} {
+    error "repair after routing, round [expr {$round + 1}] failed (see $log): $message"
+  }
+}

@@ -152,3 +152,5 @@ set eco_slew_margin 25
 set eco_cap_margin 10
 # the buffer that takes the far loads of a net split by location (eco.tcl)
 set eco_split_buffer BUFx6f_ASAP7_75t_SL
+# rounds of the repair after routing, each routed and extracted (eco.tcl)
+set eco_rounds 2
