@@ -13,8 +13,10 @@ chain to the GDS holds from run R5 on, whose figures are the sign-off run's afte
 was stopped in detailed routing. R5E is the repair after routing on R5's routed database with the
 new nets' wires estimated (the stage of commit 33ddb34 with that one change, never committed),
 rejected by the stage's own rule; E2 is a second round of the stage on R5's repaired database, also
-rejected. Records: trial
-synthesis, trial placement, runs R1, R2, R3 and R5 (with R6, R5E and E2).
+rejected. E3 is the stage with the split by location (commit 9794caa) on R5's routed database, and
+E4 the same with a setup margin of 15 ps in place of 5 (never committed); both were kept by the
+stage's rule, and their figures are the stage's own extraction. Records: trial synthesis, trial
+placement, runs R1, R2, R3 and R5 (with R6, R5E, E2, E3 and E4).
 
 ====== ======== ========= ========== ========== ========== ========== =========== ========= ===========
 run    commit   stage     WNS link   TNS link   WNS fabric hold       overflow    DRC       area um2
@@ -32,6 +34,8 @@ R5     33ddb34  routed    -11.0      -49.6      met        +5.2       0         
 R6     b634df8  stopped   not routed not routed not routed not routed 0           3 (router) not kept
 R5E    33ddb34* repaired  -45.5      not read   met        +5.2       n/a         0         13,903
 E2     408d6d6  repaired  -17.1      not read   met        +5.2       n/a         0         13,902
+E3     9794caa  repaired  -1.4       -2.5       met        +5.2       n/a         0         13,898
+E4     9794caa* repaired  -6.0       -6.0       met        +5.3       n/a         0         13,898
 ====== ======== ========= ========== ========== ========== ========== =========== ========= ===========
 
 P1 ran with four channels and the queue manager's first version (51,305 cells); P2 and P3 with three
@@ -156,3 +160,19 @@ rule is out of the flow again.
 A run of ``.ci/run`` from a clean clone of commit f90dabe, with an empty HOME, passed in 25 minutes
 47 seconds, sharing the machine with a trial of the repair stage, R5's record run and its hand-off
 views.
+
+Trials E3 and E4 ran the repair after routing on copies of R5's routed database and its extraction, at
+seven threads. The stage of commit 9794caa first splits each net over its slew or capacitance limit on
+the extraction by location: the loads beyond half the driver's farthest reach go to a new BUFx6f
+placed at the nearest of them. On R5 that was one net, the output arbiter's select net (28 loads over
+86 um, 10 pins at 329 to 353 ps): 12 loads moved to a buffer at (175.4, 50.9) um. The resizer then
+saw no violation and added no buffer of its own. E3 (setup margin 5 ps) resized cells to +5.3 ps on
+the kept wires and routed 104 nets again in 24.1 minutes with no violation; on its extraction setup at
+SS was -1.4 ps (4 endpoints, TNS -2.5 ps, all from br_ready into the staging slots' reserved and
+pop registers), hold at FF +5.2 ps with the test inputs free, and no slew or capacitance violation.
+R5's own repair had left -11.0 ps and 16 slew pins. The remaining miss is the route error of the
+resized cells' nets: the NAND2x2 behind the br_ready buffers took 77.2 ps with the new wires. E4
+(margin 15 ps) resized to +15.1 ps, routed 194 nets again, and came out at -6.0 ps on the same path
+(83.2 ps through that NAND2x2): more nets routed again gave a larger error, so the margin stays at 5
+ps and the stage gained a second round on the first round's own extraction (commit 4e769ba).
+
