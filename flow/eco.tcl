@@ -263,7 +263,42 @@ if {$design_violations} {
 # Setup is repaired by sizing alone: buffers added here have no wires to time until the
 # route, and on run R2 the br_ready fan-out rebuffered this way met before the route and
 # missed by 57 ps after it.
+# From the second round on, cells with a pin on a long net keep their master and pins, so that
+# the net keeps its wire. A resized or pin-swapped cell's nets are routed again, and a long net
+# routed again among the kept wires came out slower than its old wire, which the repair had
+# timed: on R5, round 2 (trial E5) resized to +5.1 ps with 11 nets routed again, and the net of
+# 30 fF from the br_ready buffers into the staging slots' NAND2x2 came back 6.7 ps slower (setup
+# -8.7 ps, rejected). The first round repairs with every cell free.
+set held {}
+if {$round > 1} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 2} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [inst_centre [$iterm getInst]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+    if {$span <= $eco_long_net} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$inst isDoNotTouch]} {
+        dict set held [$inst getName] $inst
+      }
+    }
+  }
+  foreach inst [dict values $held] {
+    $inst setDoNotTouch 1
+  }
+  report_line 5_3_eco.rpt "cells held on nets spanning more than $eco_long_net um: [dict size $held]"
+}
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+foreach inst [dict values $held] {
+  $inst setDoNotTouch 0
+}
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 set_case_analysis 0 $test_ports
 # on the extracted wires of the nets kept and without wires for the new ones
