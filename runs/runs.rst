@@ -15,8 +15,9 @@ new nets' wires estimated (the stage of commit 33ddb34 with that one change, nev
 rejected by the stage's own rule; E2 is a second round of the stage on R5's repaired database, also
 rejected. E3 is the stage with the split by location (commit 9794caa) on R5's routed database, and
 E4 the same with a setup margin of 15 ps in place of 5 (never committed); both were kept by the
-stage's rule, and their figures are the stage's own extraction. Records: trial synthesis, trial
-placement, runs R1, R2, R3 and R5 (with R6, R5E, E2, E3 and E4).
+stage's rule, and their figures are the stage's own extraction. E5 and E6 are the stage's second
+round on E3's result, E5 rejected by the stage's rule (E3's -1.4 ps goes on) and E6 kept. Records:
+trial synthesis, trial placement, runs R1, R2, R3 and R5 (with R6, R5E, E2 to E6).
 
 ====== ======== ========= ========== ========== ========== ========== =========== ========= ===========
 run    commit   stage     WNS link   TNS link   WNS fabric hold       overflow    DRC       area um2
@@ -36,6 +37,8 @@ R5E    33ddb34* repaired  -45.5      not read   met        +5.2       n/a       
 E2     408d6d6  repaired  -17.1      not read   met        +5.2       n/a         0         13,902
 E3     9794caa  repaired  -1.4       -2.5       met        +5.2       n/a         0         13,898
 E4     9794caa* repaired  -6.0       -6.0       met        +5.3       n/a         0         13,898
+E5     4e769ba  repaired  -8.7       not read   met        +5.2       n/a         0         13,898
+E6     0628797  repaired  +4.7       0          met        +5.2       n/a         0         13,898
 ====== ======== ========= ========== ========== ========== ========== =========== ========= ===========
 
 P1 ran with four channels and the queue manager's first version (51,305 cells); P2 and P3 with three
@@ -175,4 +178,14 @@ resized cells' nets: the NAND2x2 behind the br_ready buffers took 77.2 ps with t
 (margin 15 ps) resized to +15.1 ps, routed 194 nets again, and came out at -6.0 ps on the same path
 (83.2 ps through that NAND2x2): more nets routed again gave a larger error, so the margin stays at 5
 ps and the stage gained a second round on the first round's own extraction (commit 4e769ba).
+
+Trials E5 and E6 ran the second round on E3's kept database and its extraction (seven threads). E5
+(commit 4e769ba) reproduced E3's figures on loading (-1.4 ps), resized four cells' nets to +5.1 ps,
+routed 11 nets again in 21.3 minutes, and came out at -8.7 ps: the net of 30 fF from the br_ready
+buffers to the staging slots' NAND2x2 was among the nets routed again, and that stage took 83.9 ps
+against 77.2 ps on its old wire. The stage's rule rejected it. E6 (commit 0628797) held the masters
+and pins of the 27,755 cells that have a pin on a net whose pins span more than 30 um, so that such
+nets keep their wires; the resizer still reached +4.3 ps through 13 nets between short-net cells,
+and on the new extraction setup at SS was +4.7 ps (error +0.4 ps against the kept wires), hold at FF
++5.2 ps with the test inputs free, no slew or capacitance violation. Run R7 carries this stage.
 
