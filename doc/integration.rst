@@ -5,7 +5,7 @@ Integration notes
 Dalesman-RXL sits between one port's link PHY and the on-die network bridge. The accelerator has eight
 such ports, each with its own instance. The interface specification gives every port and register.
 This note gives what the chip needs to place the block, feed its supplies, balance its clocks and time
-its ports. Figures measured on a layout come from run R5 and the sign-off run on its results.
+its ports. Figures measured on a layout come from run R7 and the sign-off run on its results.
 
 Outline and pins
 ================
@@ -18,6 +18,8 @@ routed on M2 to M7, and the supply grid uses M8 over the macros and M9 across th
 
 Every signal pin is 0.024 um wide and 0.2 um deep, on M5 on the north and south edges and on M4 on the
 east and west edges. The positions are pin centres, from run R5's final database (the same as run R3's).
+Run R7 placed its pins by the same floorplan step from the same inputs; its positions were not read
+again, and its pin-side check passed on the same 1,484 pins.
 
 ===== =================================================================== ===== =====================
 edge  ports                                                               layer position (um)
@@ -59,7 +61,7 @@ VSS     12 short pieces over the macro rows, beside  0.1 to 0.2  x = 126.4 to 19
 
 The sign-off's static IR-drop analysis holds every pin shape at the ideal supply and takes the power
 of the bench's workload run at TT (0.7 V), 163 mW, in which each SRAM carries its Liberty power plus
-the 1.5 mW that the specification assumes. On run R5 it gave the same figures as on run R3:
+the 1.5 mW that the specification assumes. On run R7 it gave the same figures as on runs R3 and R5:
 
 ======= ================ =================================================== =======
 rail    static drop      worst point                                         limit
@@ -106,7 +108,7 @@ Clock latency at the ports
 ==========================
 
 The parent's registers at the block's ports should be clocked at the mean clock arrival of the block's
-own port registers. That arrival, measured on run R5 with the sign-off's extracted parasitics and the
+own port registers. That arrival, measured on run R7 with the sign-off's extracted parasitics and the
 functional constraints, is given below. Each arrival lies midway between the early and the late
 arrival with the 5% derates, which is how the sign-off and the port budgets count it. The late arrival
 is about 7.5% higher (321.3 ps for the link port registers at SS). The cells are timed by the kit's SS,
@@ -115,9 +117,9 @@ TT and FF libraries. No SRAM is on a clock path.
 =============== ============================= ================ ================ ================
 clock           registers                     SS (ps)          TT (ps)          FF (ps)
 =============== ============================= ================ ================ ================
-``clk_link``    1,394 port registers, mean    298.2            240.0            210.1
+``clk_link``    1,394 port registers, mean    298.3            240.0            210.1
 ``clk_link``    1,394 port registers, range   278.9 to 317.1   221.0 to 258.2   190.9 to 229.2
-``clk_link``    all 13,528 registers, mean    298.4            240.0            209.7
+``clk_link``    all 13,528 registers, mean    298.4            240.0            209.8
 ``clk_fabric``  125 port registers, mean      150.9            116.8            99.5
 ``clk_fabric``  125 port registers, range     146.9 to 153.6   112.6 to 119.6   95.2 to 102.4
 ``clk_fabric``  all 203 registers, mean       155.7            119.9            101.7
@@ -126,7 +128,7 @@ clock           registers                     SS (ps)          TT (ps)          
 The port registers are the flops fed from a port with a budget, or reaching one, through logic alone.
 The figures come from ``make -f scripts/measure.mk clock-table`` (its ``port_latency`` lines), which
 reads the same database and parasitics as the sign-off run. The sign-off's own mean arrival over all
-registers is the same at each corner (298.4, 240.0 and 209.7 ps for ``clk_link``). The SRAM clock
+registers is the same at each corner (298.4, 240.0 and 209.8 ps for ``clk_link``). The SRAM clock
 pins, their leads and the slack on each side of every macro are in the SRAM clock table.
 
 Views
@@ -162,31 +164,29 @@ and hold values are nominal (at ``phy_valid`` 22 to 27 ps smaller than the derat
 R2), and the parent must apply its own. No arc of the views passes through an SRAM. Figures that rest on
 the SRAM's typical-only model are estimates at SS and FF.
 
-Open items as of run R5
+Open items as of run R7
 =======================
 
-The block is not signed off. These items were open after the sign-off run on run R5, and each that the
-sign-off judges stands with its figure in the project's pending list.
+The block is not signed off. These items were open after the sign-off run on run R7, and each that the
+sign-off judges stands with its figure in the project's pending list. Setup, hold and slew pass at
+every corner in both modes (setup +4.8 ps at SS, hold +5.2 ps at FF).
 
 .. list-table::
    :header-rows: 1
    :widths: 28 30 42
 
    * - item
-     - figure (run R5)
+     - figure (run R7)
      - what it means to the parent
-   * - setup in ``func`` at SS
-     - -11.0 ps, 17 endpoints, from ``bridge_credit`` registers inside the block into ``br_data``
-       output registers, through one net that the repair after routing made; TT and FF pass
-     - None at the ports: every input and output budget is met. The block itself misses 1.25 GHz at
-       SS by 11 ps until it is repaired.
-   * - slew
-     - 15 pins over 320 ps at SS (worst 386 ps), on the same net and on five clock-gate test enables
-     - None at the ports.
+   * - routing rule
+     - one M5 spacing violation at (111.6, 43.5) um: a signal wire that the repair after routing laid
+       0.024 um beside the link trunk's 0.12 um wide M5 wire, where the kit's spacing table asks
+       0.072 um
+     - None at the ports; the block's layout is not clean until it is routed again.
    * - link-clock layers
      - the trunk's M6 run drops to M4 under the supply-strap columns (7 of 84 tree nets have M1 to M4
        wire beyond 5 um of a pin)
-     - None; insertion (345.0 ps at SS, limit 350) and skew (74.8 ps, limit 80) pass.
+     - None; insertion (345.2 ps at SS, limit 350) and skew (74.9 ps, limit 80) pass.
    * - SRAM clock lead
      - 25.8 to 77.0 ps at SS, against a window of 30 to 70 ps
      - None. The SRAM clock table gives the slack on each side.

@@ -16,8 +16,10 @@ rejected by the stage's own rule; E2 is a second round of the stage on R5's repa
 rejected. E3 is the stage with the split by location (commit 9794caa) on R5's routed database, and
 E4 the same with a setup margin of 15 ps in place of 5 (never committed); both were kept by the
 stage's rule, and their figures are the stage's own extraction. E5 and E6 are the stage's second
-round on E3's result, E5 rejected by the stage's rule (E3's -1.4 ps goes on) and E6 kept. Records:
-trial synthesis, trial placement, runs R1, R2, R3 and R5 (with R6, R5E, E2 to E6).
+round on E3's result, E5 rejected by the stage's rule (E3's -1.4 ps goes on) and E6 kept. R7's clone
+was made of commit 7ae90a6 and fast-forwarded to ce0bf68 while it ran, each time before ``make``
+reached the files that changed; its figures are the sign-off run's. Records: trial synthesis, trial
+placement, runs R1, R2, R3, R5 (with R6, R5E, E2 to E6) and R7.
 
 ====== ======== ========= ========== ========== ========== ========== =========== ========= ===========
 run    commit   stage     WNS link   TNS link   WNS fabric hold       overflow    DRC       area um2
@@ -32,13 +34,14 @@ R3     4eb2078  routed    -64.7      -779       met        -13.2      0         
 R3E    24a2d98  repaired  -164.1     not read   met        +5.5       n/a         0         not read
 R3E2   3536643  repaired  -60.8      not read   met        +5.4       n/a         0         not read
 R5     33ddb34  routed    -11.0      -49.6      met        +5.2       0           0         13,901
-R6     b634df8  stopped   not routed not routed not routed not routed 0           3 (router) not kept
+R6     b634df8  stopped   not routed not routed not routed not routed 0           3 router  not kept
 R5E    33ddb34* repaired  -45.5      not read   met        +5.2       n/a         0         13,903
 E2     408d6d6  repaired  -17.1      not read   met        +5.2       n/a         0         13,902
 E3     9794caa  repaired  -1.4       -2.5       met        +5.2       n/a         0         13,898
 E4     9794caa* repaired  -6.0       -6.0       met        +5.3       n/a         0         13,898
 E5     4e769ba  repaired  -8.7       not read   met        +5.2       n/a         0         13,898
 E6     0628797  repaired  +4.7       0          met        +5.2       n/a         0         13,898
+R7     ce0bf68  routed    +4.8       0          met        +5.2       0           1         13,898
 ====== ======== ========= ========== ========== ========== ========== =========== ========= ===========
 
 P1 ran with four channels and the queue manager's first version (51,305 cells); P2 and P3 with three
@@ -188,4 +191,11 @@ and pins of the 27,755 cells that have a pin on a net whose pins span more than 
 nets keep their wires; the resizer still reached +4.3 ps through 13 nets between short-net cells,
 and on the new extraction setup at SS was +4.7 ps (error +0.4 ps against the kept wires), hold at FF
 +5.2 ps with the test inputs free, no slew or capacitance violation. Run R7 carries this stage.
+
+Run R7 is ``make signoff`` at eight threads from a clone of commit 7ae90a6 that was fast-forwarded to
+ce0bf68 while it ran (record: runs/routed_r7.rst). It rebuilt R5 up to the repair after routing, whose
+two rounds equal trials E3 and E6. The sign-off run ended ``SIGNOFF FAIL`` on one routing violation
+(M5 spacing between a net that the repair routed again and the link trunk's wide M5 wire), with 28
+groups passing: setup +4.8 ps at SS, hold +5.2 ps at FF, no slew pin, ``record`` within 2% of R5's
+figures.
 
