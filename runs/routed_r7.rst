@@ -104,6 +104,23 @@ not found in this session. The sign-off holds nets with a rule to the LEF's spac
 says. The trunk's rule itself asks less than the kit's table on M5; the main detailed route kept
 clear of it in R5 and R7. The item is pending.
 
+With the routing row in ``signoff/pending`` (commit ce0bf68), ``signoff run signoff/dalesman_rxl.toml
+--record`` in R7's clone ended ``SIGNOFF OPEN dalesman_rxl (not signed off): 27 passed; open: routing``
+in 39 minutes and wrote R7's figures to ``runs/signoff.csv``. It was started 1.5 minutes before
+``make signoff``'s last step, the SRAM clock table's planted faults, had ended; that step reads the
+sign-off folder's parasitics, which the record run empties first. Every fault failed with its own
+expected item; the step was run again after the record run (result below).
+
+Hand-off views
+==============
+
+``make handoff`` in R7's clone (with the final database and its files taken as up to date, four
+threads, 33 minutes beside the record run and a CI run) wrote every view. The written SDC timed the
+block as the project's does in both modes at SS and FF: 26 endpoints of ``clk_link`` with the largest
+difference 0.095 ps, every port budget within 0.902 ps (``ahb_haddr[1]``), against 2.5 ps. The
+abstract's 1,482 signal pins sat on their edges of the 220.32 x 112.32 um outline, with ``VSS`` on 45
+and ``VDD`` on 32 M9 shapes. ``make handoff-faults`` was not run.
+
 Project checks
 ==============
 

@@ -25,7 +25,10 @@ SS, TT and FF; the clock and layout figures come from the project's clock and la
 same database. The block is not signed off: `make signoff` ended with `SIGNOFF FAIL dalesman_rxl (not
 signed off): 28 passed; failed: routing`, on one M5 spacing violation that the repair after routing
 left beside the link trunk. Setup, hold, slew, clocks, DRC, LVS, IR drop and `record` pass. Each miss
-stands in `signoff/pending`. The R5 column is the run before (commit 33ddb34, a clean clone).
+stands in `signoff/pending`. With the routing row added there (commit ce0bf68), `signoff run
+signoff/dalesman_rxl.toml --record` on R7's results ended `SIGNOFF OPEN dalesman_rxl (not signed off):
+27 passed; open: routing` and wrote R7's figures to `runs/signoff.csv`. The R5 column is the run
+before (commit 33ddb34, a clean clone).
 
 | target | limit | measured (R7) | R5 | source |
 | --- | --- | --- | --- | --- |
@@ -78,10 +81,11 @@ No release has been made, because the block is not signed off. What stands after
   `make` reached what changed. A release needs `make signoff` and `make handoff` from a clean clone
   of the release commit.
 - Hand-off views: `make handoff` builds them from the final database (doc/integration.rst, Views).
-  They were last built from R5's final database (every view written, the written SDC within 0.90 ps
-  of the project's timing against a tolerance of 2.5 ps, the abstract's 1,482 signal pins on their
-  edges with `VDD` and `VSS` on M9); a build from R7's final database was started in R7's clone and
-  its outcome is in runs/routed_r7.rst. `make handoff-faults` last ran on R3's views.
+  Built from R7's final database and parasitics in R7's clone (33 minutes at four threads, beside
+  other work), every view was written, the written SDC timed the block as the project's does in both
+  modes at SS and FF (largest difference 0.90 ps against a tolerance of 2.5 ps), and the abstract's
+  1,482 signal pins sat on their edges with `VDD` and `VSS` on M9. They are views of a block that is
+  not signed off, and `make handoff-faults` was not run on them (it last ran on R3's views).
 
 ## Status
 
