@@ -116,8 +116,9 @@ Hand-off views
 
 ``make handoff`` in R7's clone (with the final database and its files taken as up to date, four
 threads, 33 minutes beside the record run and a CI run) wrote every view. The written SDC timed the
-block as the project's does in both modes at SS and FF: 26 endpoints of ``clk_link`` with the largest
-difference 0.095 ps, every port budget within 0.902 ps (``ahb_haddr[1]``), against 2.5 ps. The
+block as the project's does in both modes at SS and FF: over the worst 16 to 34 endpoints of each
+clock and check, the largest difference was 0.903 ps (setup of ``clk_fabric`` at FF in ``shift``),
+and every port budget agreed within 0.902 ps (``ahb_haddr[1]``), against a tolerance of 2.5 ps. The
 abstract's 1,482 signal pins sat on their edges of the 220.32 x 112.32 um outline, with ``VSS`` on 45
 and ``VDD`` on 32 M9 shapes. ``make handoff-faults`` was not run.
 
