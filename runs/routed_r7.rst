@@ -109,7 +109,8 @@ With the routing row in ``signoff/pending`` (commit ce0bf68), ``signoff run sign
 in 39 minutes and wrote R7's figures to ``runs/signoff.csv``. It was started 1.5 minutes before
 ``make signoff``'s last step, the SRAM clock table's planted faults, had ended; that step reads the
 sign-off folder's parasitics, which the record run empties first. Every fault failed with its own
-expected item; the step was run again after the record run (result below).
+expected item. Run again alone after the record run (5 minutes), every planted fault of the clock
+table again failed as expected (``clock table failed each fault as expected``).
 
 Hand-off views
 ==============

@@ -199,3 +199,6 @@ two rounds equal trials E3 and E6. The sign-off run ended ``SIGNOFF FAIL`` on on
 groups passing: setup +4.8 ps at SS, hold +5.2 ps at FF, no slew pin, ``record`` within 2% of R5's
 figures.
 
+A run of ``.ci/run`` from a clean clone of commit 55c0ae5 (the repair after routing in two rounds),
+with an empty HOME, passed in 36 minutes 10 seconds, sharing the machine with R7's record run and
+hand-off views.
