@@ -65,8 +65,12 @@ No release has been made, because the block is not signed off. What stands after
 - Open, with figure and cause (run R7):
   - routing: one M5 spacing violation at (111.6, 43.5) um. The repair after routing routed net
     `_35474_` again (a cell on it was resized) and laid a wire 0.024 um from the link trunk's 0.12 um
-    M5 wire, where the kit's spacing table asks 0.072 um and the trunk's rule 0.048 um. Its detailed
-    route reported no violation; why the router allowed it against the kept trunk wire was not found.
+    M5 wire, where the kit's spacing table asks 0.072 um and the trunk's rule 0.048 um. Cause: the
+    detailed router reads the wire of a net that it keeps at the layer's default width (0.024 um),
+    and skips the rule's width stored in it, so neither its report nor `drt::check_drc` saw the
+    violation. With the trunk held as a special net with its own shapes, `drt::check_drc` on R7's
+    repaired database reports it. Commit 9dbe73a holds the trunk so for the repair's route, and the
+    routing row is taken out of `signoff/pending` for run R8, which is to show whether it is gone.
     The trunk's rule asks less than the kit's table on M5, which the main route kept clear of anyway;
   - the link tree's layers: the trunk's M6 run drops to M4 under the supply-strap columns. Minimum
     spacing on M6 keeps it there when the trunk alone is routed again, but the whole flow with it
