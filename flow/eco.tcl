@@ -447,6 +447,8 @@ report_line 5_3_eco.rpt "nets without wires before the detailed route: $unrouted
 # itself), so on run R7 it laid a new 0.024 um M5 wire 0.024 um from the trunk's 0.12 um wire,
 # where the layer's spacing table asks 0.072 um; neither its report nor drt::check_drc saw it,
 # and the sign-off's routing check did. A special net's shapes are read as drawn and never moved.
+# The rule itself is taken off while the net is held: on a special net with a rule the router's
+# checker adds patches for the rule to a net that it does not route, and stops (DRT-0053).
 proc hold_wide_nets {} {
   global block
   set held {}
@@ -473,18 +475,20 @@ proc hold_wide_nets {} {
         incr shapes
       }
     }
-    $net setSpecial
-    lappend held $net
     report_line 5_3_eco.rpt "held for the route as a special net: [$net getName], rule [[$net getNonDefaultRule] getName], $shapes shapes"
+    lappend held $net [$net getNonDefaultRule]
+    $net setNonDefaultRule NULL
+    $net setSpecial
   }
   return $held
 }
 proc release_wide_nets {held} {
-  foreach net $held {
+  foreach {net rule} $held {
     foreach swire [$net getSWires] {
       odb::dbSWire_destroy $swire
     }
     $net clearSpecial
+    $net setNonDefaultRule $rule
   }
 }
 set held [hold_wide_nets]
