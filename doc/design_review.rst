@@ -2,11 +2,12 @@
 Design review
 =============
 
-The plan was reviewed before design work by reading and arithmetic: concrete cases worked through the
-pipeline, the budgets recomputed, and the clock and power plans checked against the floorplan. A second
-reading of the plan added three protocol cases (R1 to R3 below). Each row gives the failing case, its
-severity, the fix, and the bench run, model or layout script that covers it. Bench runs are named by
-their ``+test=`` argument.
+The plan was reviewed before design work by reading and arithmetic. Concrete cases were worked through
+the pipeline, the budgets were recomputed, and the clock and power plans were checked against the
+floorplan. A second reading of the plan added three protocol cases, rows R1 to R3 below (these are
+review rows, not runs). Each row gives the failing case, its severity, the fix, and the bench run,
+model or layout script that covers it. Bench runs are named by their ``+test=`` argument, and layout
+figures name the run that measured them.
 
 .. list-table::
    :header-rows: 1
@@ -20,32 +21,35 @@ their ``+test=`` argument.
    * - 1
      - The output side (staging, output register, queue write registers and the 640-bit read mux,
        about 5,100 um2) does not fit the 4,556 um2 band between the macro rows while the west half
-       sits near 28%.
+       sits near 28%. The band figure is that of the first estimate's 218 x 109 um core. On the
+       fixed 216 x 108 um core the band is about 4,240 um2.
      - serious
-     - No 20 um window above 65% cell density; some channels' staging is placed west of the
+     - No 20 um window above 65% cell density, and some channels' staging is placed west of the
        macros. A shared four-entry FIFO was not taken, because per-channel staging spends bridge
        credits at the moment of transfer and a channel without credit blocks no other.
-     - trial placement: density map and timing through the centre (runs/)
+     - Trial placement record (density map and timing through the centre), with the densest window
+       at 63.0% in run P3. In run R7 the densest window, beside the sector pins, is 74.7% after
+       global routing, over the 65% placement limit (open).
    * - 2
      - After a CRC error clears the contexts, the replay's compressed headers for invalid streams are
        dropped in committed flits and their credits never return, so a channel stops for good.
      - serious
      - Channel and pool stand in clear in both header forms, and a dropped message returns its credit
        when its flit commits (none on rollback).
-     - message model (credit conservation); ``contexts`` run
+     - message model (credit conservation) and ``contexts`` run
    * - 3
      - Static per-channel regions of 32 entries are shorter than one stream's credit round trip, so
        one stream cannot sustain one message per cycle.
      - serious
-     - One shared 128-entry queue with per-channel linked lists and a free list; reserved and shared
-       credit pools named in each header.
-     - message model; pipeline model; ``workload`` run (``headers_per_cycle``)
+     - One shared 128-entry queue with per-channel linked lists and a free list. Each header names
+       the reserved or shared credit pool that paid for it.
+     - message model, pipeline model and ``workload`` run (``headers_per_cycle``)
    * - 4
      - The output register's clock gate (enable ``!br_valid | br_ready``) blocks its own synchronous
        reset while a message is held against ``br_ready`` low.
      - serious
      - Reset also enables every clock gate whose registers hold a valid bit.
-     - ``link_reset`` run; four-state reset simulation of the layout netlist
+     - ``link_reset`` run and the four-state reset simulation of the layout netlist
    * - 5
      - A link reset alone in mid-traffic leaves the far transmitter's numbers, the queue's credits and
        the bridge's credits out of step.
@@ -57,24 +61,27 @@ their ``+test=`` argument.
      - A hand-built trunk leaves gated branches unbalanced (84 ps) and port registers about 60 ps from
        the mean, and doubles back to the intake.
      - serious
-     - The tree builder builds from the pin with clock wires on M5 to M7; SRAM clock pins are hung
-       afterwards; every port register within 30 ps of the mean.
-     - clock report (insertion, skew, port registers, SRAM clock table) and sign-off ``clocks`` on the
-       routed layout of run R2: insertion 423.4 ps and skew 81.5 ps at SS, 31 port registers beyond
-       30 ps (run R1: 425.7 ps, 98.1 ps, 551), all open
+     - The tree builder builds from the pin with clock wires on M5 to M7, the SRAM clock pins are
+       hung afterwards, and every port register must be within 30 ps of the mean. Runs R1 and R2
+       missed with this structure, and it was replaced by the link tree reviewed in rows C1 to C6.
+     - Clock report (insertion, skew, port registers, SRAM clock table) and sign-off ``clocks``. Run
+       R2 gave insertion 423.4 ps and skew 81.5 ps at SS, with 31 port registers beyond 30 ps (run
+       R1: 425.7 ps, 98.1 ps, 551), all over their limits. Run R7 gives 345.2 ps and 74.9 ps at SS
+       with no port register beyond 30 ps. These are within the limits of 350 and 80 ps, but above
+       the targets of 300 and 60 ps.
    * - 7
-     - A corrupted sequence number reads as a duplicate and hides a bad CRC; an idle link then never
+     - A corrupted sequence number reads as a duplicate and hides a bad CRC. An idle link then never
        replays the flit.
      - moderate
-     - The outcome is decided at sector 7 with the CRC; a bad CRC is an error event whatever the
+     - The outcome is decided at sector 7 with the CRC, and a bad CRC is an error event whatever the
        number.
-     - message model; ``errors`` run
+     - message model and ``errors`` run
    * - 8
      - Commit copies the write tail before sector 7's own allocation, so a flit whose only message is
        in sector 7 never publishes it.
      - moderate
      - Commit includes the same-cycle allocation, and rollback cancels it.
-     - pipeline model; ``errors`` run
+     - pipeline model and ``errors`` run
    * - 9
      - Shrinking a channel's credits during traffic leaves its pointers beyond the new size.
      - moderate
@@ -90,9 +97,9 @@ their ``+test=`` argument.
    * - 11
      - The macro pin figures were wrong (210 signal pins, 144 inputs, not 263).
      - moderate
-     - Corrected; about one hold buffer per macro input at FF.
-     - layout report on the routed layout of run R2: 4,519 hold buffers, 3.28% of the cell area (run
-       R1: 5,289, 3.85%)
+     - Corrected. At FF about one hold buffer per macro input is needed.
+     - Layout report (hold-buffer area). Run R2 has 4,519 hold buffers, 3.28% of the cell area (run
+       R1: 5,289, 3.85%), and run R7 has 4,199, 3.12%, against the 10% limit.
    * - 12
      - The latency margin was misstated (eight cycles against nine leaves one).
      - minor
@@ -103,31 +110,32 @@ their ``+test=`` argument.
        sequence, credit and CRC fields, and the transmit-side group had no output for what the far
        end sends. A bench reading ``tx_retry_req`` directly would pass.
      - serious
-     - Sector 0 carries the far end's acknowledgement, retry request and request number, taken from
-       every framed flit with a good CRC and presented on ``tx_peer_*``; this port's transmitter
-       carries ``tx_ack_seq``, the request and ``tx_retry_id`` to the far end.
-     - message model (reverse link); ``replay`` run
+     - Sector 0 carries the far end's acknowledgement, retry request and request number. They are
+       taken from every framed flit with a good CRC and presented on ``tx_peer_*``. This port's
+       transmitter carries ``tx_ack_seq``, the request and ``tx_retry_id`` to the far end.
+     - message model (reverse link) and ``replay`` run
    * - R2
      - After a corrupt duplicate in a repeated replay, replay wait accepts a flit that the far end
-       encoded before the new request; its compressed headers are dropped and its replay is later
+       encoded before the new request. Its compressed headers are dropped and its replay is later
        discarded as a duplicate, so messages are lost.
      - serious
-     - Retry requests are numbered; the far end echoes the latest number in sector 0, and only a flit
-       with the current number is accepted.
-     - message model; ``replay`` run
+     - Retry requests are numbered. The far end echoes the latest number in sector 0, and only a
+       flit with the current number is accepted.
+     - message model and ``replay`` run
    * - R3
-     - With a reset value of 0, ``tx_ack_seq`` acknowledges flit 0 before it arrives; a corrupted
+     - With a reset value of 0, ``tx_ack_seq`` acknowledges flit 0 before it arrives. A corrupted
        flit 0 is then never replayed and the link hangs.
      - serious
      - ``tx_ack_seq`` resets to 4095, one before the first expected number.
-     - message model; ``errors`` run
+     - message model and ``errors`` run
 
 Clock structure
 ===============
 
-The changed link-clock plan (Clocks in the specification: input buffer, trunk, distribution and one
-level of leaf drivers) was reviewed in the same way before run R3, from the requirements, the plan and
-the cells' Liberty and technology data. Rows C1 to C6 give what that reading showed.
+The changed link-clock plan (input buffer, trunk, distribution and one level of leaf drivers, as in
+the specification under Clocks) was reviewed in the same way before run R3, from the requirements, the
+plan and the cells' Liberty and technology data. Rows C1 to C6 give what that reading showed. The
+figures of the last column are those of the run named.
 
 .. list-table::
    :header-rows: 1
@@ -148,10 +156,12 @@ the cells' Liberty and technology data. Rows C1 to C6 give what that reading sho
        skew target before the distribution adds any, and a full ICGx4 group is 13 ps over the
        40 ps leaf line.
      - serious
-     - Open. Run R3 was built with ICGx4 and BUFx6f leaf drivers of at most 32 registers; its
+     - Open. Run R3 was built with ICGx4 and BUFx6f leaf drivers of at most 32 registers, and its
        clock report gives the leaf stage's mean and latest delay. Sizing each driver to one target
        delay is the next change if the leaf spread limits skew.
-     - clock report (``clk_link_segments``, leaf mean and latest), run R3
+     - Clock report (``clk_link_segments``, leaf mean and latest), from run R3 on. Run R7 gives a
+       leaf stage of 34.1 ps mean and 47.1 ps latest at SS, against the 40 ps leaf line, and skew of
+       74.9 ps (target 60 ps, limit 80 ps).
    * - C2
      - Step 5 moves only port registers that arrive early, so a late port register has no repair,
        and the move is judged at one corner. The output register lies at the far east edge on full
@@ -160,9 +170,10 @@ the cells' Liberty and technology data. Rows C1 to C6 give what that reading sho
        register in the late part of that range can sit more than 30 ps after the mean, and no step
        pulls it in. The window applies at every corner, but the move is decided on one measurement.
      - moderate
-     - Open. The port-register step still moves early registers only; run R3's clock report and
-       the sign-off port-register check show whether any register is late.
-     - clock report (``port_registers`` at SS and FF); sign-off ``clocks``, run R3
+     - Open. The port-register step still moves early registers only. The clock report and the
+       sign-off port-register check show whether any register is late.
+     - Clock report (``port_registers`` at SS and FF) and sign-off ``clocks``, from run R3 on. Run
+       R7 has no port register beyond 30 ps (worst +22.7 ps at FF).
    * - C3
      - The SRAM clock drivers are hung on tree nets after the builder has balanced them, and no step
        balances the tree again. Each one adds its BUFx12 input (1.20 fF, SLVT SS) and a branch to
@@ -175,9 +186,9 @@ the cells' Liberty and technology data. Rows C1 to C6 give what that reading sho
        20 ps after the flops under nets without SRAMs, and the registers whose lead is measured
        move with it.
      - moderate
-     - Open. The SRAM buffers still hang on tree nets after the tree is built; run R3 measures
-       the skew with them in place.
-     - clock report (skew at SS), run R3
+     - Open. The SRAM buffers still hang on tree nets after the tree is built, and the skew is
+       measured with them in place.
+     - Clock report (skew at SS), from run R3 on. Run R7 gives 74.9 ps.
    * - C4
      - The trunk's horizontal run on M6 cannot keep its 0.16 um width across the power straps. An
        M6 wire wider than 0.032 um needs 0.072 um to any other shape (spacing table of the
@@ -191,14 +202,17 @@ the cells' Liberty and technology data. Rows C1 to C6 give what that reading sho
        the rule, and the root BUFx24 slows from 37 to 45 ps with the slower edge, so the trunk line
        needs about 72 ps against its 50 ps.
      - serious
-     - Fixed. The trunk rule is 0.12 um on M5 and 0.16 um on M7; the trunk is budgeted at 70 ps.
-       Its resistance is read from the extracted parasitics. Run R3 kept M6 at minimum width and
-       double spacing, and the router then took the horizontal run down to M4 under each of 15
+     - Fixed. The trunk rule is 0.12 um on M5 and 0.16 um on M7, and the trunk is budgeted at
+       70 ps. Its resistance is read from the extracted parasitics. Run R3 kept M6 at minimum width
+       and double spacing, and the router then took the horizontal run down to M4 under each of 15
        strap columns. A reroute of R3's trunk alone with M6 at minimum width and spacing stayed on
-       M6 and reached the root 13.8 ps earlier, but the whole flow with that rule (run R6) did not
-       converge in detailed routing, so the flow keeps double spacing and the trunk's dips to M4
+       M6 and reached the root 13.8 ps earlier. The whole flow with that rule (run R6) did not
+       converge in detailed routing, so the flow keeps double spacing, and the trunk's dips to M4
        stay open under the clock report's layer item (Runs).
-     - routed DRC (sign-off ``drc``) and the trunk segment in the clock report, run R3
+     - Routed DRC (sign-off ``drc``) and the trunk segment in the clock report, from run R3 on. Run
+       R7 gives a trunk of 70.8 ps at SS against its 70 ps, and 7 of 84 tree nets with M1 to M4 wire
+       beyond 5 um of a pin (open). Its sign-off ``routing`` check found one M5 spacing violation
+       between the trunk and a net that the repair after routing routed again (Runs, R7).
    * - C5
      - The clock plan makes the tree buffers and leaf drivers SLVT (about 1,450 cells, 3% of the
        cells), while the plan's budget table still gives flops and clock tree as LVT. The share is
@@ -208,13 +222,15 @@ the cells' Liberty and technology data. Rows C1 to C6 give what that reading sho
        lead and the port window at FF.
      - minor
      - Fixed. Every clock cell, including the SRAM, delay and port-register buffers, is SLVT, and
-       the flops stay LVT (Clocks).
-     - layout report (SLVT share), run R3
+       the flops stay LVT (specification, Clocks).
+     - Layout report (SLVT share), from run R3 on. Run R7 gives 8.3% of the cells.
    * - C6
      - Ordering each chain by clock arrival, one leaf after another, puts consecutive leaves
        anywhere in the chain's region, because arrival after balancing does not follow location.
        With about 1,380 leaves (1,450 SLVT clock cells less about 70 tree buffers) in 13 chains
-       (about 12,900 flops at three channels) there are about 1,370 leaf-to-leaf hops. In a chain
+       (about 12,900 flops at three channels) there are about 1,370 leaf-to-leaf hops. The flow in
+       fact stitches 20 chains, 19 of them in the link domain, so each chain's region is smaller
+       than assumed here and the added wire below is likely overstated. In a chain
        region of about 1,800 um2 the mean distance between two random points is 28 um for a square
        and 75 um for a full-width strip, so the order adds about 40 to 100 mm of scan wire (1.3 to
        3.4% of the M2 to M7 tracks over the core) against a few micrometres a hop in location
@@ -222,6 +238,7 @@ the cells' Liberty and technology data. Rows C1 to C6 give what that reading sho
        capture leaf is less than about 21 ps late (SDFHx1 LVT clock to QN 35.7 ps, SI hold 6.6 ps,
        uncertainty 8 ps).
      - minor
-     - Open. Chains are still ordered leaf by leaf; the routed wire length is not yet measured
-       against location order.
-     - scan shift simulation; hold in ``shift`` at sign-off, run R3
+     - Open. Chains are still ordered leaf by leaf, and the routed wire length has not been
+       measured against location order.
+     - Scan shift simulation and hold in ``shift`` at sign-off, from run R3 on. Run R7 passes both
+       (hold +5.2 ps at FF).

@@ -2,9 +2,11 @@
 Dalesman-RXL interface
 ======================
 
-This is what is seen at the block's ports and registers. Timing budgets are those of the constraints
-(input and output delays against the mean clock arrival at the port registers). ``NUM_CHANNELS`` is a
-parameter of the top (3 to 6), and ``CHANNEL_ID_WIDTH`` is ``$clog2(NUM_CHANNELS)``.
+Dalesman-RXL takes sectors from the PHY on ``clk_link``, delivers messages to the network bridge over
+a valid/ready interface with per-channel credits, and reports acknowledgements, retry requests and
+credits to the port's own transmitter. Its configuration, counters and status are read and written
+over an AHB-Lite slave on ``clk_fabric``. ``NUM_CHANNELS`` is a parameter of the top (3 to 6, 3 in the
+hardened block), and ``CHANNEL_ID_WIDTH`` is ``$clog2(NUM_CHANNELS)``.
 
 Ports
 =====
@@ -40,7 +42,8 @@ port                dir   width              meaning
 
 A message is transferred in each cycle in which ``br_valid`` and ``br_ready`` are both high. While
 ``br_valid`` is high and ``br_ready`` low, ``br_data`` and ``br_channel`` hold. A message is offered only
-when its channel holds a bridge credit, which it spends when it is offered, so ``br_ready`` may stay high.
+when its channel holds a bridge credit, and it spends that credit when it is offered. The bridge can
+therefore keep ``br_ready`` high.
 ``br_credit`` is ignored while ``tx_rx_ready`` is low.
 
 Transmit side
@@ -54,7 +57,7 @@ port                       width              meaning
 ``tx_rx_ready``            1                  the receiver is out of reset and configured
 ``tx_retry_req``           1                  one-cycle pulse: send a retry request to the far end
 ``tx_retry_id``            4                  number of the current retry request
-``tx_ack_seq``             12                 sequence number of the last committed flit; 4095 after reset
+``tx_ack_seq``             12                 sequence number of the last committed flit, 4095 after reset
 ``tx_credit_valid``        1                  a credit return to the far transmitter in this cycle
 ``tx_credit_channel``      CHANNEL_ID_WIDTH   its channel
 ``tx_credit_pool``         1                  its pool: 0 reserved, 1 shared
@@ -87,7 +90,7 @@ port                         dir   width meaning
 ``ahb_haddr``                in    12    byte address
 ``ahb_htrans``               in    2     IDLE 00, BUSY 01, NONSEQ 10, SEQ 11
 ``ahb_hwrite``               in    1     write
-``ahb_hsize``                in    3     size; only 010 (word) is legal
+``ahb_hsize``                in    3     size, only 010 (word) is legal
 ``ahb_hwdata``               in    32    write data, in the data phase
 ``ahb_hready``               in    1     the previous transfer on the bus has ended
 ``ahb_hrdata``               out   32    read data
@@ -98,18 +101,18 @@ port                         dir   width meaning
 The port is an AHB-Lite slave. A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]``
 are high at a ``clk_fabric`` edge. IDLE and BUSY transfers get a zero-wait OKAY, and SEQ is taken like
 NONSEQ. Fabric-domain registers answer with no wait state. A read of a link-domain register waits
-(``ahb_hreadyout`` low) while the value is fetched across the clock boundary: its data phase lasts five
+(``ahb_hreadyout`` low) while the value is fetched across the clock boundary. Its data phase lasts five
 ``clk_fabric`` cycles alone, seven or eight when it follows another link-domain read, and seven in the
 first cycles after a fabric reset. ``ahb_hrdata`` holds the last read's data (0 after a fabric reset)
-through writes, errors and idle cycles. An ERROR response takes two cycles, as AHB-Lite defines it.
-These transfers get an ERROR and have no effect:
+through writes, errors and idle cycles. An ERROR response takes two cycles. These transfers get an
+ERROR and have no effect:
 
-- ``ahb_hsize`` other than word, or ``ahb_haddr[1:0]`` not zero;
-- an address that is not in the register map;
-- a write to a read-only register;
+- ``ahb_hsize`` other than word, or ``ahb_haddr[1:0]`` not zero
+- an address that is not in the register map
+- a write to a read-only register
 - any access to a link-domain register while the link is not ready, as seen through the synchroniser
   (during a link reset, before the configuration transfer ends, and when the link reset falls during
-  the wait).
+  the wait)
 
 Test
 ----
@@ -117,13 +120,40 @@ Test
 =================== ===== ======= ==============================================================
 port                dir   width   meaning
 =================== ===== ======= ==============================================================
-``scan_en``         in    1       scan shift enable; also opens every clock gate
+``scan_en``         in    1       scan shift enable, also opens every clock gate
 ``test_mode``       in    1       holds the link reset synchroniser's output inactive
 ``scan_in``         in    20      chain inputs
 ``scan_out``        out   20      chain outputs
 =================== ===== ======= ==============================================================
 
-In functional use ``scan_en``, ``test_mode`` and ``scan_in`` are tied low.
+In functional use ``scan_en``, ``test_mode`` and ``scan_in`` are tied low. In scan shift
+``scan_en`` and ``test_mode`` are held high, and both clock ports carry 10 ns (100 MHz). Chain 0 is on
+``clk_fabric`` and chains 1 to 19 are on ``clk_link``.
+
+Port timing
+-----------
+
+The budgets below are the input and output delays of the constraints. They count from the mean clock
+arrival of the block's own port registers, and every minimum delay is 0. Every input is driven by a
+BUFx2_ASAP7_75t_L, and every port is loaded with 4 fF. The clocks carry 25 ps of setup and 8 ps of hold uncertainty,
+and cells and wires are derated by 5% each way.
+
+================================================= ============== ========= ===========================
+ports                                             clock          mode      budget
+================================================= ============== ========= ===========================
+``phy_data``, ``phy_valid``, ``phy_sof``          ``clk_link``   func      input 280 ps
+``br_ready``, ``br_credit``                       ``clk_link``   func      input 400 ps
+``br_valid``, ``br_data``, ``br_channel``         ``clk_link``   func      output 400 ps
+``tx_*``                                          ``clk_link``   func      output 360 ps
+``ahb_*`` inputs, ``ahb_hresetn`` included        ``clk_fabric`` func      input 1.0 ns
+``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``  ``clk_fabric`` func      output 1.0 ns
+``scan_in[19:1]``, ``scan_out[19:1]``             ``clk_link``   shift     input and output 3.0 ns
+``scan_in[0]``, ``scan_out[0]``                   ``clk_fabric`` shift     input and output 3.0 ns
+================================================= ============== ========= ===========================
+
+The functional budgets stay in force in ``shift``. ``rst_link_n`` is not timed against a clock. Its
+path from the port to the reset synchroniser is held to 800 ps, with no hold check. In ``func``
+``scan_out`` carries no data and is held to 800 ps in the same way.
 
 Registers
 =========
@@ -150,40 +180,59 @@ offset        name                  domain access reset                meaning
 0x0A0         ``RETRY_TIMEOUTS``    link   RO     0                    repeats by the timeout
 ============= ===================== ====== ====== ==================== ============================================
 
-c runs from 0 to ``NUM_CHANNELS`` - 1; the offsets of absent channels are not in the map. The counters
+c runs from 0 to ``NUM_CHANNELS`` - 1, and the offsets of absent channels are not in the map. The counters
 from 0x084 to 0x0A0 are 16 bits wide and stop at 0xFFFF. Link-domain registers are cleared by a link
 reset, and fabric-domain registers by ``ahb_hresetn``.
 
-``STATUS`` bits: 0 link ready (``tx_rx_ready``), 1 replay wait, 15:4 expected sequence number,
-19:16 retry number. Since a link-domain register answers only while the link is ready, bit 0 reads 1
-whenever the read succeeds. A link-domain read whose address phase is at the first or second
-``clk_fabric`` edge after ``tx_rx_ready`` rises still ends with ERROR; one at the third edge or later is
-answered (the fourth when the synchroniser's first stage resolves late).
+======= ======================================
+bits    ``STATUS`` field
+======= ======================================
+0       link ready (``tx_rx_ready``)
+1       replay wait
+15:4    expected sequence number
+19:16   retry number
+======= ======================================
+
+Since a link-domain register answers only while the link is ready, ``STATUS`` bit 0 reads 1 whenever
+the read succeeds. A link-domain read whose address phase is at the first or second ``clk_fabric``
+edge after ``tx_rx_ready`` rises still ends with ERROR. One at the third edge or later is answered (the
+fourth when the synchroniser's first stage resolves late).
 
 The configuration registers (``RETRY_TIMEOUT``, ``RES_CREDITS``, ``SHARED_CREDITS``,
 ``BRIDGE_CREDITS``) take effect only at the configuration transfer after the next link reset. A read
 returns the value written, not the one in use. The sum of the reserved and shared credits should not
-exceed 128, the queue's size. One stream alone sustains one message per cycle only when its channel's
-reserved credits plus the shared credits cover the credit round trip (about 13 cycles inside the
-block plus the far end's return path); the defaults give 96 at three channels, but only 48 at six. Where it does, the free list bounds the queue, and a message that finds it
-empty is a credit error.
+exceed 128, the queue's size. Where it does, the free list bounds the queue, and a message that finds
+it empty is a credit error. One stream alone sustains one message per cycle only when its channel's
+reserved credits plus the shared credits cover the credit round trip, which is about 13 cycles inside
+the block plus the far end's return path. The defaults give 96 at three channels, but only 48 at six.
 
 Order
 -----
 
-Requests that can meet on one resource, and their outcome:
+Requests that can meet on one resource in one cycle have these outcomes.
 
-- an AHB write to a configuration register in the same ``clk_fabric`` cycle in which the configuration
-  transfer copies it: the copy takes the old value; the new one takes effect after the next link reset;
-- a counter event in the same ``clk_link`` cycle in which a read fetches the counter: the read returns
-  the value before the event;
-- a queue entry picked and a new entry allocated on one channel in the same cycle: both take effect, and
-  the list stays in arrival order;
-- a pick of a channel and that channel's allocation by the flit in flight: the pick sees only committed
-  entries;
-- a staging slot freed and a new pick for it in the same cycle: the pick waits one cycle;
-- a bridge credit arriving on a channel in the same cycle in which that channel spends one: both count;
-- a pending credit return counted in the same cycle in which it leaves on ``tx_credit_*``: the new
-  credit stays pending for a later cycle;
-- a valid-bit set and the clearing by an error event in the same cycle: the clearing wins;
-- a context write and a read of the same stream on the same edge: the read takes the bypass.
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - requests in the same cycle
+     - outcome
+   * - an AHB write to a configuration register and the configuration transfer's copy of it
+       (``clk_fabric``)
+     - the copy takes the old value, and the new one takes effect after the next link reset
+   * - a counter event and a read that fetches that counter (``clk_link``)
+     - the read returns the value before the event
+   * - a queue entry picked and a new entry allocated on one channel
+     - both take effect, and the list stays in arrival order
+   * - a pick of a channel and that channel's allocation by the flit in flight
+     - the pick sees only committed entries
+   * - a staging slot freed and a new pick for it
+     - the pick waits one cycle
+   * - a bridge credit arriving on a channel and that channel spending one
+     - both count
+   * - a credit counted into a pending return, and that return leaving on ``tx_credit_*``
+     - the new credit stays pending for a later cycle
+   * - a valid-bit set and the clearing by an error event
+     - the clearing wins
+   * - a context write and a read of the same stream on one edge
+     - the read takes the bypass

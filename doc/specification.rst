@@ -30,8 +30,8 @@ The top two bits of the header slot give its kind.
 ====== ================ ==================================================================
 kind   name             slot contents
 ====== ================ ==================================================================
-00     link only        no message; bits 125:64 are ignored, bits 63:0 are the link field
-01     full header      one whole 128-bit message header; there is no link field
+00     link only        no message, bits 125:64 ignored, link field in bits 63:0
+01     full header      one whole 128-bit message header, no link field
 10     compressed       a 64-bit compressed header in bits 127:64, the link field in 63:0
 11     reserved         always a format error
 ====== ================ ==================================================================
@@ -126,7 +126,7 @@ bits    field        meaning
 63:13   reserved     sent as 0, ignored
 ======= ============ ======================================================
 
-Sector 7 carries the flit's CRC in bits 31:0; bits 63:32 are reserved and covered by the CRC.
+Sector 7 carries the flit's CRC in bits 31:0. Bits 63:32 are reserved and are covered by the CRC.
 
 CRC
 ---
@@ -166,21 +166,23 @@ stage work
 ===== ==================================================================================================
 S0    input register beside the PHY pins (``phy_data``, ``phy_valid`` gated by link ready, ``phy_sof``)
 S1    slot decode and format checks, sector count, sequence and echo check on sector 0, the sector's
-      640-bit CRC term; the context SRAMs sample the read address (stream bits 6:0) from the S0 register
+      640-bit CRC term, and the context SRAMs sample the read address (stream bits 6:0) from the S0
+      register
 S2    context select (SRAM, or bypass from the S2 and S3 registers of the same stream), rebuild with
-      the 64-bit address add, new context and valid bit; CRC fold, and compare on sector 7
-S3    context SRAM write, credit check, queue entry allocation and queue SRAM write; commit, discard or
-      error event on sector 7, or error event on an earlier failing sector
+      the 64-bit address add, new context and valid bit, CRC fold, and CRC compare on sector 7
+S3    context SRAM write, credit check, queue entry allocation and queue SRAM write, then commit,
+      discard or error event on sector 7, or error event on an earlier failing sector
 S4    prefetch scheduler picks a channel with a committed unread entry and a free staging slot, and
       registers the read address
-S5    queue SRAMs sample the read address; the entry returns to the free list and its credit is counted
+S5    queue SRAMs sample the read address, the entry returns to the free list and its credit is counted
 S6    read data into the channel's staging buffer
 S7    arbiter moves a staged message with a bridge credit into the output register
 ===== ==================================================================================================
 
 ``br_valid`` for the first message of a clean flit is high in cycle 8 after the cycle in which the
-flit's last sector is at the pins, one cycle inside the required nine. This assumes no contention: the
-channel's staging slots and the output register are free and the channel holds a bridge credit.
+flit's last sector is at the pins, one cycle inside the required nine. This holds without contention,
+that is, when the channel's staging slots and the output register are free and the channel holds a
+bridge credit.
 
 Context bypass
 --------------
@@ -191,8 +193,8 @@ closes in one cycle. The context SRAM write at the end of S3 falls on the same c
 the sector two behind, whose read therefore returns the old word. The context select in S2 takes, in
 this order, the S2 register (the sector one cycle ahead, now in S3), the S3 register (the sector two
 cycles ahead, just written), or the SRAM word. With bubbles between sectors, a sector further ahead has
-already written the SRAM before the read. Only sectors that wrote a context are bypass sources. The valid bits
-live in flip-flops, are written at the end of S2 and read in S2, so they need no bypass.
+already written the SRAM before the read. Only sectors that wrote a context are bypass sources. The
+valid bits are held in flip-flops, written at the end of S2 and read in S2, so they need no bypass.
 
 The context memory is two banks by stream bit 7, each two macros wide (128 bits). All four macros are
 read every valid cycle at stream bits 6:0, and S2 selects the bank. A write goes to one bank only.
@@ -214,7 +216,7 @@ copies the committed one back.
 Each channel has a linked list with a head, a committed tail and a write tail (7 bits each), a
 committed count (entries committed and not yet picked) and a speculative count (entries allocated by
 the flit in flight). An allocation for a channel whose list is empty (both counts zero, after any pick
-in the same cycle) sets the head to the new entry; otherwise it writes the new entry into the next
+in the same cycle) sets the head to the new entry. Otherwise it writes the new entry into the next
 pointer of the write tail. Either way the write tail becomes the new entry and the speculative count
 rises by one. A pick reads the head, replaces it with the head's next pointer and lowers the committed
 count. Commit adds the speculative count to the committed count and copies the write tail to the
@@ -229,15 +231,16 @@ Credits toward the far transmitter
 
 The far transmitter holds a reserved credit count for each channel (``RES_CREDITS``) and one shared
 count (``SHARED_CREDITS``), loaded from the configuration after a link reset. Each header names the
-pool that paid for it (pool 0: the channel's reserved pool, pool 1: the shared pool).
+pool that paid for it (pool 0 is the channel's reserved pool and pool 1 the shared pool).
 
 The credit check in S3 keeps, per channel, the number of entries in use from its reserved pool, and the
 number in use from the shared pool. An entry is in use from its allocation until it is read in S5,
 including entries of the flit in flight, and a rollback takes the flit's allocations out of the counts.
-An entry returned in S5 counts as free from the next cycle. A message may take an entry only if its pool's count is below
-the pool's setting and the free list is not empty. Otherwise the message is a credit error, which is an
-error event at that sector. The shared pool is one count over all channels. Commit and rollback never
-fall in one cycle, since an error event on sector 7 replaces its commit; the queue lets rollback win.
+An entry returned in S5 counts as free from the next cycle. A message may take an entry only if its
+pool's count is below the pool's setting and the free list is not empty. Otherwise the message is a
+credit error, which is an error event at that sector. The shared pool is one count over all channels.
+Commit and rollback never fall in the same cycle, because an error event on sector 7 replaces its
+commit. The queue still gives rollback priority over commit.
 
 A credit goes back to the pool that paid for it when the entry is read in S5, or, for a message dropped
 because its stream was not valid, when its flit commits. Messages rolled back return nothing, because
@@ -248,7 +251,7 @@ in round-robin order over (channel, pool), lowest first after reset.
 Credit fields received in sectors 1 to 6 belong to this port's transmitter. They are taken only from
 committed flits, once each, and only where the sector has a link field and the field's valid bit is
 set. They leave on ``tx_peer_credit_*`` one per cycle, lowest sector first, starting the cycle after
-the commit; sectors without a return take no cycle.
+the commit. Sectors without a return take no cycle.
 
 Output side
 -----------
@@ -285,15 +288,20 @@ A flit that is not accepted writes nothing from sector 0 on.
 Format errors
 -------------
 
-These are format errors, found in S1 on the sector named:
+Format errors are found in S1 and belong to the sector given below.
 
-- a reserved slot kind;
-- a full header in sector 0 or sector 7;
-- a full or compressed header whose channel is ``NUM_CHANNELS`` or more;
-- a missing ``phy_sof``: a valid sector after sector 7, or after reset, without ``phy_sof``
-  (the sector itself);
-- an early ``phy_sof``: ``phy_sof`` on a sector while a flit has had fewer than eight sectors
-  (the sector with ``phy_sof``).
+=============================== =================================================== ======================
+error                           condition                                           sector
+=============================== =================================================== ======================
+reserved kind                   slot kind 11                                        that sector
+full header in sector 0 or 7    kind 01 in sector 0 or sector 7                     that sector
+channel out of range            a full or compressed header whose channel is        that sector
+                                ``NUM_CHANNELS`` or more
+missing ``phy_sof``             a valid sector without ``phy_sof`` after sector 7,  that sector
+                                or as the first valid sector after reset
+early ``phy_sof``               ``phy_sof`` while a flit has had fewer than eight   the sector with
+                                sectors                                             ``phy_sof``
+=============================== =================================================== ======================
 
 An early ``phy_sof`` is a format error of the flit that it cuts short, so in replay wait that flit's
 acceptance decides whether it is an error event. The sector also opens a new flit, which carries on
@@ -307,18 +315,19 @@ Outcome
 A flit's outcome is decided when its sector 7 reaches S3, unless an earlier sector of it caused an error
 event. In normal operation:
 
-- a format error or a credit error on any sector is an error event at that sector;
-- an accepted flit with a good CRC commits;
-- a flit with a bad CRC is an error event, whatever its number;
-- a flit that is not accepted and has a good CRC is a duplicate if its number is behind the expected one
-  (discarded, no request, counted in ``DUPLICATES``); otherwise, ahead or with a stale echo, it is an
-  error event.
+- A format error or a credit error on any sector is an error event at that sector.
+- An accepted flit with a good CRC commits.
+- A flit with a bad CRC is an error event, whatever its number.
+- A flit that is not accepted, has a good CRC and a number behind the expected one is a duplicate. It
+  is discarded without a request and counted in ``DUPLICATES``.
+- A flit that is not accepted and has a good CRC, with a number ahead of the expected one or a stale
+  echo, is an error event.
 
 In replay wait:
 
-- an accepted flit with a good CRC commits, and the receiver returns to normal operation;
-- an accepted flit with a bad CRC, a format error or a credit error is an error event;
-- every other flit is discarded without an error event, whatever its CRC, format or number.
+- An accepted flit with a good CRC commits, and the receiver returns to normal operation.
+- An accepted flit with a bad CRC, a format error or a credit error is an error event.
+- Every other flit is discarded without an error event, whatever its CRC, format or number.
 
 Error event
 -----------
@@ -326,25 +335,25 @@ Error event
 An error event takes effect when the failing sector reaches S3, so every older sector has finished its
 writes. In that cycle it:
 
-- rolls back the flit (the failing sector's own allocation included);
+- rolls back the flit, including the failing sector's own allocation
 - squashes every younger sector in S0 to S2 and the one at the pins in that cycle, with their context,
   valid-bit and queue writes (the failing sector's own context write still happens, and is harmless
-  because its valid bit is cleared);
-- clears all 256 valid bits (a valid-bit write in the same cycle loses);
-- in normal operation, increments the retry number (modulo 16); in replay wait it keeps the number,
-  so the request is repeated. Either way ``tx_retry_req`` pulses in the next cycle with the current
-  ``tx_retry_id``;
-- enters replay wait (or stays in it) and restarts the timeout;
-- makes the intake discard, from the next cycle on, every sector up to the next one with ``phy_sof``.
+  because its valid bit is cleared)
+- clears all 256 valid bits, and a valid-bit write in the same cycle loses
+- increments the retry number (modulo 16) in normal operation, or keeps it in replay wait so that the
+  request is repeated, and in either case pulses ``tx_retry_req`` in the next cycle with the current
+  ``tx_retry_id``
+- enters replay wait (or stays in it) and restarts the timeout
+- makes the intake discard, from the next cycle on, every sector up to the next one with ``phy_sof``
 
 It is counted once, under the first of these causes that applies: format error, credit error, bad CRC,
-sequence (a good CRC with a number ahead of the expected one or a stale echo).
+and sequence (a good CRC with a number ahead of the expected one or a stale echo).
 
 In replay wait the timeout counts ``clk_link`` cycles from the error event. When it reaches
 ``RETRY_TIMEOUT`` with no commit, ``tx_retry_req`` pulses again with the same ``tx_retry_id`` and the
 count restarts, so repeats come every ``RETRY_TIMEOUT`` cycles. A commit ends replay wait, and cancels
-a repeat due in the same cycle; an error event in that cycle takes precedence over the repeat. A
-``RETRY_TIMEOUT`` of 0 turns the repeat off, so a lost request then stalls the link for good; it is
+a repeat due in the same cycle. An error event in that cycle takes precedence over the repeat. A
+``RETRY_TIMEOUT`` of 0 turns the repeat off, and a lost request then stalls the link for good. It is
 meant for tests only.
 
 An error event in replay wait keeps the retry number because the far end has not yet sent anything
@@ -362,41 +371,40 @@ the cleared contexts, and the later replay of the same flit would be discarded a
 Acknowledgement and peer fields
 -------------------------------
 
-``tx_ack_seq`` gives the sequence number of the last committed flit, from the cycle after the
-commit. It is 4095 after a link reset, one
-before the first expected number, so a corrupted flit 0 is requested again from flit 0. This port's
-transmitter sends ``tx_ack_seq``, the retry request and ``tx_retry_id`` to the far end in the link
-fields of its own flits.
+``tx_ack_seq`` gives the sequence number of the last committed flit, from the cycle after the commit.
+It is 4095 after a link reset, one before the first expected number, so a corrupted flit 0 is requested
+again from flit 0. This port's transmitter sends ``tx_ack_seq``, the retry request and ``tx_retry_id``
+to the far end in the link fields of its own flits.
 
 The far end's own replay state arrives in sector 0 of its flits. It is taken from every flit that was
-framed (it began with ``phy_sof`` and its sector 7 reached S3) and has a good CRC, in any state, whether
-or not the flit is accepted, and even when sector 7 itself causes an error event, so that two ends in
-replay wait still hear each other. A flit cut short by an earlier error event gives none. The receiver presents
-it on ``tx_peer_valid``, ``tx_peer_ack_seq``, ``tx_peer_retry_req`` and ``tx_peer_retry_id`` in the
-cycle after the flit's sector 7 leaves S3, and hold between pulses. A flit whose sector 7 holds a full
-header has no CRC field, and is a format error whatever its contents.
+framed (it began with ``phy_sof`` and its sector 7 reached S3) and has a good CRC, in any state,
+whether or not the flit is accepted, and even when sector 7 itself causes an error event, so that two
+ends in replay wait still hear each other. A flit cut short by an earlier error event gives none. The
+receiver presents the fields on ``tx_peer_valid``, ``tx_peer_ack_seq``, ``tx_peer_retry_req`` and
+``tx_peer_retry_id`` in the cycle after the flit's sector 7 leaves S3, and holds them between pulses. A
+flit whose sector 7 holds a full header has no CRC field, and is a format error whatever its contents.
 
 Far transmitter's duties
 ------------------------
 
 The receiver's rules assume that the far transmitter:
 
-- sends flits in sequence order, starting at 0 after a link restart;
+- sends flits in sequence order, starting at 0 after a link restart
 - on a retry request numbered N, goes back to the flit after the acknowledged one, invalidates all its
-  compression contexts, and sends ``replay echo`` = N in every later flit until the next request;
-- sends a full header as the first header of each stream after its contexts are invalidated;
-- keeps credit fields with the flit, so that a replayed flit carries the same credit fields;
+  compression contexts, and sends ``replay echo`` = N in every later flit until the next request
+- sends a full header as the first header of each stream after its contexts are invalidated
+- keeps credit fields with the flit, so that a replayed flit carries the same credit fields
 - answers every retry request with at least one flit (an idle flit when nothing is left to replay),
-  since replay wait ends only at a commit;
+  since replay wait ends only at a commit
 - invalidates all its compression contexts when an acknowledgement frees a flit that the current
   replay has not yet sent again, because the receiver committed that flit as first sent and its
-  contexts follow that version;
+  contexts follow that version
 - goes back to the oldest unacknowledged flit, with its contexts invalidated, when its acknowledgement
   has not advanced for a set time, because a flit that vanishes whole (``phy_valid`` low through a PHY
-  retrain) leaves the receiver nothing to detect;
+  retrain) leaves the receiver nothing to detect
 - changes a flit's layout only under a new request number, and resends it unchanged on a repeated one,
-  so that no sequence number is committed in two versions;
-- spends one credit of the named pool for every message, and keeps within the pools' counts.
+  so that no sequence number is committed in two versions
+- spends one credit of the named pool for every message, and keeps within the pools' counts
 
 Resets and clocks
 =================
@@ -411,10 +419,9 @@ flip-flops or data held stable under a four-phase handshake.
 ``rst_link_n`` is asserted asynchronously and released in step with ``clk_link`` by a reset
 synchroniser, the only asynchronous flip-flops in the block. ``test_mode`` forces its output inactive.
 ``ahb_hresetn`` is the AHB bus reset, already released in step with ``clk_fabric``, and resets the
-register port directly. It does not cross into the link domain: the link side of each handshake
-follows the fabric's request instead. Control registers reset
-synchronously, and data-path registers have no reset. Every clock gate whose registers hold a valid bit
-is also enabled by reset.
+register port directly. It does not cross into the link domain, because the link side of each
+handshake follows the fabric's request instead. Control registers reset synchronously, and data-path
+registers have no reset. Every clock gate whose registers hold a valid bit is also enabled by reset.
 
 Configuration transfer
 ----------------------
@@ -452,7 +459,7 @@ Minimum lengths and first accepted transfer
 reset            minimum length                        first transfer accepted
 ================ ==================================== ==================================================
 ``rst_link_n``   4 ``clk_link`` cycles                 a sector in the first cycle in which
-                                                       ``tx_rx_ready`` is high; a ``br_credit`` pulse
+                                                       ``tx_rx_ready`` is high, and a ``br_credit`` pulse
                                                        likewise
 ``ahb_hresetn``  2 ``clk_fabric`` cycles               an AHB address phase at the first ``clk_fabric``
                                                        edge at which ``ahb_hresetn`` is high
@@ -478,8 +485,10 @@ Scan
 In ``shift`` both clock ports carry 10 ns and ``scan_en`` and ``test_mode`` are held at 1. Clock gates
 pass the clock while ``scan_en`` is high. Every flip-flop but the reset synchroniser's is a scan
 flip-flop, stitched by location into chains of one clock domain each, at most 1,000 flip-flops long,
-never ending on a synchroniser stage. ``scan_in[19:0]`` and ``scan_out[19:0]`` are connected by the
-layout. In the RTL ``scan_in`` is unread and ``scan_out`` is tied low.
+never ending on a synchroniser stage. There are 20 chains. Chain 0 holds the register port's
+flip-flops on ``clk_fabric``, and chains 1 to 19 hold the link domain's. ``scan_in[19:0]`` and
+``scan_out[19:0]`` are connected by the layout. In the RTL ``scan_in`` is unread and ``scan_out`` is
+tied low.
 
 Floorplan and clocking
 ======================
@@ -494,19 +503,24 @@ channels the synthesised netlist has 8,412.5 um2 of cells after the swap and the
 109.0 um at 2:1. The height is rounded to a multiple of 2.16 um (eight rows of 0.27 um and 45 M4
 tracks of 0.048 um), so that a macro flush with either core edge keeps its M4 pins on track. The core
 is therefore 216.00 x 108.00 um (52.9%), inside a die of 220.32 x 112.32 um with a 2.16 um margin. The
-outline is fixed at RTL freeze.
+outline is fixed at RTL freeze. Measured on the floorplan database, after the synthesis buffers have
+been removed, the starting utilisation of run R7 is 52.0% (layout report).
 
 Macros
 ------
 
 Data flows west to east. The 14 macros fill the east half in two rows of seven, flush with the north
-and south core edges: the two macros of context bank 0 and five queue macros in the south row, those
-of bank 1 and the other five queue macros in the north row, context macros at the west ends. Every
-macro is R0, so its 210 signal pins on the west edge face the logic and leave along their own M4
-tracks. Each macro has a 1 um halo and, west of its pin edge, a 4 um pin-access channel under a
-placement blockage, so the column pitch is 8.36 + 4.0 + 1.0 um, 13.392 um on the site grid. The rows
-run from x = 114.21 to 202.92 um, which leaves 15.2 um at the east edge for the output register. The
-band between the rows is 108.0 - 2 x 33.6 = 40.8 um high, about 4,150 um2 east of the first column.
+and south core edges: the two macros of context bank 0 and five queue macros in the south row, those of
+bank 1 and the other five queue macros in the north row, context macros at the west ends. Every macro
+is R0, so its 210 signal pins on the west edge face the logic and leave along their own M4 tracks. Each
+macro has a 1 um halo and, west of its pin edge, a 4 um pin-access channel, so the column pitch is
+8.36 + 4.0 + 1.0 um, 13.392 um on the site grid. The channels are under a hard placement blockage until
+the clock tree is built, because a soft one stops only global placement, and repair and legalisation
+then filled the channels. The clock-tree stage removes the blockages, since the hold buffers of the
+macro inputs belong there. Measured from the die's lower-left corner, the rows run from x = 114.21
+to 202.92 um, which leaves 15.2 um to the east core edge (x = 218.16 um) for the output register. The
+band between the rows is 108.0 - 2 x 33.6 = 40.8 um high and 218.16 - 114.21 = 103.95 um long east of
+the first column, about 4,240 um2.
 
 Cells
 -----
@@ -517,9 +531,11 @@ The output register is placed in that east strip: during global placement each o
 beside its own ``br_*`` pin, in four columns 1.6 um apart at the core's east edge, and the gates
 between ``br_ready`` and the output clock gate's enable are held beside the ``br_ready`` pin, so that
 ``br_ready`` reaches the gate, ``br_valid`` and ``br_channel`` without crossing the block.
-No 20 um window may exceed 65% cell density, because the output side (16 staging slots at three
-channels, the output register and the queue's write registers) does not fit the band at the core's
-average density.
+No 20 um window may exceed 65% cell density at global placement, because the output side (12 staging
+slots at three channels, the output register and the queue's write registers) does not fit the band
+at the core's average density. The floorplan checker holds the placed design to this limit. Later
+repair adds cells, and in run R7 the densest window, beside the sector pins, reached 74.7% after
+global routing.
 
 Pins
 ----
@@ -538,11 +554,11 @@ pins                                     edge
 Power
 -----
 
-The cells' followpin rails are on M1 and M2. The supply straps are on M9 (vertical) across the whole core,
-two pairs to each 13.392 um column pitch (one pair over the macros' supply bars, one over the pin
+The cells' followpin rails are on M1 and M2. The supply straps are on M9 (vertical) across the whole
+core, two pairs to each 13.392 um column pitch (one pair over the macros' supply bars, one over the pin
 channel's rows), and on M8 (horizontal) over the macros, with via stacks from M9 down to the M2 rails
-and to the macros' M4 supply bars. M8 does not run over the standard-cell rows, because there it would cover
-the rails of the other net and cut them off from M9. M3 to M7 stay free for signals, which route on M2
+and to the macros' M4 supply bars. M8 does not run over the standard-cell rows, because there it would
+cover the rails of the other net and cut them off from M9. M3 to M7 stay free for signals, which route on M2
 to M7. The supply pins are the M9 straps. The static IR-drop limit is 3% per rail with 1.5 mW for each
 SRAM.
 
@@ -589,23 +605,27 @@ The tree is built in these steps:
    the same tree in LVT arrived at 368 to 430 ps at SS on the placement estimate, and in SLVT at
    327 to 384 ps.
 #. Each clock pin gets a BUFx24 input buffer at the pin. The net from the link clock's input buffer
-   to the tree's root is the trunk, and it alone keeps a non-default rule: 0.12 um wide on M5 and
-   0.16 um on M7, a fifth of the minimum-width resistance, and minimum width at double spacing on
-   M6. A wide M6 wire cannot cross a supply strap, whose via stacks leave 0.238 um between pads
-   where it needs 0.304 um. At double spacing the router takes the trunk down to M4 under the strap
-   columns, which the clock layers' rule below does not allow; minimum spacing on M6 keeps it on M6
-   but has not yet routed clean in a whole run (Runs, R6).
+   to the tree's root is the trunk, and it alone keeps a non-default rule. The rule draws it 0.12 um
+   wide on M5 and 0.16 um on M7, a fifth of the minimum-width resistance, at 0.048 and 0.064 um
+   spacing, and at minimum width with double spacing on M6. A wide M6 wire cannot cross a supply
+   strap, whose via stacks leave 0.238 um between pads where it needs 0.304 um. At double spacing
+   the router takes the trunk down to M4 under the strap columns, which the clock layers' rule below
+   does not allow. Minimum spacing on M6 keeps it on M6 but has not yet routed clean in a whole run
+   (Runs, R6). Note that the rule's M5 spacing is less than the 0.072 um that the kit's spacing
+   table asks beside a wire wider than 0.025 um, and sign-off checks the table (Runs, R7).
 #. Each SRAM gets its own BUFx12 beside its clock pins, fed from the tree net that brings both pins
    closest to 50 ps before the registers that drive the SRAM. The choice is corrected from the
    measured arrival in up to six passes. An SRAM that still leads by more than 70 ps gets BUFx4
-   delay buffers ahead of its BUFx12, up to three, so that the lead stays within 30 to 70 ps.
+   delay buffers ahead of its BUFx12, up to three, to bring the lead within 30 to 70 ps. This
+   window is not met. In run R7 the routed leads are 25.8 to 77.0 ps at SS (SRAM clock table), and
+   the clock report prints them as information without failing an item.
 #. A link port register that arrives more than 25 ps before the mean moves to a new leaf, a BUFx4
    fed from its old one, and moves again if still early.
 #. The scan chains keep their flops but are put in order of clock arrival, latest first, one leaf
    after another, so that each shift hop is captured no later than it is launched.
 
 Clock wires route on M5 to M7 above the leaf drivers. Every cell pin is on M1, so each is reached
-by a via stack whose landings lie on M2 to M4; a wire piece on M1 to M4 of these nets lies within
+by a via stack whose landings lie on M2 to M4. A wire piece on M1 to M4 of these nets lies within
 5 um of one of its net's pins, and the clock report fails any other. Between a leaf driver and its
 registers the router uses M2 and M3 like any short net.
 
@@ -614,14 +634,38 @@ the parasitics have been estimated (the port budgets count from the register nea
 when the constraints are read). ``scan_en``, ``test_mode`` and ``scan_in`` are left free so that shift
 hops are repaired too, slew and capacitance are repaired again with margins of 20% and 10%, and a
 second stage repairs hold with the ``shift`` constraints, which alone give ``scan_in`` a budget.
+At global routing the block is repaired again on the routed estimate with the test inputs free. The
+margins there (35 ps setup, 15 ps hold, 40% slew and 25% capacitance) cover the spread of the
+extraction over that estimate on run R2's nets.
 
-After detailed routing the block is extracted and repaired once more on those parasitics, as
-sign-off reads them: slew and capacitance only where the extraction shows a violation, setup by
-sizing alone (a new buffer's wire cannot be timed before it is routed), and hold with the test
-inputs free and the ``shift`` budget on ``scan_in``. Only the nets whose pins changed, and those
-whose wires reach a pin away from its access point, are routed again. The repair is kept only if
-that route is clean and the sum of the worst negative slacks (setup at SS and FF, hold at SS and FF)
-is no worse on the new extraction; otherwise the routed block goes on unchanged.
+Repair after routing
+--------------------
+
+After detailed routing the block is extracted and repaired on those parasitics, as sign-off reads
+them, in up to two rounds. Each round runs in its own session, because the detailed router misreads
+wires that an extraction in the same session has rewritten. A round takes these steps:
+
+#. Link port registers more than 25 ps before the mean arrival on the extracted tree move onto a
+   new leaf buffer, as in the tree stage.
+#. Each net over its slew or capacitance limit on the extraction is split by location. The loads
+   beyond half the driver's farthest reach go to a new BUFx6f placed at the nearest of them, so
+   that each part spans about half the wire. The resizer repairs any violation that is left, with
+   margins of 25% and 10%.
+#. Setup is repaired by sizing alone with a 5 ps margin, because a new buffer's wire cannot be timed
+   before it is routed. In the second round every cell with a pin on a net whose pins span more
+   than 30 um keeps its master and pins, so that the long nets keep their wires.
+#. Hold is repaired with a 5 ps margin, with the test inputs free and the ``shift`` budget on
+   ``scan_in``.
+#. The nets whose pins changed, and those whose wires reach a pin away from its access point across
+   a routing tile's edge, are routed again. The trunk is held as a special net during that route,
+   because the detailed router reads a kept net's wire at the layer's default width and would space
+   new wires against that width. Run R7, which ran without this hold, had its one routing violation
+   from it.
+#. The round is kept only if the route has no violation and no antenna net and the sum of the worst
+   negative slacks (setup at SS and FF, hold at SS and FF) is no worse on the new extraction.
+   Otherwise the block goes on as the round found it.
+
+The second round runs only when the first was kept and left a violation.
 
 Protocol models
 ===============
@@ -647,7 +691,7 @@ leaves out a missing ``phy_sof``, the output side and liveness.
 
 With the rules as first written, the message model found a wrong rebuild when an acknowledgement
 overtook a replay, a lost message when the retry number wrapped during replay wait, and a permanent
-stall when whole flits vanished; the pipeline model found in-use counts that a rollback did not lower.
+stall when whole flits vanished. The pipeline model found in-use counts that a rollback did not lower.
 The rules above carry the fixes. The message model also showed that, with a far end that keeps its
 duties, no compressed header is dropped in a committed flit and no intact flit causes a credit error,
 so ``DROPPED_HEADERS`` and ``CREDIT_ERRORS`` count only a far end's faults.
