@@ -428,6 +428,21 @@ report_line 5_3_eco.rpt "nets routed again for pins reached away from their acce
 # with congestion on R3 (GRT-0116) when only sizing and hold buffers had changed; the detailed
 # router then resolves it, and its violation count below decides.
 global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/reports/5_3_congestion.rpt
+
+# Nets with a wide-wire rule (the link trunk) are routed again on their own guides. The detailed
+# router reads the wire of a net that it keeps at the layer's default width, and skips the rule's
+# width stored in it, so on run R7 it laid a new 0.024 um M5 wire 0.024 um from the trunk's 0.12 um
+# wire, where the layer's spacing table asks 0.072 um. Neither its report nor drt::check_drc saw it,
+# and the sign-off's routing check did. A net that it routes itself gets the rule's widths. Holding
+# the trunk as a special net instead stopped the router with DRT-0053 (trial E7).
+set wide_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr wide_nets
+  }
+}
+report_line 5_3_eco.rpt "nets with a wide-wire rule routed again on their guides: $wide_nets"
 set unrouted 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
@@ -440,61 +455,8 @@ report_line 5_3_eco.rpt "nets without wires before the detailed route: $unrouted
 # every net, but in its first three passes it routes only the nets without wires and leaves
 # the rest in place. Its later passes work only where violations are left, and there they
 # may move the wires of neighbouring nets too.
-#
-# Nets with a wide-wire rule (the link trunk) are held for the route as special nets, with their
-# own shapes as special wires. The detailed router reads a kept net's wire at the layer's
-# default width and skips the rule's width in it (it reads that width only for the nets it routes
-# itself), so on run R7 it laid a new 0.024 um M5 wire 0.024 um from the trunk's 0.12 um wire,
-# where the layer's spacing table asks 0.072 um; neither its report nor drt::check_drc saw it,
-# and the sign-off's routing check did. A special net's shapes are read as drawn and never moved.
-# The rule itself is taken off while the net is held: on a special net with a rule the router's
-# checker adds patches for the rule to a net that it does not route, and stops (DRT-0053).
-proc hold_wide_nets {} {
-  global block
-  set held {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
-    set swire [odb::dbSWire_create $net ROUTED]
-    set paths [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    $paths begin [$net getWire]
-    set shapes 0
-    while {[$paths getNextPath $path]} {
-      while {[$paths getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          odb::dbSBox_create $swire $via {*}[$shape getViaXY] NONE
-        } else {
-          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-        }
-        incr shapes
-      }
-    }
-    report_line 5_3_eco.rpt "held for the route as a special net: [$net getName], rule [[$net getNonDefaultRule] getName], $shapes shapes"
-    lappend held $net [$net getNonDefaultRule]
-    $net setNonDefaultRule NULL
-    $net setSpecial
-  }
-  return $held
-}
-proc release_wide_nets {held} {
-  foreach {net rule} $held {
-    foreach swire [$net getSWires] {
-      odb::dbSWire_destroy $swire
-    }
-    $net clearSpecial
-    $net setNonDefaultRule $rule
-  }
-}
-set held [hold_wide_nets]
 set start [clock seconds]
 detailed_route -output_drc $flow_dir/reports/5_3_route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
-release_wide_nets $held
 report_line 5_3_eco.rpt [format "detailed route: %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
 
 set handle [open $flow_dir/reports/5_3_route_drc.rpt]

@@ -22,8 +22,8 @@ reached the files that changed; its figures are the sign-off run's. Records: tri
 placement, runs R1, R2, R3, R5 (with R6, R5E, E2 to E6) and R7.
 
 ====== ======== ========= ========== ========== ========== ========== =========== ========= ===========
-run    commit   stage     WNS link   TNS link   WNS fabric hold       overflow    DRC       area um2
-                          ps         ps         ps         ps         (global)              (cells)
+run    commit   stage     WNS link   TNS link   WNS fabric hold       overflow    routing   area um2
+                          ps         ps         ps         ps         (global)    errors    (cells)
 ====== ======== ========= ========== ========== ========== ========== =========== ========= ===========
 P1     e201a32  detailed  -594.4     -554,388   161.5      39.6       not kept    not run   not kept
 P2     7a8fb62  detailed  -21.1      -244.8     204.0      26.7       0.0999      not run   13,113
@@ -81,8 +81,8 @@ date from R2 afterwards (record: runs/routed_r2.rst).
 ``runs/signoff.csv``), empty HOME, eight threads, exited 0 after 1 hour 41 minutes. It rebuilt R2's
 figures (clock report 423.4 ps, 81.5 ps, 31 port registers; hold buffers 3.28%), every project check
 and planted fault passed, and the sign-off run ended ``SIGNOFF OPEN dalesman_rxl (not signed off): 26
-passed; open: slack, clocks, electrical``, with ``record`` passing 17 of 17. The flow has not changed
-since that commit.
+passed; open: slack, clocks, electrical``, with ``record`` passing 17 of 17. The flow of that commit
+is R2's (commit 21e2904).
 
 A repair on the extracted parasitics after detailed routing was tried twice on R2's routed database.
 It added 122 cells and took the wires off the nets whose pins had changed (1,176, and 744 with every
@@ -112,8 +112,8 @@ in R3), from R3's power grid database through global routing and its repair, at 
 folder of its own. Judged on the estimates, it took setup after the tree's repair from -55.2 to +3.1
 ps, after the setup repair at global routing from -18.1 to +28.1 ps (6 endpoints left under the 35 ps
 margin, against 38 in R3), and at the end of that stage, after hold repair and legalisation, from
--17.7 to +9.3 ps. It was stopped there, not routed; the change is in the flow of commit
-8e5afe8, whose routed figures are not yet measured.
+-17.7 to +9.3 ps. It was stopped there, not routed. The change is in the flow of commit 8e5afe8,
+and run R5 was the first to route it.
 
 A run of ``.ci/run`` from a clean clone of commit 38c2028 (with the ``br_ready`` placement change), with
 an empty HOME, passed in 15 minutes 59 seconds; its placement's densest 20 um window was 63.4%.
