@@ -657,9 +657,9 @@ wires that an extraction in the same session has rewritten. A round takes these 
 #. Hold is repaired with a 5 ps margin, with the test inputs free and the ``shift`` budget on
    ``scan_in``.
 #. The nets whose pins changed, and those whose wires reach a pin away from its access point across
-   a routing tile's edge, are routed again. The trunk is held as a special net during that route,
+   a routing tile's edge, are routed again. The trunk is routed again too, on its own guides,
    because the detailed router reads a kept net's wire at the layer's default width and would space
-   new wires against that width. Run R7, which ran without this hold, had its one routing violation
+   new wires against that width. Run R7, which kept the trunk's wire, had its one routing violation
    from it.
 #. The round is kept only if the route has no violation and no antenna net and the sum of the worst
    negative slacks (setup at SS and FF, hold at SS and FF) is no worse on the new extraction.

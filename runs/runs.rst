@@ -19,7 +19,10 @@ stage's rule, and their figures are the stage's own extraction. E5 and E6 are th
 round on E3's result, E5 rejected by the stage's rule (E3's -1.4 ps goes on) and E6 kept. R7's clone
 was made of commit 7ae90a6 and fast-forwarded to ce0bf68 while it ran, each time before ``make``
 reached the files that changed; its figures are the sign-off run's. Records: trial synthesis, trial
-placement, runs R1, R2, R3, R5 (with R6, R5E, E2 to E6) and R7.
+placement, runs R1, R2, R3, R5 (with R6, R5E, E2 to E6) and R7. E7 is the repair after routing of
+commit 52433ba on R7's routed database, with its figures from the stage's own extraction and the
+routing column from the sign-off's routing check. The routing column counts the detailed router's
+violations, and for R7 and E7 those of the sign-off's routing check.
 
 ====== ======== ========= ========== ========== ========== ========== =========== ========= ===========
 run    commit   stage     WNS link   TNS link   WNS fabric hold       overflow    routing   area um2
@@ -42,6 +45,7 @@ E4     9794caa* repaired  -6.0       -6.0       met        +5.3       n/a       
 E5     4e769ba  repaired  -8.7       not read   met        +5.2       n/a         0         13,898
 E6     0628797  repaired  +4.7       0          met        +5.2       n/a         0         13,898
 R7     ce0bf68  routed    +4.8       0          met        +5.2       0           1         13,898
+E7     52433ba  repaired  +4.8       0          met        +5.2       n/a         0         13,898
 ====== ======== ========= ========== ========== ========== ========== =========== ========= ===========
 
 P1 ran with four channels and the queue manager's first version (51,305 cells); P2 and P3 with three
@@ -202,3 +206,20 @@ figures.
 A run of ``.ci/run`` from a clean clone of commit 55c0ae5 (the repair after routing in two rounds),
 with an empty HOME, passed in 36 minutes 10 seconds, sharing the machine with R7's record run and
 hand-off views.
+
+Trial E7 looked for the cause of R7's routing violation on R7's own databases, and judged the fix on
+copies of R7's routed database and its extraction at six threads, beside run R8. With the trunk held
+as a special net made of its own shapes, ``drt::check_drc`` on R7's repaired database reported the M5
+spacing violation between ``_35474_`` and ``net13623`` that the sign-off had found. Without the hold it
+reported nothing there. The detailed router reads the wire of a net that it keeps at the layer's
+default width (0.024 um on M5) and skips the rule's 0.12 um, so it spaced the new wire against a
+narrow trunk. Holding the trunk so during the repair's route stopped the router with DRT-0053 in its
+first pass, with the rule on (commit 9dbe73a), with the rule off (commit 97af7b2), and with the
+trunk's wire detached as well (a script outside the flow). Commit 52433ba instead routes the trunk
+again on its own guides in each round, so that the router draws it with the rule's widths and spaces
+its neighbours against them. Both rounds routed clean, in 37.8 and 27.8 minutes, with no antenna net.
+Setup at SS was -1.2 ps after the first round and +4.8 ps after the second, hold +5.2 ps at FF with
+the test inputs free, and no slew or capacitance violation, against -1.4, +4.7 and +5.2 ps in R7. The
+mean late arrival of the link port registers at SS went from 320.7 to 319.5 ps with the trunk routed
+again. The finish stage and then ``signoff run --only routing`` on E7's final database passed all 6
+items in 563 s, with wire length 682,660 um.
