@@ -2,10 +2,10 @@
 Run R7: the repair after routing split by location, in two rounds
 ===================================================================
 
-Run R7 is ``make signoff`` from a clean clone at eight threads, with an empty HOME and only ``PATH``,
+Run R7 is ``make signoff`` from a fresh clone at eight threads, with an empty HOME and only ``PATH``,
 ``FLOW_HOME`` and ``PYTHON_EXE`` in the environment, on the machine that ran R5. The clone was made of
 commit 7ae90a6 and started at 00:26. While it ran, the repair after routing was changed and judged on
-copies of R5's routed database (trials E3 to E6, runs/runs.rst), and the clone was fast-forwarded
+copies of R5's routed database (trials E3 to E6, in Runs), and the clone was fast-forwarded
 three times, each before ``make`` reached what the new commits change:
 
 - to 4e769ba at 02:10, during detailed routing: the split by location and the second round, in
@@ -90,19 +90,21 @@ power at TT                     162.6 mW                162.5 mW                
 wire length                     682,848 um              682,659 um              none
 =============================== ======================= ======================= ======================
 
-The sign-off's ``clocks`` group passed in both runs; the port skew figure that it records, 45.9 ps,
-is the shift mode's, against 500 ps.
+The sign-off's ``clocks`` group passed in both runs. The port skew figure that it records, 45.9 ps,
+is the shift mode's, against the sign-off's bar of 500 ps in that mode.
 
 The routing check found one violation, ``rules/Metal_Spacing/M5``: ``_35474_ and net13623 at 111.636
 43.500 um``. ``net13623`` is the link trunk, whose rule draws it 0.12 um wide on M5 with 0.048 um
 spacing. In R5's routed database ``_35474_`` ran on M5 at x = 113.388 um. The first round routed it
 again, since a cell on it was resized, and laid a 0.024 um wire at x = 111.660 um from 43.26 to 43.74
 um, 0.024 um from the trunk's edge. The kit's spacing table asks 0.072 um beside a wire wider than
-0.025 um, and the trunk's rule 0.048 um. The repair's detailed route reported no violation, so the
-router did not hold the new wire to either spacing against the kept trunk wire. Why it did not was
-not found in this session. The sign-off holds nets with a rule to the LEF's spacing, as its note
-says. The trunk's rule itself asks less than the kit's table on M5; the main detailed route kept
-clear of it in R5 and R7. The item is pending.
+0.025 um, and the trunk's rule 0.048 um. The repair's detailed route reported no violation. The
+router reads the wire of a net that it keeps at the layer's default width and skips the rule's width,
+so it spaced the new wire against a 0.024 um trunk (trial E7, in Runs). The sign-off holds nets with a
+rule to the LEF's spacing, as its routing note says. The trunk's rule itself asks less than the kit's
+table on M5, and the main detailed route, which draws the trunk itself, kept clear of it in R5 and R7.
+The item was pending for R7's record run, and commit 52433ba routes the trunk again in each round of
+the repair.
 
 With the routing row in ``signoff/pending`` (commit ce0bf68), ``signoff run signoff/dalesman_rxl.toml
 --record`` in R7's clone ended ``SIGNOFF OPEN dalesman_rxl (not signed off): 27 passed; open: routing``
@@ -126,7 +128,8 @@ and ``VDD`` on 32 M9 shapes. ``make handoff-faults`` was not run.
 Project checks
 ==============
 
-All passed but the clock report's layer item, which stays pending, as in R5:
+All passed except the clock report's layer item, which stays pending as in R5. The SRAM leads lie
+outside their window, which the report prints as information:
 
 - link clock: insertion 345.2 ps at SS (limit 350), 247.9 ps at FF; skew 74.9 ps at SS (limit 80);
   segments at SS: input 49.8, trunk 70.8, distribution 166.2 mean and 184.1 latest, leaf 34.1 mean and
@@ -135,7 +138,7 @@ All passed but the clock report's layer item, which stays pending, as in R5:
 - layers: 7 of 84 tree nets with M1 to M4 wire beyond 5 um of a pin, farthest 74.48 um;
 - SRAM lead: 25.8 to 77.0 ps at SS against the window of 30 to 70 ps (information only);
 - hold buffers 3.12% of cell area (4,199), SLVT 8.3% of cells and 8.8% of area, 58.9% utilisation,
-  1,484 pins on their edges;
+  1,484 pins on their edges (1,482 signal pins and the two supply pins);
 - scan shift, reset simulation, netlist faults and the context-port check passed as in R5.
 
 Pictures: ``runs/routed_r7.png`` and ``runs/routed_r7_small.png`` (final database, cells and macros;
