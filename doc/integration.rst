@@ -18,8 +18,9 @@ routed on M2 to M7, and the supply grid uses M8 over the macros and M9 across th
 
 Every signal pin is 0.024 um wide and 0.2 um deep, on M5 on the north and south edges and on M4 on the
 east and west edges. The positions are pin centres, from run R5's final database (the same as run R3's).
-Run R7 placed its pins by the same floorplan step from the same inputs; its positions were not read
-again, and its pin-side check passed on the same 1,484 pins.
+Later runs placed their pins by the same floorplan step from the same inputs. Their positions were not
+read again, and their pin-side checks passed on the same 1,484 pins (1,482 signal pins and the two
+supply pins).
 
 ===== =================================================================== ===== =====================
 edge  ports                                                               layer position (um)
@@ -125,11 +126,22 @@ clock           registers                     SS (ps)          TT (ps)          
 ``clk_fabric``  all 203 registers, mean       155.7            119.9            101.7
 =============== ============================= ================ ================ ================
 
-The port registers are the flops fed from a port with a budget, or reaching one, through logic alone.
+The port budgets themselves are in the interface specification (Port timing). The port registers
+are the flops fed from a port with a budget, or reaching one, through logic alone.
 The figures come from ``make -f scripts/measure.mk clock-table`` (its ``port_latency`` lines), which
 reads the same database and parasitics as the sign-off run. The sign-off's own mean arrival over all
 registers is the same at each corner (298.4, 240.0 and 209.8 ps for ``clk_link``). The SRAM clock
 pins, their leads and the slack on each side of every macro are in the SRAM clock table.
+
+Test
+====
+
+The block has 20 scan chains of at most 712 flip-flops, each in one clock domain: chain 0 on
+``clk_fabric`` and chains 1 to 19 on ``clk_link``. Their ports (``scan_in[19:0]``, ``scan_out[19:0]``,
+``scan_en`` and ``test_mode``) are on the west edge. Shift runs with both clocks at 10 ns (100 MHz) and
+``scan_en`` and ``test_mode`` held high. ``test_mode`` holds the link reset synchroniser's output
+inactive, and ``scan_en`` opens every clock gate. In functional use all four test inputs must be tied
+low. The chains are stitched by the layout, so their order is that of the routed netlist.
 
 Views
 =====
@@ -160,8 +172,8 @@ each clock and the arrival and slack at every port agree within 2.5 ps, the diff
 reference register of the written file makes. The Liberty views are written from that SDC without the
 port drivers, because ``write_timing_model`` counts a clock port's driving cell into every arc. The
 timer leaves the on-chip-variation derates and the clock uncertainty out of the views, so their setup
-and hold values are nominal (at ``phy_valid`` 22 to 27 ps smaller than the derated timing at SS in run
-R2), and the parent must apply its own. No arc of the views passes through an SRAM. Figures that rest on
+and hold values are nominal (at ``phy_valid`` 22 to 27 ps smaller than the derated timing at SS,
+measured on run R2's views and not measured again since), and the parent must apply its own. No arc of the views passes through an SRAM. Figures that rest on
 the SRAM's typical-only model are estimates at SS and FF.
 
 Open items as of run R7
