@@ -5,7 +5,7 @@ Integration notes
 Dalesman-RXL sits between one port's link PHY and the on-die network bridge. The accelerator has eight
 such ports, each with its own instance. The interface specification gives every port and register.
 This note gives what the chip needs to place the block, feed its supplies, balance its clocks and time
-its ports. Figures measured on a layout come from run R7 and the sign-off run on its results.
+its ports. Figures measured on a layout come from run R8 and the sign-off runs on its results.
 
 Outline and pins
 ================
@@ -62,7 +62,7 @@ VSS     12 short pieces over the macro rows, beside  0.1 to 0.2  x = 126.4 to 19
 
 The sign-off's static IR-drop analysis holds every pin shape at the ideal supply and takes the power
 of the bench's workload run at TT (0.7 V), 163 mW, in which each SRAM carries its Liberty power plus
-the 1.5 mW that the specification assumes. On run R7 it gave the same figures as on runs R3 and R5:
+the 1.5 mW that the specification assumes. On run R8 it gave the same figures as on runs R3, R5 and R7:
 
 ======= ================ =================================================== =======
 rail    static drop      worst point                                         limit
@@ -109,18 +109,18 @@ Clock latency at the ports
 ==========================
 
 The parent's registers at the block's ports should be clocked at the mean clock arrival of the block's
-own port registers. That arrival, measured on run R7 with the sign-off's extracted parasitics and the
+own port registers. That arrival, measured on run R8 with the sign-off's extracted parasitics and the
 functional constraints, is given below. Each arrival lies midway between the early and the late
 arrival with the 5% derates, which is how the sign-off and the port budgets count it. The late arrival
-is about 7.5% higher (321.3 ps for the link port registers at SS). The cells are timed by the kit's SS,
+is about 7.7% higher (319.9 ps for the link port registers at SS). The cells are timed by the kit's SS,
 TT and FF libraries. No SRAM is on a clock path.
 
 =============== ============================= ================ ================ ================
 clock           registers                     SS (ps)          TT (ps)          FF (ps)
 =============== ============================= ================ ================ ================
-``clk_link``    1,394 port registers, mean    298.3            240.0            210.1
-``clk_link``    1,394 port registers, range   278.9 to 317.1   221.0 to 258.2   190.9 to 229.2
-``clk_link``    all 13,528 registers, mean    298.4            240.0            209.8
+``clk_link``    1,394 port registers, mean    297.0            238.8            208.9
+``clk_link``    1,394 port registers, range   277.6 to 315.8   219.8 to 257.0   189.8 to 228.0
+``clk_link``    all 13,528 registers, mean    297.1            238.8            208.6
 ``clk_fabric``  125 port registers, mean      150.9            116.8            99.5
 ``clk_fabric``  125 port registers, range     146.9 to 153.6   112.6 to 119.6   95.2 to 102.4
 ``clk_fabric``  all 203 registers, mean       155.7            119.9            101.7
@@ -130,7 +130,7 @@ The port budgets themselves are in the interface specification (Port timing). Th
 are the flops fed from a port with a budget, or reaching one, through logic alone.
 The figures come from ``make -f scripts/measure.mk clock-table`` (its ``port_latency`` lines), which
 reads the same database and parasitics as the sign-off run. The sign-off's own mean arrival over all
-registers is the same at each corner (298.4, 240.0 and 209.8 ps for ``clk_link``). The SRAM clock
+registers is the same at each corner (297.1, 238.8 and 208.6 ps for ``clk_link``). The SRAM clock
 pins, their leads and the slack on each side of every macro are in the SRAM clock table.
 
 Test
@@ -176,35 +176,30 @@ and hold values are nominal (at ``phy_valid`` 22 to 27 ps smaller than the derat
 measured on run R2's views and not measured again since), and the parent must apply its own. No arc of the views passes through an SRAM. Figures that rest on
 the SRAM's typical-only model are estimates at SS and FF.
 
-Open items as of run R7
+Open items as of run R8
 =======================
 
-The block is not signed off. These items were open after the sign-off run on run R7, and each that the
-sign-off judges stands with its figure in the project's pending list. Setup, hold and slew pass at
-every corner in both modes (setup +4.8 ps at SS, hold +5.2 ps at FF).
+The block is signed off: the sign-off run on run R8, with the release bars, ended ``SIGNOFF PASS``.
+Setup, hold and slew pass at every corner in both modes (setup +4.9 ps at SS, hold +5.2 ps at FF).
+These items of the project's own are open.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 30 42
 
    * - item
-     - figure (run R7)
+     - figure (run R8)
      - what it means to the parent
-   * - routing rule
-     - one M5 spacing violation at (111.6, 43.5) um: a signal wire that the repair after routing laid
-       0.024 um beside the link trunk's 0.12 um wide M5 wire, where the kit's spacing table asks
-       0.072 um
-     - None at the ports; the block's layout is not clean until it is routed again.
    * - link-clock layers
      - the trunk's M6 run drops to M4 under the supply-strap columns (7 of 84 tree nets have M1 to M4
        wire beyond 5 um of a pin)
-     - None; insertion (345.2 ps at SS, limit 350) and skew (74.9 ps, limit 80) pass.
+     - None. Insertion (343.8 ps at SS, limit 350) and skew (74.9 ps, limit 80) pass.
    * - SRAM clock lead
      - 25.8 to 77.0 ps at SS, against a window of 30 to 70 ps
      - None. The SRAM clock table gives the slack on each side.
    * - surviving mutants
      - 2 of 30, in the context write clock and write enable
-     - None. Neither changes an output; the project's context-port check catches both.
+     - None. Neither changes an output, and the project's context-port check catches both.
    * - cell density beside the sector pins
      - 74.7% in the densest 20 um window after global routing (65% was the placement target)
      - None.

@@ -19,10 +19,11 @@ stage's rule, and their figures are the stage's own extraction. E5 and E6 are th
 round on E3's result, E5 rejected by the stage's rule (E3's -1.4 ps goes on) and E6 kept. R7's clone
 was made of commit 7ae90a6 and fast-forwarded to ce0bf68 while it ran, each time before ``make``
 reached the files that changed; its figures are the sign-off run's. Records: trial synthesis, trial
-placement, runs R1, R2, R3, R5 (with R6, R5E, E2 to E6) and R7. E7 is the repair after routing of
+placement, runs R1, R2, R3, R5 (with R6, R5E, E2 to E6), R7 and R8. R8 is a clean clone of commit
+52433ba, with its figures from the sign-off run. E7 is the repair after routing of
 commit 52433ba on R7's routed database, with its figures from the stage's own extraction and the
 routing column from the sign-off's routing check. The routing column counts the detailed router's
-violations, and for R7 and E7 those of the sign-off's routing check.
+violations, and for R7, E7 and R8 those of the sign-off's routing check.
 
 ====== ======== ========= ========== ========== ========== ========== =========== ========= ===========
 run    commit   stage     WNS link   TNS link   WNS fabric hold       overflow    routing   area um2
@@ -46,6 +47,7 @@ E5     4e769ba  repaired  -8.7       not read   met        +5.2       n/a       
 E6     0628797  repaired  +4.7       0          met        +5.2       n/a         0         13,898
 R7     ce0bf68  routed    +4.8       0          met        +5.2       0           1         13,898
 E7     52433ba  repaired  +4.8       0          met        +5.2       n/a         0         13,898
+R8     52433ba  routed    +4.9       0          met        +5.2       0           0         13,898
 ====== ======== ========= ========== ========== ========== ========== =========== ========= ===========
 
 P1 ran with four channels and the queue manager's first version (51,305 cells); P2 and P3 with three
@@ -222,4 +224,15 @@ Setup at SS was -1.2 ps after the first round and +4.8 ps after the second, hold
 the test inputs free, and no slew or capacitance violation, against -1.4, +4.7 and +5.2 ps in R7. The
 mean late arrival of the link port registers at SS went from 320.7 to 319.5 ps with the trunk routed
 again. The finish stage and then ``signoff run --only routing`` on E7's final database passed all 6
-items in 563 s, with wire length 682,660 um.
+items in 563 s.
+
+A run of ``.ci/run`` from a clean clone of commit dc124ad (trial E7's records, the flow of 52433ba),
+with an empty HOME, passed in 25 minutes 2 seconds, beside run R8.
+
+Run R8 is ``make signoff`` at eight threads from a clean clone of commit 52433ba (record: Run R8).
+It rebuilt R7 up to the repair after routing, and its two rounds equal trial E7.
+``signoff run signoff/dalesman_rxl.toml --release`` on its results ended ``SIGNOFF PASS`` with 29
+groups passing: setup +4.9 ps at SS, hold +5.2 ps at FF, no slew pin, routing clean.
+``make signoff``'s own sign-off run also passed, but the machine was shut down while the SRAM clock
+table's planted faults ran, so its exit status was not seen, and the clock table and the logs were lost.
+Run R9 repeats ``make signoff`` from a clean clone of the release commit on a new machine.

@@ -8,48 +8,45 @@ bridge over a 640-bit valid/ready interface with per-channel credits. A 32-bit A
 fabric clock holds configuration, counters and status. It is one flat ASAP7 block of about 46,500
 cells and 14 SRAM macros (`fakeregfile_128x64`), with three bridge channels.
 
-![routed layout, run R7](runs/routed_r7_small.png)
+![routed layout, run R8](runs/routed_r8_small.png)
 
-The picture is the final database of run R7 (cells and macros; its wires are finer than the
+The picture is the final database of run R8 (cells and macros; its wires are finer than the
 picture's pixels): the 14 macros in two rows in the east half, the output register in columns along
 the east edge beside its pins, the intake and CRC along the south-west, the staging and output side
-in the band between the rows and west of it. `runs/routed_r7.png` is the full-size picture and
-`runs/clock_tree_r7.png` the link clock tree above its leaf drivers.
+in the band between the rows and west of it. `runs/routed_r8.png` is the full-size picture and
+`runs/clock_tree_r8.png` the link clock tree above its leaf drivers.
 
 ## Targets and measured results
 
-Routed figures come from run R7: `make signoff` at eight threads from a clone that was made of
-commit 7ae90a6 and fast-forwarded to commit ce0bf68 while it ran, each time before `make` reached
-the files that changed (record runs/routed_r7.rst). The sign-off run is on extracted parasitics at
-SS, TT and FF; the clock and layout figures come from the project's clock and layout reports on the
-same database. The block is not signed off: `make signoff` ended with `SIGNOFF FAIL dalesman_rxl (not
-signed off): 28 passed; failed: routing`, on one M5 spacing violation that the repair after routing
-left beside the link trunk. Setup, hold, slew, clocks, DRC, LVS, IR drop and `record` pass. Each miss
-stands in `signoff/pending`. With the routing row added there (commit ce0bf68), `signoff run
-signoff/dalesman_rxl.toml --record` on R7's results ended `SIGNOFF OPEN dalesman_rxl (not signed off):
-27 passed; open: routing` and wrote R7's figures to `runs/signoff.csv`. The R5 column is the run
-before (commit 33ddb34, a clean clone).
+Routed figures come from run R8: `make signoff` at eight threads from a clean clone of commit
+52433ba, with an empty HOME (record runs/routed_r8.rst). The sign-off run is on extracted parasitics
+at SS, TT and FF; the clock and layout figures come from the project's clock and layout reports on the
+same database. `signoff run signoff/dalesman_rxl.toml --release` on R8's results ended `SIGNOFF PASS
+dalesman_rxl: 29 passed`, so the block is signed off. The project's own clock report still fails one
+item, the link tree's layers, which stands in `signoff/pending`. The R7 column is the run before
+(commit ce0bf68).
 
-| target | limit | measured (R7) | R5 | source |
+| target | limit | measured (R8) | R7 | source |
 | --- | --- | --- | --- | --- |
 | sustained headers per cycle | at least 1.0 | 1.000 | 1.000 | bench `workload` run |
 | first message latency | at most 9 cycles | 8 | 8 | bench `latency` run |
 | cells (estimate) | about 48,000, channels 3 to 6 | 46,552 at 3 channels (51,305 at 4) | same | synthesis, runs/trial_synthesis.rst |
-| setup, all corners | 0 at sign-off | pass: +4.8 ps at SS, +87.3 ps at TT, +129.6 ps at FF | -11.0 ps at SS, 17 endpoints | sign-off |
-| output ports | 400 ps budget | pass (+111.2 ps at SS) | pass (+111.3 ps) | sign-off |
+| setup, all corners | 0 at sign-off | pass: +4.9 ps at SS, +86.5 ps at TT, +129.4 ps at FF | +4.8 ps at SS | sign-off |
+| output ports | 400 ps budget | pass (+111.2 ps at SS) | pass (+111.2 ps) | sign-off |
 | hold | 0 at every corner | pass in both modes, worst +5.2 ps at FF | +5.2 ps at FF | sign-off |
-| slew | 320 ps at SS | pass, no pin over | 15 pins over (386 ps) | sign-off |
-| link-clock insertion | at most 350 ps (aim 300) | 345.2 ps at SS, 247.9 ps at FF | 345.0 ps | clock report |
-| link-clock skew | at most 80 ps (aim 60) | 74.9 ps at SS | 74.8 ps | clock report |
-| port registers | within 30 ps of the mean | 0 of 1,519 beyond (worst +22.7 ps at FF); sign-off port skew 19.4 ps of 40 | same | clock report and sign-off |
-| link-clock layers | M5 to M7 above the leaf drivers, M1 to M4 only within 5 um of a pin | 7 of 84 nets beyond, the trunk's M6 run dropping to M4 under the strap columns (74.5 um from a pin) | same | clock report, pending |
+| slew | 320 ps at SS | pass, worst 308.7 ps | pass | sign-off |
+| link-clock insertion | at most 350 ps (aim 300) | 343.8 ps at SS, 246.7 ps at FF | 345.2 ps | clock report |
+| link-clock skew | at most 80 ps (aim 60) | 74.9 ps at SS | 74.9 ps | clock report |
+| port registers | within 30 ps of the mean | 0 of 1,519 beyond; sign-off port skew 19.4 ps of 40 | same | clock report and sign-off |
+| link-clock layers | M5 to M7 above the leaf drivers, M1 to M4 only within 5 um of a pin | 7 of 84 nets beyond, farthest 42.9 um, where the trunk's M6 run drops to M4 under the strap columns | 7 of 84, farthest 74.5 um | clock report, pending |
 | SRAM clock pins | 30 to 70 ps before their input registers | 25.8 to 77.0 ps at SS | same | clock table |
 | hold buffers | under 10% of cell area | 3.12% (4,199 cells) | 3.12% | layout report |
-| SLVT share | at most 25% of cells | 8.3% of cells, 8.8% of area | 8.2%, 8.8% | layout report |
+| SLVT share | at most 25% of cells | 8.3% of cells, 8.8% of area | same | layout report |
 | outline | 2:1, 52% start | core 216.00 x 108.00 um, 52.0% at floorplan, 58.9% routed | same | layout report |
 | global route overflow | none | 0 | 0 | flow |
-| routing and DRC | clean | router 0 violations; sign-off drc and lvs pass; sign-off routing finds 1 M5 spacing violation beside the trunk | clean | sign-off, pending |
-| static IR drop | at most 3% per rail | passes, 1.57% | 1.57% | sign-off `ir` |
+| routing and DRC | clean | router 0 violations; sign-off routing, drc and lvs pass | 1 M5 spacing violation | sign-off |
+| static IR drop | at most 3% per rail | passes, VSS 1.57%, VDD 1.42% | same | sign-off `ir` |
+| power | none | 162.5 mW at TT | 162.5 mW | sign-off |
 | scan | chains of one domain, at most 1,000 flops, shift clean | 20 chains, longest 712, all shift | same | scan shift simulation |
 | reset | no control output unknown after reset | none unknown | same | four-state reset simulation |
 | coverage | 90% lines and branches | 99.7% lines, 98.3% branches | same | `make test` |
@@ -57,39 +54,23 @@ before (commit 33ddb34, a clean clone).
 
 ## Release
 
-No release has been made, because the block is not signed off. What stands after run R7:
+The block is signed off on run R8. `signoff run signoff/dalesman_rxl.toml --release` on R8's results
+ended `SIGNOFF PASS dalesman_rxl: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults`. What the release bars leave out is judged in `make signoff`'s own run, which also passed
+(29 groups, with `record` against R7's figures).
 
-- Passing in R7's sign-off run (28 groups): function, equivalence, crossings, setup and hold in both
-  modes at every corner, input and output budgets, clocks and port skew, slew and capacitance,
-  placement, DRC, LVS, IR drop, power, `record`. Only `SIGNOFF PASS` signs the block off.
-- Open, with figure and cause (run R7):
-  - routing: one M5 spacing violation at (111.6, 43.5) um. The repair after routing routed net
-    `_35474_` again (a cell on it was resized) and laid a wire 0.024 um from the link trunk's 0.12 um
-    M5 wire, where the kit's spacing table asks 0.072 um and the trunk's rule 0.048 um. Cause: the
-    detailed router reads the wire of a net that it keeps at the layer's default width (0.024 um),
-    and skips the rule's width stored in it, so neither its report nor `drt::check_drc` saw the
-    violation. With the trunk held as a special net with its own shapes, `drt::check_drc` on R7's
-    repaired database reports it. Commit 9dbe73a holds the trunk so for the repair's route, and the
-    routing row is taken out of `signoff/pending` for run R8, which is to show whether it is gone.
-    The trunk's rule asks less than the kit's table on M5, which the main route kept clear of anyway;
-  - the link tree's layers: the trunk's M6 run drops to M4 under the supply-strap columns. Minimum
-    spacing on M6 keeps it there when the trunk alone is routed again, but the whole flow with it
-    (run R6) did not route clean in three hours, so it is not in the flow;
-  - SRAM clock leads of 25.8 to 77.0 ps at SS against the specification's 30 to 70 ps;
-  - two mutants that the sign-off's bench cannot catch (below).
-- The setup and slew misses of R5 are closed by the repair after routing (commits 9794caa to
-  0628797, runs/routed_r7.rst): a net over its slew limit on the extraction is split by location,
-  a second round repairs on the first round's own extraction, and that round keeps the cells of long
-  nets as they are, so those nets keep their wires.
-- R7 is not a clean-clone run of one commit: its clone was fast-forwarded while it ran, before
-  `make` reached what changed. A release needs `make signoff` and `make handoff` from a clean clone
-  of the release commit.
-- Hand-off views: `make handoff` builds them from the final database (doc/integration.rst, Views).
-  Built from R7's final database and parasitics in R7's clone (33 minutes at four threads, beside
-  other work), every view was written, the written SDC timed the block as the project's does in both
-  modes at SS and FF (largest difference 0.90 ps against a tolerance of 2.5 ps), and the abstract's
-  1,482 signal pins sat on their edges with `VDD` and `VSS` on M9. They are views of a block that is
-  not signed off, and `make handoff-faults` was not run on them (it last ran on R3's views).
+- Signed off: function, equivalence, crossings, setup and hold in both modes at every corner, input
+  and output budgets, clocks and port skew, slew and capacitance, placement, routing, DRC, LVS, IR
+  drop, power and `record`.
+- Open: the items under Status, each with its figure and cause. None of them is judged by the
+  sign-off, and only the link tree's layers fails a project check.
+- R8's `make signoff` ran whole up to the SRAM clock table's planted faults, when its machine was shut
+  down, so its exit status was not seen and its clock table was lost. Release 1.0 is therefore to be
+  cut from run R9, `make signoff` and `make handoff` from a clean clone of commit e33a710 (R8's flow,
+  with R8's figures in `runs/signoff.csv`), which was started at eight threads on a new machine.
+- Hand-off views: built from R8's final database by `make handoff` (23 minutes at four threads). The
+  written SDC timed the block as the project's does within 0.903 ps against a tolerance of 2.5 ps,
+  the abstract's 1,482 signal pins sat on their edges, and both checks failed their planted faults.
 
 ## Status
 
@@ -112,10 +93,13 @@ Closed in this version:
 - the project's checks: floorplan checker, clock report (insertion by segment, skew, port registers,
   SRAM leads, layers), layout report, scan shift and four-state reset simulations, the SRAM clock
   table, each with planted faults that it fails;
-- `make signoff` from clean clones (runs R1, R2 and R5, runs/runs.rst), and run R7 on the head's
-  flow from a clone fast-forwarded while it ran.
+- sign-off: `SIGNOFF PASS` on run R8, a clean clone of commit 52433ba.
 
-Open, not in `signoff/pending`:
+Open:
+- the link tree's layers (`signoff/pending`): the trunk's horizontal M6 run drops to M4 under the
+  supply-strap columns, whose via stacks leave M6 pads every 0.27 um. Double spacing on M6 (R3 to R8)
+  dips; minimum spacing on M6 stayed on M6 for the trunk alone, but the whole flow with it (run R6)
+  did not route clean in three hours. Insertion and skew pass with the dips;
 - two mutants that the sign-off's mutant run does not catch: the write enable stuck on at
   `u_ctx_bank0_high` (whose net also drives `u_ctx_bank0_low`), and the write clock inverted at
   `u_ctx_bank1_high`. Neither changes an output, and the sign-off's design check does not accept a
@@ -126,13 +110,16 @@ Open, not in `signoff/pending`:
 - the SRAM clock leads are 25.8 to 77.0 ps at SS against the specification's window of 30 to 70 ps;
   the clock report prints them as information and fails no item on them, and the tree stage's lead
   passes (up to six) did not hold the routed leads inside the window;
+- the link clock's aims of 300 ps insertion and 60 ps skew are missed (343.8 and 74.9 ps at SS);
+  the limits of 350 and 80 ps pass;
 - the densest 20 um window beside the sector pins is 74.7% after global routing (65% was the
   placement target);
 - the clock review's rows C1 (leaf drivers sized to one delay), C2 (late port registers), C3 (the
-  SRAM buffers' load on the tree) and C6 (chain order in arrival bins);
-- `make signoff` from a clean clone of the head: R7 ran the head's flow from a clone that was
-  fast-forwarded while it ran (runs/routed_r7.rst), so a clean-clone run of one commit with these
-  figures is not yet shown.
+  SRAM buffers' load on the tree) and C6 (chain order in arrival bins) are measured, not changed;
+- the trunk's rule asks 0.048 um spacing on M5, less than the kit's 0.072 um beside a wide wire; the
+  router kept clear of it in every run, and the sign-off's routing check holds the kit's figure;
+- `make handoff-faults` in R8's clone began to run synthesis again, for a reason not found (record
+  runs/routed_r8.rst); the faults themselves failed as expected in a scratch clone.
 
 ## Layout of the repository
 
@@ -173,11 +160,12 @@ and, for `make model` only, the Debian package `rumur`.
 | `make -f scripts/netlist_checks.mk netlist-checks` | scan shift and reset simulations and their planted faults |
 | `make model` | the two Murphi models (outside CI, about six minutes) |
 
-`FLOW_THREADS` sets the threads of every stage (4 by default; R1 to R3, R5 and R7 ran at 8). `make
-signoff` took 2 h 8 min at eight threads from a clean checkout of commit ab6248a, 1 h 41 min from one
-of commit 24e5ba6 (run R2's flow), 4 h 18 min from one of commit 33ddb34 (run R5, sharing the machine
-with other runs) and 4 h 45 min in run R7 (3 h 25 min to the GDS: 67 minutes of detailed routing and
-68 of the repair after routing in two rounds, then the project's checks, the sign-off run and the SRAM
-clock table). CI (`.ci/run`) runs `make test`, the flow through detailed placement, the floorplan checker and its
+`FLOW_THREADS` sets the threads of every stage (4 by default; R1 to R3, R5, R7 and R8 ran at 8).
+`make signoff` took 2 h 8 min at eight threads from a clean checkout of commit ab6248a, 1 h 41 min
+from one of commit 24e5ba6 (run R2's flow), and 4 h 45 min in run R7 (3 h 25 min to the GDS). Run R8
+reached the GDS in 3 h 54 min, sharing the machine with a trial and a CI run: 75 minutes of detailed
+routing and 67 of the repair after routing in two rounds. The project's checks, the sign-off run and
+the SRAM clock table take about another hour.
+CI (`.ci/run`) runs `make test`, the flow through detailed placement, the floorplan checker and its
 planted faults, `signoff run --early`, and the scan shift and reset simulations with their faults on the
 placed netlist.
