@@ -27,7 +27,7 @@ for entry in "${checks[@]}"; do
   echo "== $name: $command"
   if $command > "$log_dir/$name.log" 2>&1; then
     verdict=PASS
-  elif [ -f "$pending" ] && grep -q "^project:$name[[:space:]]" "$pending"; then
+  elif [ -f "$pending" ] && grep -q "^$name[[:space:]]" "$pending"; then
     verdict=OPEN
   else
     verdict=FAIL
@@ -40,11 +40,11 @@ for entry in "${checks[@]}"; do
   summary+=("$verdict $name")
 done
 
-# a pending row of the project's own must name a check that still fails
+# a pending row of the project's own (a key without a colon) must name a check that still fails
 if [ -f "$pending" ]; then
   while read -r key _; do
-    case "$key" in project:*) ;; *) continue ;; esac
-    printf '%s\n' "${summary[@]}" | grep -q "^OPEN ${key#project:}$" || \
+    case "$key" in ''|*:*) continue ;; esac
+    printf '%s\n' "${summary[@]}" | grep -q "^OPEN $key$" || \
       { summary+=("FAIL pending row $key names no open check"); failed=1; }
   done < "$pending"
 fi
