@@ -10,73 +10,62 @@ cells and 14 SRAM macros (`fakeregfile_128x64`), with three bridge channels.
 
 ![routed layout, run R8](runs/routed_r8_small.png)
 
-The picture is the final database of run R8 (cells and macros; its wires are finer than the
-picture's pixels): the 14 macros in two rows in the east half, the output register in columns along
-the east edge beside its pins, the intake and CRC along the south-west, the staging and output side
-in the band between the rows and west of it. `runs/routed_r8.png` is the full-size picture and
+The picture shows the final database of run R8, with cells and macros only, since its wires are finer
+than the picture's pixels. The 14 macros stand in two rows in the east half and the output register
+in columns along the east edge beside its pins. The intake and CRC lie along the south-west, and the
+staging and output side in the band between the rows and west of it. `runs/routed_r8.png` is the full-size picture and
 `runs/clock_tree_r8.png` the link clock tree above its leaf drivers.
 
 ## Targets and measured results
 
 Routed figures come from run R8: `make signoff` at eight threads from a clean clone of commit
-52433ba, with an empty HOME (record runs/routed_r8.rst). The sign-off run is on extracted parasitics
-at SS, TT and FF; the clock and layout figures come from the project's clock and layout reports on the
+52433ba, with an empty HOME (record: Run R8, in runs/). The sign-off run is on extracted parasitics at
+SS, TT and FF. The clock and layout figures come from the project's clock and layout reports on the
 same database. `signoff run signoff/dalesman_rxl.toml --release` on R8's results ended `SIGNOFF PASS
-dalesman_rxl: 29 passed`, so the block is signed off. The project's own clock report still fails one
-item, the link tree's layers, which stands in `signoff/pending`. The R7 column is the run before
+dalesman_rxl: 29 passed`. The design is not signed off, because the project's clock report fails its
+item on the link tree's layers, which stands in `signoff/pending`. The R7 column is the run before
 (commit ce0bf68).
 
 | target | limit | measured (R8) | R7 | source |
 | --- | --- | --- | --- | --- |
 | sustained headers per cycle | at least 1.0 | 1.000 | 1.000 | bench `workload` run |
 | first message latency | at most 9 cycles | 8 | 8 | bench `latency` run |
-| cells (estimate) | about 48,000, channels 3 to 6 | 46,552 at 3 channels (51,305 at 4) | same | synthesis, runs/trial_synthesis.rst |
+| cells (estimate) | about 48,000, channels 3 to 6 | 46,552 at 3 channels, frozen RTL | same | sign-off `size` |
 | setup, all corners | 0 at sign-off | pass: +4.9 ps at SS, +86.5 ps at TT, +129.4 ps at FF | +4.8 ps at SS | sign-off |
-| output ports | 400 ps budget | pass (+111.2 ps at SS) | pass (+111.2 ps) | sign-off |
+| port budgets | inputs: PHY 280 ps, bridge 400 ps, AHB 1.0 ns; outputs: bridge 400 ps, `tx_*` 360 ps, AHB 1.0 ns | pass, worst output +111.2 ps at SS | pass | sign-off |
 | hold | 0 at every corner | pass in both modes, worst +5.2 ps at FF | +5.2 ps at FF | sign-off |
 | slew | 320 ps at SS | pass, worst 308.7 ps | pass | sign-off |
-| link-clock insertion | at most 350 ps (aim 300) | 343.8 ps at SS, 246.7 ps at FF | 345.2 ps | clock report |
-| link-clock skew | at most 80 ps (aim 60) | 74.9 ps at SS | 74.9 ps | clock report |
+| link-clock insertion | at most 350 ps (aim 300) | 343.8 ps at SS, 246.7 ps at FF: limit met, aim missed | 345.2 ps | clock report |
+| link-clock skew | at most 80 ps (aim 60) | 74.9 ps at SS: limit met, aim missed | 74.9 ps | clock report |
 | port registers | within 30 ps of the mean | 0 of 1,519 beyond; sign-off port skew 19.4 ps of 40 | same | clock report and sign-off |
-| link-clock layers | M5 to M7 above the leaf drivers, M1 to M4 only within 5 um of a pin | 7 of 84 nets beyond, farthest 42.9 um, where the trunk's M6 run drops to M4 under the strap columns | 7 of 84, farthest 74.5 um | clock report, pending |
-| SRAM clock pins | 30 to 70 ps before their input registers | 25.8 to 77.0 ps at SS | same | clock table |
+| link-clock layers | M5 to M7 above the leaf drivers, M1 to M4 only within 5 um of a pin | fails: 7 of 84 nets beyond, farthest 42.9 um, where the trunk's M6 run drops to M4 under the strap columns | fails, farthest 74.5 um | clock report, pending |
+| SRAM clock pins | 30 to 70 ps before their input registers | missed: 25.8 to 77.0 ps at SS (reported, judged by no check) | same | clock report |
 | hold buffers | under 10% of cell area | 3.12% (4,199 cells) | 3.12% | layout report |
 | SLVT share | at most 25% of cells | 8.3% of cells, 8.8% of area | same | layout report |
-| outline | 2:1, 52% start | core 216.00 x 108.00 um, 52.0% at floorplan, 58.9% routed | same | layout report |
+| outline | core 2:1, 52% start | core 216.00 x 108.00 um, die 220.32 x 112.32 um, 52.0% at floorplan, 58.9% routed | same | layout report |
 | global route overflow | none | 0 | 0 | flow |
-| routing and DRC | clean | router 0 violations; sign-off routing, drc and lvs pass | 1 M5 spacing violation | sign-off |
-| static IR drop | at most 3% per rail | passes, VSS 1.57%, VDD 1.42% | same | sign-off `ir` |
+| routing and DRC | clean | router 0 violations, sign-off routing, drc and lvs pass | 1 M5 spacing violation | sign-off |
+| static IR drop | at most 3% per rail | VSS 1.57%, VDD 1.42% | same | sign-off `ir` |
 | power | none | 162.5 mW at TT | 162.5 mW | sign-off |
 | scan | chains of one domain, at most 1,000 flops, shift clean | 20 chains, longest 712, all shift | same | scan shift simulation |
 | reset | no control output unknown after reset | none unknown | same | four-state reset simulation |
 | coverage | 90% lines and branches | 99.7% lines, 98.3% branches | same | `make test` |
 | mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | same | `make test` |
 
+The SRAM has a typical-only Liberty model, which the sign-off derates by 10% at every corner, so the
+setup and hold figures of paths through an SRAM are estimates. Power and IR drop rest on that model's
+power plus the 1.5 mW per macro that the specification assumes. The SRAM cell has no layout, so DRC
+and LVS see the 14 `fakeregfile_128x64` cells as empty boxes.
+
 ## Release
 
-The block is signed off on run R8. `signoff run signoff/dalesman_rxl.toml --release` on R8's results
-ended `SIGNOFF PASS dalesman_rxl: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
-faults`. What the release bars leave out is judged in `make signoff`'s own run, which also passed
-(29 groups, with `record` against R7's figures).
-
-- Signed off: function, equivalence, crossings, setup and hold in both modes at every corner, input
-  and output budgets, clocks and port skew, slew and capacitance, placement, routing, DRC, LVS, IR
-  drop, power and `record`.
-- Open: the items under Status, each with its figure and cause. None of them is judged by the
-  sign-off, and only the link tree's layers fails a project check.
-- R8's `make signoff` ran whole up to the SRAM clock table's planted faults, when its machine was shut
-  down, so its exit status was not seen and its clock table was lost. Release 1.0 is therefore to be
-  cut from run R9, `make signoff` and `make handoff` from a clean clone of commit e33a710 (R8's flow,
-  with R8's figures in `runs/signoff.csv`), which was started at eight threads on a new machine.
-- Hand-off views: built from R8's final database by `make handoff` (23 minutes at four threads). The
-  written SDC timed the block as the project's does within 0.903 ps against a tolerance of 2.5 ps,
-  the abstract's 1,482 signal pins sat on their edges, and both checks failed their planted faults.
+@RELEASE@
 
 ## Status
 
 Closed in this version:
-- specification, interface, integration notes, SRAM clock table and the design review table (doc/),
-  with the review of the changed clock plan (rows C1 to C6);
+- specification, interface, integration notes and the design review table (doc/), with the review of
+  the changed clock plan (rows C1 to C6);
 - Murphi models of the replay protocol and of the S1 to S3 pipeline, passing under `make model`
   (about six minutes, outside CI); their findings are in the specification;
 - RTL of all six units with `NUM_CHANNELS` = 3, frozen at commit d348b90 (content of f84f3eb, on
@@ -92,34 +81,20 @@ Closed in this version:
 - the hand-off views and their checks (`make handoff`, `make handoff-faults`);
 - the project's checks: floorplan checker, clock report (insertion by segment, skew, port registers,
   SRAM leads, layers), layout report, scan shift and four-state reset simulations, the SRAM clock
-  table, each with planted faults that it fails;
-- sign-off: `SIGNOFF PASS` on run R8, a clean clone of commit 52433ba.
+  table, each with planted faults that it fails.
 
 Open:
-- the link tree's layers (`signoff/pending`): the trunk's horizontal M6 run drops to M4 under the
-  supply-strap columns, whose via stacks leave M6 pads every 0.27 um. Double spacing on M6 (R3 to R8)
-  dips; minimum spacing on M6 stayed on M6 for the trunk alone, but the whole flow with it (run R6)
-  did not route clean in three hours. Insertion and skew pass with the dips;
-- two mutants that the sign-off's mutant run does not catch: the write enable stuck on at
-  `u_ctx_bank0_high` (whose net also drives `u_ctx_bank0_low`), and the write clock inverted at
-  `u_ctx_bank1_high`. Neither changes an output, and the sign-off's design check does not accept a
-  bench that observes inside the design. `tb/context_port.sh` repeats the twelve runs with a probe
-  bound into the SRAM model, which compares every write at the context macros (bank, word, data and
-  clock edge) with the writes that the reference model expects; it passes on the RTL and fails on a
-  copy of the RTL with either fault planted;
-- the SRAM clock leads are 25.8 to 77.0 ps at SS against the specification's window of 30 to 70 ps;
-  the clock report prints them as information and fails no item on them, and the tree stage's lead
-  passes (up to six) did not hold the routed leads inside the window;
-- the link clock's aims of 300 ps insertion and 60 ps skew are missed (343.8 and 74.9 ps at SS);
-  the limits of 350 and 80 ps pass;
-- the densest 20 um window beside the sector pins is 74.7% after global routing (65% was the
-  placement target);
-- the clock review's rows C1 (leaf drivers sized to one delay), C2 (late port registers), C3 (the
-  SRAM buffers' load on the tree) and C6 (chain order in arrival bins) are measured, not changed;
-- the trunk's rule asks 0.048 um spacing on M5, less than the kit's 0.072 um beside a wide wire; the
-  router kept clear of it in every run, and the sign-off's routing check holds the kit's figure;
-- `make handoff-faults` in R8's clone began to run synthesis again, for a reason not found (record
-  runs/routed_r8.rst); the faults themselves failed as expected in a scratch clone.
+
+| item | figure | cause |
+| --- | --- | --- |
+| link tree's layers (pending) | 7 of 84 nets with M1 to M4 wire beyond 5 um of a pin, farthest 42.9 um (R8) | The strap via stacks leave an M6 pad every 0.27 um under each strap column, and the trunk's horizontal M6 run at double spacing drops to M4 there. Minimum spacing on M6 kept it on M6, but the whole flow with it (run R6) did not route clean in three hours. Insertion and skew pass with the dips. |
+| SRAM clock leads | 25.8 to 77.0 ps at SS against 30 to 70 ps (R8) | The tree stage's lead passes (up to six) hold the leads in the window on the placement estimate, and routing moves them. No check judges the window. |
+| link clock aims | 343.8 ps insertion and 74.9 ps skew at SS against aims of 300 and 60 ps (R8) | The trunk and the distribution take 236 ps of the insertion. The limits of 350 and 80 ps pass. |
+| densest 20 um window beside the sector pins | 74.7% after global routing against 65% at placement | Hold buffers and the tree's cells are added there after placement, and the sector inputs' hold buffers are not steered away from it. |
+| surviving mutants | 2 of 30: the write enable stuck on at `u_ctx_bank0_high`, the write clock inverted at `u_ctx_bank1_high` | Neither changes an output, and the sign-off's design check does not accept a bench that observes inside the design. `tb/context_port.sh` compares every write at the context macros with the reference model's and catches both. |
+| clock review rows C1, C2, C3, C6 | measured, not changed | Leaf drivers sized to one delay, late port registers, the SRAM buffers' load on the tree, chain order in arrival bins. |
+| trunk rule on M5 | 0.048 um spacing against the kit's 0.072 um beside a wide wire | The main detailed route kept clear of it in every run. The repair's route did not in R7, and from R8 on it routes the trunk again on its guides. The sign-off's routing check holds the kit's figure. |
+| `make handoff-faults` in R8's clone | began to run synthesis again and was stopped | Not found. The faults failed as expected in a scratch clone holding copies of the views. |
 
 ## Layout of the repository
 
