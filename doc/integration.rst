@@ -5,7 +5,8 @@ Integration notes
 Dalesman-RXL sits between one port's link PHY and the on-die network bridge. The accelerator has eight
 such ports, each with its own instance. The interface specification gives every port and register.
 This note gives what the chip needs to place the block, feed its supplies, balance its clocks and time
-its ports. Figures measured on a layout come from run R8 and the sign-off runs on its results.
+its ports. Figures measured on a layout come from run R8 and the sign-off runs on its results, except
+where a table names another run.
 
 Outline and pins
 ================
@@ -147,7 +148,7 @@ Views
 =====
 
 ``make handoff`` writes the views into ``build/handoff`` from the final database and the parasitics
-that the flow extracted from it.
+that the flow extracted from it. The views of this release were built from run R8's final database.
 
 ==================================== ===============================================================
 view                                 contents and what it rests on
@@ -167,21 +168,25 @@ view                                 contents and what it rests on
 ``dalesman_rxl_<mode>_<corner>.lib`` timing views for ``func`` and ``shift`` at SS, TT and FF
 ==================================== ===============================================================
 
-The written SDC is checked against the project's at SS and FF in both modes: the 20 worst endpoints of
-each clock and the arrival and slack at every port agree within 2.5 ps, the difference that the single
+The written SDC is checked against the project's at SS and FF in both modes. The worst endpoints of
+each clock and check, and the arrival and slack at every port, agree within 2.5 ps (0.903 ps on run
+R8), the difference that the single
 reference register of the written file makes. The Liberty views are written from that SDC without the
 port drivers, because ``write_timing_model`` counts a clock port's driving cell into every arc. The
 timer leaves the on-chip-variation derates and the clock uncertainty out of the views, so their setup
-and hold values are nominal (at ``phy_valid`` 22 to 27 ps smaller than the derated timing at SS,
-measured on run R2's views and not measured again since), and the parent must apply its own. No arc of the views passes through an SRAM. Figures that rest on
-the SRAM's typical-only model are estimates at SS and FF.
+and hold values are nominal, and the parent must apply its own. On run R2's views the nominal figure
+at ``phy_valid`` was 22 to 27 ps smaller than the derated timing at SS, which was not measured again.
+No arc of the views passes through an SRAM. The SRAM's timing rests on its typical-only model with a
+10% derate, so the setup and hold of paths through an SRAM are estimates at SS and FF, and so are the
+power and the IR drop, which add the 1.5 mW per macro that the specification assumes.
 
 Open items as of run R8
 =======================
 
-The block is signed off: the sign-off run on run R8, with the release bars, ended ``SIGNOFF PASS``.
-Setup, hold and slew pass at every corner in both modes (setup +4.9 ps at SS, hold +5.2 ps at FF).
-These items of the project's own are open.
+The sign-off run on run R8's results with the release bars ended ``SIGNOFF PASS``. Setup, hold and
+slew pass at every corner in both modes (setup +4.9 ps at SS, hold +5.2 ps at FF). The design is not
+signed off, because the project's clock report fails its item on the link tree's layers. These items
+are open.
 
 .. list-table::
    :header-rows: 1
@@ -203,3 +208,11 @@ These items of the project's own are open.
    * - cell density beside the sector pins
      - 74.7% in the densest 20 um window after global routing (65% was the placement target)
      - None.
+   * - SRAM clock table
+     - run R7's, since R8's was lost with its machine
+     - The leads and slacks of R8 are not tabled. R8's port latencies above were read from its
+       table before it was lost.
+   * - release run
+     - R8's ``make signoff`` passed its sign-off run, but its exit status was not seen
+     - The views and figures here are R8's. Run R9 on a new machine did not reproduce R8 after
+       the clock tree stage (Runs).

@@ -48,6 +48,43 @@ add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $cut_pitch -max_columns 
 
 pdngen
 
+# pdngen encloses each stack's one M5 to M6 cut on all four sides, which leaves an M6 pad 0.054 um
+# high that needs 0.072 um to any wire, so that only 15% of the M6 tracks clear a strap column and
+# the router drops wires to M4 there. The kit's VIA56 takes its place and the pad goes, so that the
+# M6 shape is 0.032 um high and needs 0.032 um.
+if {$pdn_stack_via56} {
+  set via56 [[ord::get_db_tech] findVia VIA56]
+  set pad_height 0.054
+  set stack_vias 0
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      set vias {}
+      set pads {}
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getBlockVia]
+          if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M5" && [[$via getTopLayer] getName] eq "M6"} {
+            lappend vias $box
+          }
+        } elseif {[[$box getTechLayer] getName] eq "M6" && [$box getDY] == round($pad_height * $dbu)} {
+          lappend pads $box
+        }
+      }
+      foreach box $vias {
+        lassign [$box getViaXY] x y
+        set type [$box getWireShapeType]
+        odb::dbSBox_destroy $box
+        odb::dbSBox_create $swire $via56 $x $y $type
+        incr stack_vias
+      }
+      foreach box $pads {
+        odb::dbSBox_destroy $box
+      }
+    }
+  }
+  report_line 2_3_pdn.rpt "M5 to M6 vias of the stacks replaced by VIA56: $stack_vias"
+}
+
 # every supply pin on a net and every net on the grid
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {

@@ -62,7 +62,7 @@ Sign-off
 ========
 
 ``make signoff``'s own sign-off run ended ``SIGNOFF PASS dalesman_rxl: 29 passed``, with ``record``
-comparing R8's figures against R7's in ``runs/signoff.csv`` (17 of 17 within their tolerances). The
+comparing R8's figures against R7's in ``runs/signoff.csv`` and passing. The
 SRAM clock table was then made, and its planted faults were running when the machine was shut down,
 so the exit status and the total time of ``make signoff`` were not seen. The clock table and the logs
 of that run were lost with the machine.
@@ -108,19 +108,30 @@ as expected: ``port_budgets`` was 19.935 ps off at ``br_valid`` and ``pin_edges`
 Project checks
 ==============
 
-All passed except the clock report's layer item, which stays pending. The SRAM leads lie outside their
-window, which the report prints as information:
+The clock report, layout report, measurement faults, scan shift and reset simulations, netlist faults
+and context-port check ran in ``make signoff``. All passed except the clock report's layer item, which
+stays pending. The SRAM clock table and its planted faults had not finished when the machine was shut
+down. A second table, made from the release run's folder in a scratch clone, gave the port latencies
+of the integration notes and was lost with the machine as well.
 
-- link clock: insertion 343.8 ps at SS (limit 350), 246.7 ps at FF; skew 74.9 ps at SS (limit 80);
-  segments at SS: input 49.7, trunk 69.5, distribution 166.2 mean and 184.0 latest, leaf 34.1 mean and
-  47.1 latest ps;
-- port registers: 0 of 1,519 beyond 30 ps;
-- layers: 7 of 84 tree nets with M1 to M4 wire beyond 5 um of a pin, farthest 42.93 um (74.48 um in
-  R7, before the trunk was routed again in the repair);
-- SRAM lead: 25.8 to 77.0 ps at SS against the window of 30 to 70 ps (information only);
-- hold buffers 3.12% of cell area (4,199), SLVT 8.3% of cells and 8.8% of area, 58.9% utilisation,
-  1,484 pins on their edges;
-- scan shift, reset simulation, netlist faults and the context-port check passed.
+=============================== ======================= ======================= ======================
+check                           R7                      R8                      limit
+=============================== ======================= ======================= ======================
+insertion at SS, FF             345.2 ps, 247.9 ps      343.8 ps, 246.7 ps      350 ps at SS
+skew at SS                      74.9 ps                 74.9 ps                 80 ps
+input, trunk at SS              49.8 ps, 70.8 ps        49.7 ps, 69.5 ps        budget 50, 70 ps
+distribution at SS, mean/latest 166.2 ps, 184.1 ps      166.2 ps, 184.0 ps      budget 140 ps
+leaf at SS, mean/latest         34.1 ps, 47.1 ps        34.1 ps, 47.1 ps        budget 40 ps
+port registers beyond 30 ps     0 of 1,519              0 of 1,519              0
+tree nets with M1 to M4 wire    7 of 84, 74.48 um       7 of 84, 42.93 um       none beyond 5 um
+SRAM lead at SS                 25.8 to 77.0 ps         25.8 to 77.0 ps         30 to 70 ps (aim)
+hold buffers                    3.12% (4,199)           3.12% (4,199)           10% of cell area
+SLVT share                      8.3% cells, 8.8% area   8.3% cells, 8.8% area   25% of cells
+utilisation                     58.9%                   58.9%                   none
+=============================== ======================= ======================= ======================
+
+The farthest M1 to M4 piece moved from 74.48 to 42.93 um when the repair routed the trunk again on its
+guides. 1,484 pins sat on their edges (1,482 signal pins and the two supply pins).
 
 Pictures: ``runs/routed_r8.png`` and ``runs/routed_r8_small.png`` (final database, cells and macros)
 and ``runs/clock_tree_r8.png`` (link tree above its leaf drivers).

@@ -48,6 +48,7 @@ E6     0628797  repaired  +4.7       0          met        +5.2       n/a       
 R7     ce0bf68  routed    +4.8       0          met        +5.2       0           1         13,898
 E7     52433ba  repaired  +4.8       0          met        +5.2       n/a         0         13,898
 R8     52433ba  routed    +4.9       0          met        +5.2       0           0         13,898
+T9     e33a710* repaired  +5.9       0          met        +5.9       1 gcell     0         13,894
 ====== ======== ========= ========== ========== ========== ========== =========== ========= ===========
 
 P1 ran with four channels and the queue manager's first version (51,305 cells); P2 and P3 with three
@@ -235,4 +236,49 @@ It rebuilt R7 up to the repair after routing, and its two rounds equal trial E7.
 groups passing: setup +4.9 ps at SS, hold +5.2 ps at FF, no slew pin, routing clean.
 ``make signoff``'s own sign-off run also passed, but the machine was shut down while the SRAM clock
 table's planted faults ran, so its exit status was not seen, and the clock table and the logs were lost.
-Run R9 repeats ``make signoff`` from a clean clone of the release commit on a new machine.
+Run R9 is ``make signoff`` at eight threads from a clean clone of commit e33a710 (the flow of
+52433ba) with an empty HOME, on a new machine with OpenROAD 26Q2 and Yosys 0.69. Its reports equal R5
+to R8's through detailed placement (densest window 63.5% at (47.2, 2.2) um) and differ from the clock
+tree stage on (64.4% after the tree against 65.2%), so R9 is a different layout. Global routing read
+-76.8 ps at SS before its repair and +22.9 ps after it. Detailed routing took 2 hours 22 minutes at
+eight threads and reached 0 violations in its 43rd pass, where R8's took 75 minutes on the old
+machine. On the extraction, setup at SS was -24.1 ps with 16 slew pins. The first round of the repair
+after routing split two nets and resized to +6.0 ps on the kept wires, but its route of 179 nets took
+44.8 minutes through 11 stubborn-tile passes, and the extraction read -39.4 ps with 61 slew pins. The
+round was kept by the stage's rule, because the sum of the worst slacks improved (hold with the test
+inputs free went from -10.9 to +5.8 ps at FF). @R9END@
+
+Trial T9 is the third attempt at the link tree's layers, on a clone of commit e33a710 at six threads
+with one change to the power grid. The M6 pad of each strap stack, read from the database, is 0.282 x
+0.054 um, not 0.032 um high as design review row C4 assumed: pdngen's generated M5 to M6 via encloses
+its one cut on all four sides. A shape that high needs 0.072 um to any wire, so only 15% of the M6
+tracks (250 of 1,688) clear a strap column. The trial replaced those 12,478 vias with the kit's VIA56
+and removed the pads, which leaves 0.032 um shapes and clears 53% of the tracks (30% at the trunk's
+double spacing, at least one track in every gap). ``check_power_grid`` found both nets connected, and
+``signoff run --only ir`` read VSS 1.568% and VDD 1.417%, as in R8. The change is in the flow as the
+setting ``pdn_stack_via56``, off until a whole run with it has passed the sign-off's drc, which the
+trial did not run.
+
+========================================= ====================== ======================
+figure                                    T9 (VIA56 stacks)      R8
+========================================= ====================== ======================
+global route, repaired, SS setup / hold   +21.3 / +31.9 ps       R9: +22.9 / +33.3 ps
+global route overflow                     1 gcell beside root    0
+detailed route                            0 after 9 passes       R9: 0 after 43 passes
+repair after routing, SS setup, FF hold   +5.9 ps, +5.9 ps       +4.8 ps, +5.2 ps
+insertion at SS, skew                     350.7 ps, 51.5 ps      343.8 ps, 74.9 ps
+trunk at SS                               67.3 ps                69.5 ps
+tree nets with M1 to M4 beyond 5 um       5 of 88, 47.81 um      7 of 84, 42.93 um
+========================================= ====================== ======================
+
+The trunk itself kept M5 to M7 in T9, but only because the router ran its long M6 leg at y = 2.0 um,
+below the first rail, where it passes no pad. Five other tree nets dropped to M4 for 12 pieces of 0.03
+to 0.58 um at strap columns, 0.064 to 0.08 um from a pad centre (end-of-line keep-out at the pad ends
+is the likely cause, not confirmed). Its placement differed from R9's from global placement on, and
+the link insertion of 350.7 ps misses the limit by 0.7 ps. On R9's own global route with only the pad
+change, detailed routing reached 0 violations in 19 passes (78 minutes at six threads) where R9 needed
+43, but the trunk still ran on M4 for 9.65, 1.45 and 13.53 um at y = 34.4 um, x = 84 to 112.6 um,
+where east-west wiring funnels past the west end of the south macro row and the global route had
+already given the trunk M4 guides. That route was read by a script outside the repository with the
+clock report's rule, not by the clock report. So the pads are one cause of the dips, and not the only
+one: the layer item fails after three attempts (R3, R6 and T9).
