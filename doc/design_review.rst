@@ -212,7 +212,10 @@ figures of the last column are those of the run named.
      - Routed DRC (sign-off ``drc``) and the trunk segment in the clock report, from run R3 on. Run
        R7 gives a trunk of 70.8 ps at SS against its 70 ps, and 7 of 84 tree nets with M1 to M4 wire
        beyond 5 um of a pin (open). Its sign-off ``routing`` check found one M5 spacing violation
-       between the trunk and a net that the repair after routing routed again (Runs, R7).
+       between the trunk and a net that the repair after routing routed again (Runs, R7). Trial T9 read the
+       stacks' M6 pads at 0.054 um high, not 0.032 um, because pdngen encloses the M5 to M6 cut on
+       every side. The kit's VIA56 leaves 0.032 um and clears 53% of the M6 tracks against 15%, but
+       five tree nets still dropped to M4 (Runs, T9).
    * - C5
      - The clock plan makes the tree buffers and leaf drivers SLVT (about 1,450 cells, 3% of the
        cells), while the plan's budget table still gives flops and clock tree as LVT. The share is

@@ -23,7 +23,10 @@ placement, runs R1, R2, R3, R5 (with R6, R5E, E2 to E6), R7 and R8. R8 is a clea
 52433ba, with its figures from the sign-off run. E7 is the repair after routing of
 commit 52433ba on R7's routed database, with its figures from the stage's own extraction and the
 routing column from the sign-off's routing check. The routing column counts the detailed router's
-violations, and for R7, E7 and R8 those of the sign-off's routing check.
+violations, and for R7, E7 and R8 those of the sign-off's routing check. R9 is a clean clone of commit e33a710 on a new machine,
+stopped in the second round of the repair after routing, with the figures of the first round's
+extraction. T9 is a trial of commit e33a710 with VIA56 stacks in the power grid, at six threads, with
+the figures of the repair stage's own extraction.
 
 ====== ======== ========= ========== ========== ========== ========== =========== ========= ===========
 run    commit   stage     WNS link   TNS link   WNS fabric hold       overflow    routing   area um2
@@ -48,6 +51,7 @@ E6     0628797  repaired  +4.7       0          met        +5.2       n/a       
 R7     ce0bf68  routed    +4.8       0          met        +5.2       0           1         13,898
 E7     52433ba  repaired  +4.8       0          met        +5.2       n/a         0         13,898
 R8     52433ba  routed    +4.9       0          met        +5.2       0           0         13,898
+R9     e33a710  repaired  -39.4      not read   not read   +5.8       0           0         13,965
 T9     e33a710* repaired  +5.9       0          met        +5.9       1 gcell     0         13,894
 ====== ======== ========= ========== ========== ========== ========== =========== ========= ===========
 
@@ -246,7 +250,11 @@ machine. On the extraction, setup at SS was -24.1 ps with 16 slew pins. The firs
 after routing split two nets and resized to +6.0 ps on the kept wires, but its route of 179 nets took
 44.8 minutes through 11 stubborn-tile passes, and the extraction read -39.4 ps with 61 slew pins. The
 round was kept by the stage's rule, because the sum of the worst slacks improved (hold with the test
-inputs free went from -10.9 to +5.8 ps at FF). @R9END@
+inputs free went from -10.9 to +5.8 ps at FF).The second round held the cells of
+28,279 nets spanning more than 30 um, split four more nets, and repaired to only -37.3 ps before its
+route of 304 nets. The run was still in that route when this version was landed, so R9 has no
+sign-off result and no exit status, and R8 stays the release run. Trial T9 below points at the route's
+difficulty: with VIA56 stacks, R9's own global route reached 0 violations in 19 passes.
 
 Trial T9 is the third attempt at the link tree's layers, on a clone of commit e33a710 at six threads
 with one change to the power grid. The M6 pad of each strap stack, read from the database, is 0.282 x

@@ -59,7 +59,32 @@ and LVS see the 14 `fakeregfile_128x64` cells as empty boxes.
 
 ## Release
 
-@RELEASE@
+Release 1.0 rests on run R8, a clean clone of commit 52433ba. The commits after it change the
+documents, `runs/`, `runs/signoff.csv`, the clock table's run label and the key of the pending row
+(with `scripts/project_checks.sh`, which reads it), and add the power-grid setting `pdn_stack_via56`
+of trial T9, which is off. No file of the design changed, and with that setting off the flow builds
+what R8's did.
+
+- `signoff run signoff/dalesman_rxl.toml --release` on R8's results ended `SIGNOFF PASS dalesman_rxl:
+  29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. It passed function,
+  equivalence, crossings, setup and hold in both modes at every corner, input and output budgets,
+  clocks and port skew, slew and capacitance, placement, routing, DRC, LVS, IR drop and power.
+- `make signoff`'s own sign-off run also passed (29 groups, with `record` against R7's figures), and
+  so did every project check but the clock report's layer item. The machine was shut down while the
+  SRAM clock table's planted faults ran, so the exit status of `make signoff` was not seen, and R8's
+  clock table and databases were lost with it. `doc/clock_table.rst` is run R7's.
+- `make handoff` built every view from R8's final database in 23 minutes at four threads. The written
+  SDC timed the block as the project's does within 0.903 ps against a tolerance of 2.5 ps, and the
+  abstract's 1,482 signal pins sat on their edges. Both checks failed their planted faults, in a
+  scratch clone holding copies of the views (see Open).
+- The design is not signed off: the link tree's layers fail the project's clock report. That item and
+  the other open ones are listed under Status with their figures and causes.
+- Run R9 repeated `make signoff` from a clean clone of commit e33a710 on a new machine. It matched R5
+  to R8 through detailed placement (densest window 63.5% at the same place) and diverged at the clock
+  tree stage (64.4% after the tree against 65.2%). Its detailed routing took 2 h 22 min and its first round of the repair after routing 45 minutes of routing, which left
+  setup at -39.4 ps at SS with 61 slew pins. Its second round repaired to only -37.3 ps before its
+  route, and the run was still in that route when this version was landed, so R9 has no sign-off
+  result. R8 stands as the release run (record: Runs, Run R9).
 
 ## Status
 
@@ -87,13 +112,15 @@ Open:
 
 | item | figure | cause |
 | --- | --- | --- |
-| link tree's layers (pending) | 7 of 84 nets with M1 to M4 wire beyond 5 um of a pin, farthest 42.9 um (R8) | The strap via stacks leave an M6 pad every 0.27 um under each strap column, and the trunk's horizontal M6 run at double spacing drops to M4 there. Minimum spacing on M6 kept it on M6, but the whole flow with it (run R6) did not route clean in three hours. Insertion and skew pass with the dips. |
+| link tree's layers (pending) | 7 of 84 nets with M1 to M4 wire beyond 5 um of a pin, farthest 42.9 um (R8) | Three attempts have missed it. Double spacing on M6 (R3 to R8) dips to M4 under the strap columns. Minimum spacing on M6 kept the trunk on M6, but the whole flow with it (run R6) did not route clean in three hours. Trial T9 found the strap stacks' M6 pads 0.054 um high, which leaves 15% of the M6 tracks clear; the kit's VIA56 clears 53%, but 5 tree nets still dipped (farthest 47.8 um), and on R9's route the trunk kept M4 guides where wiring funnels past the west end of the south macro row. Insertion and skew pass with the dips. |
 | SRAM clock leads | 25.8 to 77.0 ps at SS against 30 to 70 ps (R8) | The tree stage's lead passes (up to six) hold the leads in the window on the placement estimate, and routing moves them. No check judges the window. |
 | link clock aims | 343.8 ps insertion and 74.9 ps skew at SS against aims of 300 and 60 ps (R8) | The trunk and the distribution take 236 ps of the insertion. The limits of 350 and 80 ps pass. |
 | densest 20 um window beside the sector pins | 74.7% after global routing against 65% at placement | Hold buffers and the tree's cells are added there after placement, and the sector inputs' hold buffers are not steered away from it. |
 | surviving mutants | 2 of 30: the write enable stuck on at `u_ctx_bank0_high`, the write clock inverted at `u_ctx_bank1_high` | Neither changes an output, and the sign-off's design check does not accept a bench that observes inside the design. `tb/context_port.sh` compares every write at the context macros with the reference model's and catches both. |
 | clock review rows C1, C2, C3, C6 | measured, not changed | Leaf drivers sized to one delay, late port registers, the SRAM buffers' load on the tree, chain order in arrival bins. |
 | trunk rule on M5 | 0.048 um spacing against the kit's 0.072 um beside a wide wire | The main detailed route kept clear of it in every run. The repair's route did not in R7, and from R8 on it routes the trunk again on its guides. The sign-off's routing check holds the kit's figure. |
+| repeat of the release run (R9) | setup -39.4 ps at SS after the first round of the repair after routing, no sign-off result | On the new machine the layout differs from the clock tree stage on, detailed routing needed 43 passes, and the repair's route moved enough wire to lose 45 ps against its estimate. Trial T9's VIA56 stacks cut detailed routing on R9's own global route from 43 passes to 19. |
+| SRAM clock table | run R7's table in doc/ | R8's table was lost with its machine, and R9 did not reach it. Its agreement with the sign-off's timing was last checked on run R2's table. |
 | `make handoff-faults` in R8's clone | began to run synthesis again and was stopped | Not found. The faults failed as expected in a scratch clone holding copies of the views. |
 
 ## Layout of the repository
