@@ -167,7 +167,8 @@ and, for `make model` only, the Debian package `rumur`.
 from one of commit 24e5ba6 (run R2's flow), and 4 h 45 min in run R7 (3 h 25 min to the GDS). Run R8
 reached the GDS in 3 h 54 min, sharing the machine with a trial and a CI run: 75 minutes of detailed
 routing and 67 of the repair after routing in two rounds. The project's checks, the sign-off run and
-the SRAM clock table take about another hour.
+the SRAM clock table take about another hour. On the new machine, run R9 reached detailed placement
+in 11 minutes and the end of global routing in 70, then spent 2 h 22 min in detailed routing.
 CI (`.ci/run`) runs `make test`, the flow through detailed placement, the floorplan checker and its
 planted faults, `signoff run --early`, and the scan shift and reset simulations with their faults on the
 placed netlist.
