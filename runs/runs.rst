@@ -24,8 +24,7 @@ placement, runs R1, R2, R3, R5 (with R6, R5E, E2 to E6), R7 and R8. R8 is a clea
 commit 52433ba on R7's routed database, with its figures from the stage's own extraction and the
 routing column from the sign-off's routing check. The routing column counts the detailed router's
 violations, and for R7, E7 and R8 those of the sign-off's routing check. R9 is a clean clone of commit e33a710 on a new machine,
-stopped in the second round of the repair after routing, with the figures of the first round's
-extraction. T9 is a trial of commit e33a710 with VIA56 stacks in the power grid, at six threads, with
+unfinished at landing, with the figures of the repair's kept first round. T9 is a trial of commit e33a710 with VIA56 stacks in the power grid, at six threads, with
 the figures of the repair stage's own extraction.
 
 ====== ======== ========= ========== ========== ========== ========== =========== ========= ===========
@@ -252,8 +251,11 @@ after routing split two nets and resized to +6.0 ps on the kept wires, but its r
 round was kept by the stage's rule, because the sum of the worst slacks improved (hold with the test
 inputs free went from -10.9 to +5.8 ps at FF).The second round held the cells of
 28,279 nets spanning more than 30 um, split four more nets, and repaired to only -37.3 ps before its
-route of 304 nets. The run was still in that route when this version was landed, so R9 has no
-sign-off result and no exit status, and R8 stays the release run. Trial T9 below points at the route's
+route of 304 nets. That route was clean, but its extraction read -42.9 ps with 2 slew pins, so the
+stage's rule rejected the round and the first round's -39.4 ps and 61 slew pins went on to the GDS.
+The run was still in the finish and the project's checks when this version was landed, so R9 has no
+sign-off result and no exit status. Its sign-off could not have passed setup or slew, and R8 stays
+the release run. Trial T9 below points at the route's
 difficulty: with VIA56 stacks, R9's own global route reached 0 violations in 19 passes.
 
 Trial T9 is the third attempt at the link tree's layers, on a clone of commit e33a710 at six threads

@@ -82,9 +82,10 @@ what R8's did.
 - Run R9 repeated `make signoff` from a clean clone of commit e33a710 on a new machine. It matched R5
   to R8 through detailed placement (densest window 63.5% at the same place) and diverged at the clock
   tree stage (64.4% after the tree against 65.2%). Its detailed routing took 2 h 22 min and its first round of the repair after routing 45 minutes of routing, which left
-  setup at -39.4 ps at SS with 61 slew pins. Its second round repaired to only -37.3 ps before its
-  route, and the run was still in that route when this version was landed, so R9 has no sign-off
-  result. R8 stands as the release run (record: Runs, Run R9).
+  setup at -39.4 ps at SS with 61 slew pins. Its second round routed clean but read -42.9 ps and was
+  rejected, so -39.4 ps and 61 slew pins went on to the GDS. The run was still in its finish and
+  checks when this version was landed, so R9 has no sign-off result, and its sign-off could not have
+  passed setup or slew. R8 stands as the release run (record: Runs, Run R9).
 
 ## Status
 
@@ -119,7 +120,7 @@ Open:
 | surviving mutants | 2 of 30: the write enable stuck on at `u_ctx_bank0_high`, the write clock inverted at `u_ctx_bank1_high` | Neither changes an output, and the sign-off's design check does not accept a bench that observes inside the design. `tb/context_port.sh` compares every write at the context macros with the reference model's and catches both. |
 | clock review rows C1, C2, C3, C6 | measured, not changed | Leaf drivers sized to one delay, late port registers, the SRAM buffers' load on the tree, chain order in arrival bins. |
 | trunk rule on M5 | 0.048 um spacing against the kit's 0.072 um beside a wide wire | The main detailed route kept clear of it in every run. The repair's route did not in R7, and from R8 on it routes the trunk again on its guides. The sign-off's routing check holds the kit's figure. |
-| repeat of the release run (R9) | setup -39.4 ps at SS after the first round of the repair after routing, no sign-off result | On the new machine the layout differs from the clock tree stage on, detailed routing needed 43 passes, and the repair's route moved enough wire to lose 45 ps against its estimate. Trial T9's VIA56 stacks cut detailed routing on R9's own global route from 43 passes to 19. |
+| repeat of the release run (R9) | setup -39.4 ps at SS and 61 slew pins after the repair after routing (its second round rejected at -42.9 ps), no sign-off result | On the new machine the layout differs from the clock tree stage on, detailed routing needed 43 passes, and the repair's route moved enough wire to lose 45 ps against its estimate. Trial T9's VIA56 stacks cut detailed routing on R9's own global route from 43 passes to 19. |
 | SRAM clock table | run R7's table in doc/ | R8's table was lost with its machine, and R9 did not reach it. Its agreement with the sign-off's timing was last checked on run R2's table. |
 | `make handoff-faults` in R8's clone | began to run synthesis again and was stopped | Not found. The faults failed as expected in a scratch clone holding copies of the views. |
 
