@@ -555,12 +555,17 @@ Power
 -----
 
 The cells' followpin rails are on M1 and M2. The supply straps are on M9 (vertical) across the whole
-core, two pairs to each 13.392 um column pitch (one pair over the macros' supply bars, one over the pin
-channel's rows), and on M8 (horizontal) over the macros, with via stacks from M9 down to the M2 rails
-and to the macros' M4 supply bars. M8 does not run over the standard-cell rows, because there it would
-cover the rails of the other net and cut them off from M9. M3 to M7 stay free for signals, which route on M2
-to M7. The supply pins are the M9 straps. The static IR-drop limit is 3% per rail with 1.5 mW for each
-SRAM.
+core, two pairs to each 13.392 um column pitch (one pair over the macros' supply bars, one over the
+pin channel's rows), and on M8 (horizontal) over the macros, with via stacks from M9 down to the M2
+rails and to the macros' M4 supply bars. M8 does not run over the standard-cell rows, because there
+it would cover the rails of the other net and cut them off from M9. In every stack the cut between
+M5 and M6 is the kit's VIA56, whose M6 shape is 0.032 um high. The via that the grid generator makes
+there encloses the cut on all four sides, and its M6 pad, 0.054 um high, needs 0.072 um to any wire
+beside it. With the rails 0.27 um apart, 15% of the M6 tracks then clear a strap column by the
+spacing table, against 53% with VIA56, and 30% for a wire at double spacing, which finds at least
+one track between any two rails. The kit's end-of-line rules beside the pads' ends take a few of
+these. M3 to M7 stay free for signals, which route on M2 to M7. The supply pins are the M9 straps.
+The static IR-drop limit is 3% per rail with 1.5 mW for each SRAM.
 
 Clocks
 ------

@@ -37,9 +37,10 @@ set m9_width 0.8
 set m9_inset 1.5
 set m9_channel_spacing 0.6
 set cut_pitch 0.114
-# The stacks' M5 to M6 via as the kit's VIA56, without pdngen's 0.054 um M6 pad (trial T9 in Runs).
-# Off until a whole run with it has passed the sign-off's drc.
-set pdn_stack_via56 0
+# The stacks' M5 to M6 via as the kit's VIA56, without pdngen's 0.054 um M6 pad (trial T9 in Runs:
+# detailed routing clean in 9 passes against R9's 43, IR drop unchanged). Run R10 is the first
+# whole run with it; 0 gives the generated via back.
+set pdn_stack_via56 1
 
 # global placement
 # The target is the uniform density (cell area over free area, 0.51) plus one point, and the

@@ -19,6 +19,17 @@ checks=(
   "context_port|tb/context_port.sh build/context_port"
 )
 
+# A pending row reads "check  item[, item]: reason" and covers only the items it names: the
+# check counts as open when it printed at least one FAIL line and every FAIL line is one of
+# them. A crash, a missing closing line or any other failing item fails.
+open_items_named() {
+  local named failing
+  named=$(printf '%s\n' "$1" | sed -E 's/^[^[:space:]]+[[:space:]]+//; s/:.*//' | tr ',' '\n' | tr -d ' ')
+  failing=$(grep -E '^FAIL ' "$2" | awk '{print $2}' | sort -u)
+  [ -n "$named" ] && [ -n "$failing" ] || return 1
+  [ -z "$(printf '%s\n' "$failing" | grep -v -x -F "$named")" ]
+}
+
 failed=0
 summary=()
 for entry in "${checks[@]}"; do
@@ -27,7 +38,8 @@ for entry in "${checks[@]}"; do
   echo "== $name: $command"
   if $command > "$log_dir/$name.log" 2>&1; then
     verdict=PASS
-  elif [ -f "$pending" ] && grep -q "^$name[[:space:]]" "$pending"; then
+  elif [ -f "$pending" ] && grep -q "^$name[[:space:]]" "$pending" && \
+       open_items_named "$(grep "^$name[[:space:]]" "$pending")" "$log_dir/$name.log"; then
     verdict=OPEN
   else
     verdict=FAIL
