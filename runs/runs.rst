@@ -266,8 +266,11 @@ tracks (250 of 1,688) clear a strap column. The trial replaced those 12,478 vias
 and removed the pads, which leaves 0.032 um shapes and clears 53% of the tracks (30% at the trunk's
 double spacing, at least one track in every gap). ``check_power_grid`` found both nets connected, and
 ``signoff run --only ir`` read VSS 1.568% and VDD 1.417%, as in R8. The change is in the flow as the
-setting ``pdn_stack_via56``, off until a whole run with it has passed the sign-off's drc, which the
-trial did not run.
+setting ``pdn_stack_via56``. In the next session T9's final database was streamed as the flow
+streams its own, and ``signoff run --only drc`` on it passed 3 of 3 items in 317 s (the deck ran on
+56 of the die's 276 windows; 49,505 markers in 20 rules that stock blocks break too are not judged,
+by the command's own note). The setting is on from commit a354d85, and run R10 is the first whole run
+with it.
 
 ========================================= ====================== ======================
 figure                                    T9 (VIA56 stacks)      R8
