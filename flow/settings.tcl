@@ -89,8 +89,13 @@ set clock_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 # Leaf drivers take at most 32 registers within 24 um; clusters of 64 spread up to 63 um and
 # their gates took 23 to 90 ps. The tree's buffers are SLVT, because in LVT the tree reached
 # 368 to 430 ps at this stage on R2's placement, and 327 to 384 ps in SLVT.
+# The tree builder groups the leaf drivers in clusters of up to 20 within the diameter below.
+# On run R10's placement the latest registers hung below a 60 um cluster whose buffer took 52 ps
+# to its farthest leaf driver; at the clock-tree stage 60 um gave 288.6 to 369.1 ps at SS (mean
+# 343.2), 40 um 301.7 to 358.1 ps (mean 334.9) and 30 um 320.7 to 367.4 ps (mean 346.0, one
+# level more). Run R11 is the first whole run with 40 um.
 set clock_sink_cluster_size 20
-set clock_sink_cluster_diameter 60
+set clock_sink_cluster_diameter 40
 set leaf_sinks_max 32
 set leaf_span_max 24.0
 set leaf_gate_master ICGx4_ASAP7_75t_SL
