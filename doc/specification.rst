@@ -603,8 +603,11 @@ The tree is built in these steps:
    The free-running link registers are split in the same way, and each group gets a BUFx6f leaf
    buffer at its centre.
 #. The tree builder is given the ``clk_link`` net alone, whose sinks are then the leaf drivers'
-   clock inputs, with BUFx12 to BUFx24 cells, clusters of up to 20 sinks within 60 um, and no
-   non-default rule. It builds no tree below a leaf driver. Every clock cell, the tree's buffers,
+   clock inputs, with BUFx12 to BUFx24 cells, clusters of up to 20 sinks within 40 um, and no
+   non-default rule. It builds no tree below a leaf driver. Up to run R10 the clusters spread up
+   to 60 um, and on R10's placement the buffer of the latest cluster took 52 ps to its farthest
+   leaf driver. With 40 um the latest arrival at the clock-tree stage fell from 369.1 to 358.1 ps
+   at SS on that placement, and with 30 um the tree took one level more (367.4 ps). Every clock cell, the tree's buffers,
    the leaf drivers and the buffers of the later steps, is SLVT (about 1,500 cells, 3% of the
    cells), and the flops stay LVT. On R2's placement
    the same tree in LVT arrived at 368 to 430 ps at SS on the placement estimate, and in SLVT at
