@@ -71,7 +71,7 @@ CLOCK_TABLE_OUTPUT ?= doc/clock_table.rst
 clock_table = mkdir -p $(1) && FLOW_VT='$(FLOW_VT)' FLOW_THREADS=$(MEASURE_THREADS) FLOW_SDC=$(MEASURE_SDC) \
   CLOCK_TABLE_DB=$(CLOCK_TABLE_DB) CLOCK_TABLE_SPEF_SLOW=$(CLOCK_TABLE_SPEF_SLOW) \
   CLOCK_TABLE_SPEF_TYPICAL=$(CLOCK_TABLE_SPEF_TYPICAL) CLOCK_TABLE_SPEF_FAST=$(CLOCK_TABLE_SPEF_FAST) \
-  CLOCK_TABLE_RUN=$(CLOCK_TABLE_RUN) CLOCK_TABLE_OUTPUT=$(2) $(3) \
+  CLOCK_TABLE_RUN=$(CLOCK_TABLE_RUN) CLOCK_TABLE_OUTPUT=$(2) CLOCK_TABLE_DETAIL=$(1)/clock_table_detail.tsv $(3) \
   $(measure_openroad) scripts/measure/clock_table.tcl > $(1)/clock_table.log 2>&1; status=$$?; \
   grep -E '^(PASS|FAIL|INFO) ' $(1)/clock_table.log; \
   grep -q '^clock_table: all items pass' $(1)/clock_table.log || status=1; \
@@ -80,7 +80,7 @@ clock_table = mkdir -p $(1) && FLOW_VT='$(FLOW_VT)' FLOW_THREADS=$(MEASURE_THREA
   exit $$status
 
 .PHONY: measure clock-report layout-report measure-faults measure-faults-clock measure-faults-layout \
-  clock-table clock-table-faults
+  clock-table clock-table-faults clock-table-check clock-table-check-faults
 # both reports run, whatever the first one finds
 measure:
 	@status=0; \
@@ -96,6 +96,29 @@ layout-report:
 
 clock-table:
 	@$(call clock_table,$(MEASURE_DIR),$(CLOCK_TABLE_OUTPUT))
+
+# The table's figures against the sign-off run's own timing of the func mode at SS and FF: the
+# register arrivals and the worst slacks on each side of every SRAM clock pin. Both are printed
+# to 0.0001 ps, and the table rounds its own figures to 0.1 ps.
+CLOCK_TABLE_CHECK_TOLERANCE ?= 0.05
+clock_table_check = python3 scripts/measure/clock_table_check.py $(1) $(CLOCK_TABLE_SIGNOFF_DIR)/timing/func \
+  $(CLOCK_TABLE_CHECK_TOLERANCE) > $(2) 2>&1; status=$$?; grep -E '^(PASS|FAIL) ' $(2); \
+  grep -q '^clock_table_check: all items pass' $(2) || status=1; \
+  grep -q '^clock_table_check: ' $(2) || { tail -5 $(2); echo "FAIL clock_table_check stopped, see $(2)"; }
+
+clock-table-check:
+	@$(call clock_table_check,$(MEASURE_DIR)/clock_table_detail.tsv,$(MEASURE_DIR)/clock_table_check.txt); exit $$status
+
+# Planted in a copy of the figures: one driving register 1 ps later and one SRAM pin's setup
+# slack 1 ps less; each must fail its item.
+clock-table-check-faults:
+	@mkdir -p $(MEASURE_FAULT_DIR)
+	@awk -F'\t' -v OFS='\t' '$$1 == "arrival" && !a { $$4 += 1; a = 1 } $$1 == "slack" && $$3 == "slow" && !s { $$4 -= 1; s = 1 } { print }' \
+	  $(MEASURE_DIR)/clock_table_detail.tsv > $(MEASURE_FAULT_DIR)/clock_table_detail_planted.tsv
+	@if cmp -s $(MEASURE_DIR)/clock_table_detail.tsv $(MEASURE_FAULT_DIR)/clock_table_detail_planted.tsv; then echo "table_shifted could not be planted"; exit 1; fi
+	@$(call measure_expect,$(call clock_table_check,$(MEASURE_FAULT_DIR)/clock_table_detail_planted.tsv,$(MEASURE_FAULT_DIR)/table_shifted_check.txt); \
+	  exit $$status,$(MEASURE_FAULT_DIR)/table_shifted,arrivals input_slacks)
+	@echo "clock table check failed its fault as expected"
 
 # Each check must fail on a bad input, which is a lowered limit, a planted database or a missing
 # file. Every fault is listed with the items that must fail on it.

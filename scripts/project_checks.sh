@@ -66,8 +66,9 @@ signoff run "$config"
 signoff_status=$?
 [ $signoff_status -eq 0 ] || failed=1
 
-# The SRAM clock table is made from the sign-off run's own database and parasitics.
-for name in clock_table clock_table_faults; do
+# The SRAM clock table is made from the sign-off run's own database and parasitics, and its
+# figures are then compared with that run's own timing.
+for name in clock_table clock_table_check clock_table_faults clock_table_check_faults; do
   target=${name//_/-}
   echo "== $name: make -f scripts/measure.mk $target"
   if make --no-print-directory -f scripts/measure.mk "$target" > "$log_dir/$name.log" 2>&1; then

@@ -296,6 +296,32 @@ foreach {corner title check} {slow SS setup fast FF hold} {
   lappend lines $rule ""
 }
 
+# The figures behind the table, for scripts/measure/clock_table_check.py, which compares them
+# with the sign-off run's own timing: every listed register's late and early arrival, each
+# SRAM pin's inputs, registers and worst slacks.
+set detail $::env(CLOCK_TABLE_DETAIL)
+set handle [open $detail.new w]
+set listed {}
+foreach pin $sram_pins {
+  lassign [dict get $sides $pin] inputs drivers captures
+  foreach input $inputs { puts $handle [join [list input $pin [get_full_name $input]] \t] }
+  foreach register $drivers { puts $handle [join [list driver $pin $register] \t]; dict set listed $register 1 }
+  foreach register $captures { puts $handle [join [list capture $pin $register] \t]; dict set listed $register 1 }
+  foreach corner {slow fast} {
+    set row [list slack $pin $corner [format %.4f [dict get $slacks $pin $corner in]]]
+    if {[llength $captures]} { lappend row [format %.4f [dict get $slacks $pin $corner out]] }
+    puts $handle [join $row \t]
+  }
+}
+foreach register [dict keys $listed] {
+  foreach corner {slow fast} {
+    puts $handle [join [list arrival $register $corner [format %.4f [dict get $arrival $register $corner max]] \
+      [format %.4f [dict get $arrival $register $corner min]]] \t]
+  }
+}
+close $handle
+file rename -force $detail.new $detail
+
 # written whole or not at all
 set handle [open $output.new w]
 puts -nonewline $handle [join $lines "\n"]
