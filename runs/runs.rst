@@ -295,3 +295,42 @@ where east-west wiring funnels past the west end of the south macro row and the 
 already given the trunk M4 guides. That route was read by a script outside the repository with the
 clock report's rule, not by the clock report. So the pads are one cause of the dips, and not the only
 one: the layer item fails after three attempts (R3, R6 and T9).
+
+Run R10 and the tree builder's cluster diameter
+===============================================
+
+Run R10 was ``make signoff`` at eight threads from a clean clone of commit a354d85, the first whole
+run with VIA56 stacks, with an empty HOME. It was stopped in global routing, because its clock-tree
+stage already read a latest link arrival of 369.1 ps at SS on the placement estimate. On R8, R9 and T9
+the extracted insertion came out 14.6 to 17.3 ps below that stage's figure (R9: 355.8 to 341.2 ps, T9:
+368.0 to 350.7 ps), so R10 would have ended about 2 ps over the limit of 350 ps.
+
+A script outside the repository traced the clock path of R10's latest register at that stage. It is a
+configuration register in the north-west corner, ``u_register_link.cfg_bridge_credits[19]``, five tree
+buffers below the root, and the buffer of its cluster took 52 ps to its farthest leaf driver, 26 um
+away (figures at SS on the placement estimate):
+
+::
+
+   clkbuf_0_clk_link      (112.0, 55.6)   97.8 ps at its input
+   clkbuf_1_0_0_clk_link  ( 77.1, 55.6)  145.0
+   clkbuf_2_1_0_clk_link  ( 73.9, 73.7)  190.0
+   clkbuf_3_2__f_clk_link ( 56.3, 80.5)  228.7
+   clkbuf_leaf_11_clk_link( 34.9, 99.6)  276.5   21 leaf drivers
+   u_config_gate.u_icg_clone3 (13.9, 104.5) 328.7
+   cfg_bridge_credits[19]/CLK  (6.5, 99.4)  369.1
+
+The clock-tree stage alone was then run on copies of R10's placed database, at three threads, with the
+tree builder's cluster diameter changed (the same stage at three threads with 60 um gave R10's figures
+exactly):
+
+=================== ======================= ========= ================================
+cluster diameter    link arrival at SS      mean      SRAM leads, delay buffers added
+=================== ======================= ========= ================================
+60 um (R10)         288.6 to 369.1 ps       343.2 ps  3 delay buffers
+40 um               301.7 to 358.1 ps       334.9 ps  37.5 to 61.9 ps, none
+30 um               320.7 to 367.4 ps       346.0 ps  10 delay buffers, one tree level more
+=================== ======================= ========= ================================
+
+40 um is in the flow from commit 15e84fe, and run R11 (a clean clone of that commit, eight threads,
+empty HOME) repeated the 40 um figures at its clock-tree stage.
