@@ -658,10 +658,10 @@ wires that an extraction in the same session has rewritten. A round takes these 
 #. Each net over its slew or capacitance limit on the extraction is split by location. The loads
    beyond half the driver's farthest reach go to a new BUFx6f placed at the nearest of them, so
    that each part spans about half the wire. The resizer repairs any violation that is left, with
-   margins of 25% and 10%.
+   margins of 25% and 10%, on the nets still over a limit and no other.
 #. Setup is repaired by sizing alone with a 5 ps margin, because a new buffer's wire cannot be timed
-   before it is routed. In the second round every cell with a pin on a net whose pins span more
-   than 30 um keeps its master and pins, so that the long nets keep their wires.
+   before it is routed. In every round each cell with a pin on a net whose pins span more than
+   30 um keeps its master and pins, so that the long nets keep their wires.
 #. Hold is repaired with a 5 ps margin, with the test inputs free and the ``shift`` budget on
    ``scan_in``.
 #. The nets whose pins changed, and those whose wires reach a pin away from its access point across
@@ -669,8 +669,9 @@ wires that an extraction in the same session has rewritten. A round takes these 
    because the detailed router reads a kept net's wire at the layer's default width and would space
    new wires against that width. Run R7, which kept the trunk's wire, had its one routing violation
    from it.
-#. The round is kept only if the route has no violation and no antenna net and the sum of the worst
-   negative slacks (setup at SS and FF, hold at SS and FF) is no worse on the new extraction.
+#. The round is kept only if the route has no violation and no antenna net, the sum of the worst
+   negative slacks (setup at SS and FF, hold at SS and FF) is no worse on the new extraction, and
+   no slew or capacitance violation has been added.
    Otherwise the block goes on as the round found it.
 
 The second round runs only when the first was kept and left a violation.

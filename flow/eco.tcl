@@ -65,8 +65,19 @@ proc violation_total {} {
   return $total
 }
 
+# Slew and capacitance violations with the test inputs free. A round that adds some is not kept
+# either: on run R9 the first round met the slack rule at -39.4 ps against -41.9 ps with 61 slew
+# pins against 16, and went on.
+proc design_violation_count {} {
+  free_test_ports
+  set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set_case_analysis 0 $::test_ports
+  return $count
+}
+
 report_state "routed, extracted"
 set total_before [violation_total]
+set design_before [design_violation_count]
 
 # pins and cells before the repair
 proc net_pins {} {
@@ -257,44 +268,65 @@ foreach name [violating_nets] {
 }
 set design_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 report_line 5_3_eco.rpt "slew and capacitance violations after the split: $design_violations"
+# The resizer works on the nets still over a limit and on no other. Left free, it also buffered
+# routed nets that met every limit on their extraction as long wires: on run R9 it put a BUFx6f
+# in front of the 21 test enables of a staging slot's gate clones (62.5 fF of wire, which a
+# BUFx16f had driven), timed the new net without wire before the route, and read 635 ps of slew
+# after it (61 slew pins, setup -39.4 ps). Every other signal net is held while it runs.
 if {$design_violations} {
+  set violating {}
+  foreach name [violating_nets] {
+    dict set violating [sta::sta_to_db_net [get_nets $name]] 1
+  }
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} continue
+    if {[dict exists $violating $net]} continue
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+  report_line 5_3_eco.rpt "nets left to the resizer: [dict size $violating], nets held: [llength $held_nets]"
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
 }
 # Setup is repaired by sizing alone: buffers added here have no wires to time until the
 # route, and on run R2 the br_ready fan-out rebuffered this way met before the route and
 # missed by 57 ps after it.
-# From the second round on, cells with a pin on a long net keep their master and pins, so that
-# the net keeps its wire. A resized or pin-swapped cell's nets are routed again, and a long net
-# routed again among the kept wires came out slower than its old wire, which the repair had
-# timed: on R5, round 2 (trial E5) resized to +5.1 ps with 11 nets routed again, and the net of
-# 30 fF from the br_ready buffers into the staging slots' NAND2x2 came back 6.7 ps slower (setup
-# -8.7 ps, rejected). The first round repairs with every cell free.
+# Cells with a pin on a long net keep their master and pins, so that the net keeps its wire. A
+# resized or pin-swapped cell's nets are routed again, and a long net routed again among the
+# kept wires came out slower than its old wire, which the repair had timed: on R5, round 2
+# (trial E5) resized to +5.1 ps with 11 nets routed again, and the net of 30 fF from the
+# br_ready buffers into the staging slots' NAND2x2 came back 6.7 ps slower (setup -8.7 ps,
+# rejected). Up to run R9 the first round repaired with every cell free. On R9 it resized a
+# BUFx6f on the output arbiter's select fan-out to BUFx12f; its 60 um input net, routed again
+# through the crowded band west of the south macro row, went from 19.7 to 33.3 fF, and setup
+# read +6.0 ps before the route and -48.1 ps after it (trial E9). Every round holds them now.
 set held {}
-if {$round > 1} {
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 2} continue
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      lassign [inst_centre [$iterm getInst]] x y
-      lappend xs $x
-      lappend ys $y
-    }
-    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
-      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
-    if {$span <= $eco_long_net} continue
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$inst isDoNotTouch]} {
-        dict set held [$inst getName] $inst
-      }
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 2} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [inst_centre [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+  if {$span <= $eco_long_net} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$inst isDoNotTouch]} {
+      dict set held [$inst getName] $inst
     }
   }
-  foreach inst [dict values $held] {
-    $inst setDoNotTouch 1
-  }
-  report_line 5_3_eco.rpt "cells held on nets spanning more than $eco_long_net um: [dict size $held]"
 }
+foreach inst [dict values $held] {
+  $inst setDoNotTouch 1
+}
+report_line 5_3_eco.rpt "cells held on nets spanning more than $eco_long_net um: [dict size $held]"
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 foreach inst [dict values $held] {
   $inst setDoNotTouch 0
@@ -490,17 +522,18 @@ set total_after [violation_total]
 # at FF), but setup fell from -64.3 to -164.1 ps on a new net that it could not time before the
 # route.
 # The rejected database is kept with its extraction for a look (trial R5E lost its own here).
-set kept [expr {$total_after >= $total_before}]
+set design_after [design_violation_count]
+set kept [expr {$total_after >= $total_before && $design_after <= $design_before}]
 if {!$kept} {
-  report_line 5_3_eco.rpt [format "repair rejected: worst negative slacks sum to %.1f ps after it, %.1f ps before; %s.odb goes on (5_3_eco_rejected.odb)" \
-    $total_after $total_before $source_database]
+  report_line 5_3_eco.rpt [format "repair rejected: worst negative slacks sum to %.1f ps after it, %.1f ps before, slew and capacitance violations %d after it, %d before; %s.odb goes on (5_3_eco_rejected.odb)" \
+    $total_after $total_before $design_after $design_before $source_database]
   file copy -force $flow_dir/5_3_eco.odb $flow_dir/5_3_eco_rejected.odb
   file copy -force $flow_dir/5_3_eco.spef $flow_dir/5_3_eco_rejected.spef
   file copy -force $flow_dir/$source_database.odb $flow_dir/5_3_eco.odb
   file copy -force $flow_dir/$source_spef $flow_dir/5_3_eco.spef
 } else {
-  report_line 5_3_eco.rpt [format "repair kept: worst negative slacks sum to %.1f ps after it, %.1f ps before" \
-    $total_after $total_before]
+  report_line 5_3_eco.rpt [format "repair kept: worst negative slacks sum to %.1f ps after it, %.1f ps before, slew and capacitance violations %d after it, %d before" \
+    $total_after $total_before $design_after $design_before]
 }
 
 utl::teeStringBegin

@@ -163,5 +163,5 @@ set eco_cap_margin 10
 set eco_split_buffer BUFx6f_ASAP7_75t_SL
 # rounds of the repair after routing, each routed and extracted (eco.tcl)
 set eco_rounds 2
-# from the second round on, cells on nets whose pins span more than this (um) keep their masters
+# in every round, cells on nets whose pins span more than this (um) keep their masters
 set eco_long_net 30.0
