@@ -334,3 +334,31 @@ cluster diameter    link arrival at SS      mean      SRAM leads, delay buffers 
 
 40 um is in the flow from commit 15e84fe, and run R11 (a clean clone of that commit, eight threads,
 empty HOME) repeated the 40 um figures at its clock-tree stage.
+
+Trials E9 and E10: the repair after routing on run R9's routed database
+=======================================================================
+
+Both trials ran the repair stage alone, at four threads, on copies of R9's ``5_2_detail_route.odb``
+and its extraction, which read -24.1 ps at SS with 16 slew pins. Scripts outside the repository read
+R9's kept first round and the trials' results.
+
+- R9's own first round reached +6.0 ps before its route and -39.4 ps with 61 slew pins after it. Two
+  causes were read from its database. The resizer, run for the two nets that the split had left over
+  their slew limit, also buffered nets that met every limit: it put a BUFx6f (LVT) in front of the 21
+  test enables of a staging slot's gate clones, whose 62.5 fF of wire a BUFx16f had driven, and timed
+  the new net without wire, so the route gave it 635 ps of slew. And sizing made ``rebuffer18138`` on
+  the output arbiter's select fan-out a BUFx12f. Its 60 um input net was routed again through the
+  crowded band west of the south macro row and came back at 33.3 fF against 19.7 fF, which put 47 ps
+  more on the path through it.
+- E9 held every net but those still over a limit while the resizer ran (16 cells added against 35, 91
+  nets routed again against 128). Slew pins went to 0, but setup read -48.1 ps after the route,
+  through the same select net, and the stage's rule rejected the round.
+- E10 also held the cells of nets spanning more than 30 um in the first round, as the second round
+  already did. The round read -9.5 ps before its route and -9.5 ps after it, with no slew pin, and
+  was kept. Its second round found nothing more to size (-9.5 ps).
+
+Both changes, with a rule that a round adding slew or capacitance violations is not kept, are in the
+flow from commit b72fe39. R9's remaining -9.5 ps lies on the select net itself: at global routing
+the path through it read +44.9 ps, and on the extraction -23.8 ps, 58.8 ps of it in the wire from
+the BUFx12f driving 41 loads (``place9146``) to its farthest load. The estimate's error on that one
+net is the open cause; it cannot be repaired after routing without moving a long net's wire.
