@@ -25,7 +25,11 @@ commit 52433ba on R7's routed database, with its figures from the stage's own ex
 routing column from the sign-off's routing check. The routing column counts the detailed router's
 violations, and for R7, E7 and R8 those of the sign-off's routing check. R9 is a clean clone of commit e33a710 on a new machine,
 unfinished at landing, with the figures of the repair's kept first round. T9 is a trial of commit e33a710 with VIA56 stacks in the power grid, at six threads, with
-the figures of the repair stage's own extraction.
+the figures of the repair stage's own extraction. R10 was stopped in global routing. E9 and E10 are
+the repair stage alone on R9's routed database, E9 with the resizer held to the violating nets only
+(never committed alone) and E10 with the stage of commit b72fe39, with the figures of the stage's own
+extraction. R11 is a clean clone of commit 15e84fe, fast-forwarded to b72fe39 after its repair stage
+had read its script; its figures are the sign-off run's.
 
 ====== ======== ========= ========== ========== ========== ========== =========== ========= ===========
 run    commit   stage     WNS link   TNS link   WNS fabric hold       overflow    routing   area um2
@@ -52,6 +56,10 @@ E7     52433ba  repaired  +4.8       0          met        +5.2       n/a       
 R8     52433ba  routed    +4.9       0          met        +5.2       0           0         13,898
 R9     e33a710  repaired  -39.4      not read   not read   +5.8       0           0         13,965
 T9     e33a710* repaired  +5.9       0          met        +5.9       1 gcell     0         13,894
+R10    a354d85  stopped   not routed not routed not routed not routed not routed  not run   not kept
+E9     b72fe39* repaired  -48.1      not read   met        +5.5       n/a         0         13,962
+E10    b72fe39  repaired  -9.5       not read   met        +5.5       n/a         0         13,961
+R11    15e84fe  routed    +8.2       0          met        +6.3       0           0         13,849
 ====== ======== ========= ========== ========== ========== ========== =========== ========= ===========
 
 P1 ran with four channels and the queue manager's first version (51,305 cells); P2 and P3 with three
