@@ -5,8 +5,8 @@ Integration notes
 Dalesman-RXL sits between one port's link PHY and the on-die network bridge. The accelerator has eight
 such ports, each with its own instance. The interface specification gives every port and register.
 This note gives what the chip needs to place the block, feed its supplies, balance its clocks and time
-its ports. Figures measured on a layout come from run R8 and the sign-off runs on its results, except
-where a table names another run.
+its ports. Figures measured on a layout come from run R11 and the sign-off runs on its results, except
+where a table names another run. Run R11 is not a release (see the open items below).
 
 Outline and pins
 ================
@@ -62,8 +62,9 @@ VSS     12 short pieces over the macro rows, beside  0.1 to 0.2  x = 126.4 to 19
 ======= ============================================ =========== ==========================
 
 The sign-off's static IR-drop analysis holds every pin shape at the ideal supply and takes the power
-of the bench's workload run at TT (0.7 V), 163 mW, in which each SRAM carries its Liberty power plus
-the 1.5 mW that the specification assumes. On run R8 it gave the same figures as on runs R3, R5 and R7:
+of the bench's workload run at TT (0.7 V), 161.6 mW, in which each SRAM carries its Liberty power plus
+the 1.5 mW that the specification assumes. On run R11 it gave the same figures as on runs R3, R5, R7
+and R8:
 
 ======= ================ =================================================== =======
 rail    static drop      worst point                                         limit
@@ -110,28 +111,28 @@ Clock latency at the ports
 ==========================
 
 The parent's registers at the block's ports should be clocked at the mean clock arrival of the block's
-own port registers. That arrival, measured on run R8 with the sign-off's extracted parasitics and the
+own port registers. That arrival, measured on run R11 with the sign-off's extracted parasitics and the
 functional constraints, is given below. Each arrival lies midway between the early and the late
 arrival with the 5% derates, which is how the sign-off and the port budgets count it. The late arrival
-is about 7.7% higher (319.9 ps for the link port registers at SS). The cells are timed by the kit's SS,
+is about 7.8% higher (307.2 ps for the link port registers at SS). The cells are timed by the kit's SS,
 TT and FF libraries. No SRAM is on a clock path.
 
 =============== ============================= ================ ================ ================
 clock           registers                     SS (ps)          TT (ps)          FF (ps)
 =============== ============================= ================ ================ ================
-``clk_link``    1,394 port registers, mean    297.0            238.8            208.9
-``clk_link``    1,394 port registers, range   277.6 to 315.8   219.8 to 257.0   189.8 to 228.0
-``clk_link``    all 13,528 registers, mean    297.1            238.8            208.6
-``clk_fabric``  125 port registers, mean      150.9            116.8            99.5
-``clk_fabric``  125 port registers, range     146.9 to 153.6   112.6 to 119.6   95.2 to 102.4
-``clk_fabric``  all 203 registers, mean       155.7            119.9            101.7
+``clk_link``    1,394 port registers, mean    285.0            228.6            199.4
+``clk_link``    1,394 port registers, range   261.8 to 299.9   210.1 to 242.0   182.2 to 212.9
+``clk_link``    all 13,528 registers, mean    280.8            225.1            196.2
+``clk_fabric``  125 port registers, mean      151.4            117.3            100.1
+``clk_fabric``  125 port registers, range     146.5 to 154.8   112.2 to 120.8   94.8 to 103.8
+``clk_fabric``  all 203 registers, mean       155.9            120.1            101.9
 =============== ============================= ================ ================ ================
 
 The port budgets themselves are in the interface specification (Port timing). The port registers
 are the flops fed from a port with a budget, or reaching one, through logic alone.
 The figures come from ``make -f scripts/measure.mk clock-table`` (its ``port_latency`` lines), which
 reads the same database and parasitics as the sign-off run. The sign-off's own mean arrival over all
-registers is the same at each corner (297.1, 238.8 and 208.6 ps for ``clk_link``). The SRAM clock
+registers is the same at each corner (280.8, 225.1 and 196.2 ps for ``clk_link``). The SRAM clock
 pins, their leads and the slack on each side of every macro are in the SRAM clock table.
 
 Test
@@ -148,7 +149,8 @@ Views
 =====
 
 ``make handoff`` writes the views into ``build/handoff`` from the final database and the parasitics
-that the flow extracted from it. The views of this release were built from run R8's final database.
+that the flow extracted from it. The views of Release 1.0 were built from run R8's final database;
+the views described here were built from run R11's.
 
 ==================================== ===============================================================
 view                                 contents and what it rests on
@@ -169,8 +171,8 @@ view                                 contents and what it rests on
 ==================================== ===============================================================
 
 The written SDC is checked against the project's at SS and FF in both modes. The worst endpoints of
-each clock and check, and the arrival and slack at every port, agree within 2.5 ps (0.903 ps on run
-R8), the difference that the single
+each clock and check, and the arrival and slack at every port, agree within 2.5 ps (1.627 ps on run
+R11, 0.903 ps on R8), the difference that the single
 reference register of the written file makes. The Liberty views are written from that SDC without the
 port drivers, because ``write_timing_model`` counts a clock port's driving cell into every arc. The
 timer leaves the on-chip-variation derates and the clock uncertainty out of the views, so their setup
@@ -180,39 +182,37 @@ No arc of the views passes through an SRAM. The SRAM's timing rests on its typic
 10% derate, so the setup and hold of paths through an SRAM are estimates at SS and FF, and so are the
 power and the IR drop, which add the 1.5 mW per macro that the specification assumes.
 
-Open items as of run R8
-=======================
+Open items as of run R11
+========================
 
-The sign-off run on run R8's results with the release bars ended ``SIGNOFF PASS``. Setup, hold and
-slew pass at every corner in both modes (setup +4.9 ps at SS, hold +5.2 ps at FF). The design is not
-signed off, because the project's clock report fails its item on the link tree's layers. These items
-are open.
+The sign-off run with ``--record`` on run R11's results ended ``SIGNOFF PASS``. Setup, hold and slew
+pass at every corner in both modes (setup +8.2 ps at SS, hold +6.3 ps at FF). R11's own sign-off run in
+``make signoff`` failed only the record check, because ``runs/signoff.csv`` still held R8's wire
+length. The design is not signed off, because the project's clock report fails its item on the link
+tree's layers, and the changed flow has no release run yet. These items are open.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 30 42
 
    * - item
-     - figure (run R8)
+     - figure (run R11)
      - what it means to the parent
    * - link-clock layers
-     - the trunk's M6 run drops to M4 under the supply-strap columns (7 of 84 tree nets have M1 to M4
-       wire beyond 5 um of a pin)
-     - None. Insertion (343.8 ps at SS, limit 350) and skew (74.9 ps, limit 80) pass.
+     - 3 of 80 tree nets have M1 to M4 wire beyond 5 um of a pin, farthest 21.5 um, at the supply-strap
+       columns
+     - None. Insertion (332.5 ps at SS, limit 350) and skew (61.4 ps, limit 80) pass.
    * - SRAM clock lead
-     - 25.8 to 77.0 ps at SS, against a window of 30 to 70 ps
+     - 28.8 to 59.6 ps at SS, against a window of 30 to 70 ps
      - None. The SRAM clock table gives the slack on each side.
    * - surviving mutants
      - 2 of 30, in the context write clock and write enable
      - None. Neither changes an output, and the project's context-port check catches both.
    * - cell density beside the sector pins
-     - 74.7% in the densest 20 um window after global routing (65% was the placement target)
+     - 73.4% in the densest 20 um window after global routing (65% was the placement target)
      - None.
-   * - SRAM clock table
-     - run R7's, since R8's was lost with its machine
-     - The leads and slacks of R8 are not tabled. R8's port latencies above were read from its
-       table before it was lost.
    * - release run
-     - R8's ``make signoff`` passed its sign-off run, but its exit status was not seen
-     - The views and figures here are R8's. Run R9 on a new machine did not reproduce R8 after
-       the clock tree stage (Runs).
+     - R11's clone was fast-forwarded during its run; run R12, a clean clone of the next commit, was
+       running when these notes were written (Runs)
+     - The figures and views here are R11's. Release 1.0 (run R8) stays the released version until a
+       clean run of one commit passes.
