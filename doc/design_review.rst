@@ -215,7 +215,8 @@ figures of the last column are those of the run named.
        between the trunk and a net that the repair after routing routed again (Runs, R7). Trial T9 read the
        stacks' M6 pads at 0.054 um high, not 0.032 um, because pdngen encloses the M5 to M6 cut on
        every side. The kit's VIA56 leaves 0.032 um and clears 53% of the M6 tracks against 15%, but
-       five tree nets still dropped to M4 (Runs, T9).
+       five tree nets still dropped to M4 (Runs, T9). VIA56 is in the flow from run R11, whose
+       trunk took 63.3 ps at SS, with 3 of 80 tree nets dipping to M4, farthest 21.5 um (open).
    * - C5
      - The clock plan makes the tree buffers and leaf drivers SLVT (about 1,450 cells, 3% of the
        cells), while the plan's budget table still gives flops and clock tree as LVT. The share is
