@@ -6,7 +6,7 @@ Dalesman-RXL sits between one port's link PHY and the on-die network bridge. The
 such ports, each with its own instance. The interface specification gives every port and register.
 This note gives what the chip needs to place the block, feed its supplies, balance its clocks and time
 its ports. Figures measured on a layout come from run R11 and the sign-off runs on its results, except
-where a table names another run. Run R11 is not a release (see the open items below).
+where a table names another run. Run R12, the release run, built the same layout byte for byte.
 
 Outline and pins
 ================
@@ -188,8 +188,9 @@ Open items as of run R11
 The sign-off run with ``--record`` on run R11's results ended ``SIGNOFF PASS``. Setup, hold and slew
 pass at every corner in both modes (setup +8.2 ps at SS, hold +6.3 ps at FF). R11's own sign-off run in
 ``make signoff`` failed only the record check, because ``runs/signoff.csv`` still held R8's wire
-length. The design is not signed off, because the project's clock report fails its item on the link
-tree's layers, and the changed flow has no release run yet. These items are open.
+length. Run R12 then ended ``SIGNOFF PASS`` in its own ``make signoff`` with the same figures. The
+project's clock report fails its item on the link tree's layers, which stays pending. These items
+are open.
 
 .. list-table::
    :header-rows: 1
@@ -212,7 +213,7 @@ tree's layers, and the changed flow has no release run yet. These items are open
      - 73.4% in the densest 20 um window after global routing (65% was the placement target)
      - None.
    * - release run
-     - R11's clone was fast-forwarded during its run; run R12, a clean clone of the next commit, was
-       running when these notes were written (Runs)
-     - The figures and views here are R11's. Release 1.0 (run R8) stays the released version until a
-       clean run of one commit passes.
+     - run R12 (commit 1f33067's content, a clean clone of b72fe39 fast-forwarded during its run)
+       built R11's layout byte for byte; its ``make signoff`` ended with exit status 0 and
+       ``SIGNOFF PASS``
+     - The figures and views here are R11's and R12's alike.

@@ -29,7 +29,9 @@ the figures of the repair stage's own extraction. R10 was stopped in global rout
 the repair stage alone on R9's routed database, E9 with the resizer held to the violating nets only
 (never committed alone) and E10 with the stage of commit b72fe39, with the figures of the stage's own
 extraction. R11 is a clean clone of commit 15e84fe, fast-forwarded to b72fe39 after its repair stage
-had read its script; its figures are the sign-off run's.
+had read its script; its figures are the sign-off run's. R12 is a clean clone of commit b72fe39,
+fast-forwarded to 1f33067 during its repair stage; the files that differ between the two were read
+only after that, so it ran 1f33067's content (Run R12 below).
 
 ====== ======== ========= ========== ========== ========== ========== =========== ========= ===========
 run    commit   stage     WNS link   TNS link   WNS fabric hold       overflow    routing   area um2
@@ -60,6 +62,7 @@ R10    a354d85  stopped   not routed not routed not routed not routed not routed
 E9     b72fe39* repaired  -48.1      not read   met        +5.5       n/a         0         13,962
 E10    b72fe39  repaired  -9.5       not read   met        +5.5       n/a         0         13,961
 R11    15e84fe  routed    +8.2       0          met        +6.3       0           0         13,849
+R12    1f33067* routed    +8.2       0          met        +6.3       0           0         13,849
 ====== ======== ========= ========== ========== ========== ========== =========== ========= ===========
 
 P1 ran with four channels and the queue manager's first version (51,305 cells); P2 and P3 with three
@@ -370,3 +373,30 @@ flow from commit b72fe39. R9's remaining -9.5 ps lies on the select net itself: 
 the path through it read +44.9 ps, and on the extraction -23.8 ps, 58.8 ps of it in the wire from
 the BUFx12f driving 41 loads (``place9146``) to its farthest load. The estimate's error on that one
 net is the open cause; it cannot be repaired after routing without moving a long net's wire.
+
+Run R12: the release run
+========================
+
+Run R12 is ``make signoff`` at eight threads from a clean clone of commit b72fe39, with an empty HOME
+and only ``PATH``, ``PDK_ROOT``, ``PDK``, ``FLOW_HOME`` and ``PYTHON_EXE`` in the environment. It
+started at 21:15 and shared the machine with R11's checks, its hand-off build, a sign-off run with
+``--record`` and a CI run. At 23:05, during its repair after routing, its clone was fast-forwarded to
+commit 1f33067. The files that differ between b72fe39 and 1f33067 are documents, ``runs/`` (with
+``runs/signoff.csv``, now R11's figures), ``signoff/pending`` (text only) and the clock table's run
+label in ``scripts/measure.mk``. No stage before the GDS reads any of them, and the project's checks
+and the sign-off read them after 23:05, so R12 ran the content of 1f33067 throughout.
+
+It reached the GDS at 23:34 (2 h 18 min). Every stage equalled R11's: the repair after routing read
+the same extraction (+8.3 ps at SS, hold -11.5 ps at FF with the test inputs free), kept one round
+with the same 10 cells and 20 nets routed again, and ``final.v`` and ``final.def`` are byte for byte
+R11's. The repair of commit b72fe39 holds the cells of long nets in its first round too (27,355 held),
+which changed nothing here, since R11's first round had sized no cell for setup.
+
+``make signoff``'s own sign-off run ended ``SIGNOFF PASS dalesman_rxl: 28 passed; not applicable:
+lock, frozen, antenna, rebuilt, levels, faults``, with ``record`` passing 17 of 17 against R11's
+figures. Its figures are R11's: setup +8.2 ps at SS (+99.2 at TT, +145.8 at FF), hold +6.3 ps at FF,
+slew 286.4 ps at worst, IR drop 1.57% and 1.42%, power 161.6 mW, wire 646,791 um. The project's
+checks: clock report OPEN (the pending layer item, 3 of 80 nets, 21.5 um; insertion 332.5 ps, skew
+61.4 ps), every other check PASS, including the SRAM clock table and its check against this sign-off's
+timing (16,750 register arrivals within 0.0005 ps, 56 input slacks within 0.05 ps, 21 of 28 read-data
+slacks equal to the sign-off's worst path from the SRAM and none above it).

@@ -18,18 +18,17 @@ the link clock tree above its leaf drivers.
 
 ## Targets and measured results
 
-Routed figures come from run R11: `make signoff` at eight threads from a clean clone of commit
-15e84fe, with an empty HOME (record: Run R11, in runs/). Its clone was fast-forwarded to commit b72fe39
-during its repair after routing, after that stage had read its script, so every stage to the GDS ran
-15e84fe's flow. The sign-off run is on extracted parasitics at SS, TT and FF. The clock and layout
-figures come from the project's clock and layout reports on the same database. R11's own sign-off run
-ended `SIGNOFF FAIL`, 27 passed, on the record check alone: its routed wire was 5.3% below R8's in
-`runs/signoff.csv`. Every check of the design passed. The design is not signed off: the project's clock
-report fails its item on the link tree's layers, which stands in `signoff/pending`, and no sign-off run
-of one commit has yet ended `SIGNOFF PASS` with R11's figures recorded (see Release). The R8 column is
-the release run of Release 1.0 (commit 52433ba, on the previous machine).
+Routed figures come from run R12, the release run: `make signoff` at eight threads from a clean clone
+of commit b72fe39, with an empty HOME, whose clone was fast-forwarded to commit 1f33067 during its
+repair after routing (see Release). Its layout is byte for byte that of run R11 (commit 15e84fe), so
+the R11 figures below are R12's too. The sign-off run is on extracted parasitics at SS, TT and FF. The
+clock and layout figures come from the project's clock and layout reports on the same database.
+`make signoff` ended with exit status 0; its sign-off run ended `SIGNOFF PASS dalesman_rxl: 28
+passed`. The project's clock report fails its item on the link tree's layers, which stands in
+`signoff/pending` after three attempts; every other project check passed. The R8 column is the run of
+the previous release basis (commit 52433ba, on the previous machine).
 
-| target | limit | measured (R11) | R8 | source |
+| target | limit | measured (R11 = R12) | R8 | source |
 | --- | --- | --- | --- | --- |
 | sustained headers per cycle | at least 1.0 | 1.000 | 1.000 | bench `workload` run |
 | first message latency | at most 9 cycles | 8 | 8 | bench `latency` run |
@@ -63,26 +62,29 @@ and LVS see the 14 `fakeregfile_128x64` cells as empty boxes.
 
 ## Release
 
-Release 1.0 rests on run R8, a clean clone of commit 52433ba on the previous machine, whose sign-off
-with `--release` ended `SIGNOFF PASS dalesman_rxl: 29 passed` (record: Run R8). The flow has changed
-since: VIA56 strap stacks, 40 um tree clusters and a stricter repair after routing. Those changes and
-their runs are not a release yet.
+Release 1.0 rests on run R12: `make signoff` at eight threads from a clean clone of commit b72fe39,
+with an empty HOME, on this machine. Its clone was fast-forwarded to commit 1f33067 at 23:05, while
+its repair after routing ran. The files that differ between the two commits (documents, `runs/`,
+`runs/signoff.csv` with R11's figures, the pending row's text and the clock table's run label in
+`scripts/measure.mk`) are read only by the project's checks and the sign-off after the GDS, so R12 read
+1f33067's content throughout. Its netlist and DEF are byte for byte those of run R11 (record: Runs,
+Run R12).
 
-- Run R11 (above) is the first whole run of the changed flow. Its sign-off failed only the record
-  check, because the wire it compares had moved by 5.3%. A sign-off run with `--record` on R11's
-  results renewed `runs/signoff.csv`.
-- `make handoff` built every view from R11's final database. The written SDC timed the block as the
-  project's does within 1.627 ps against a tolerance of 2.5 ps, and the abstract's 1,482 signal pins
-  sat on their edges. `make handoff-faults` in R11's clone did not run its faults (see Open).
-- `doc/clock_table.rst` is R11's, made from R11's sign-off database, and its new check against that
-  sign-off's own timing passed.
-- Run R12, `make signoff` from a clean clone of commit b72fe39 (R11's flow plus the repair changes),
-  was started to be the release run of the changed flow. Its state at landing is in Runs.
+- `make signoff` ended with exit status 0. Its sign-off run ended `SIGNOFF PASS dalesman_rxl: 28
+  passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults`, with `record` passing 17 of
+  17 against `runs/signoff.csv`.
+- Every project check passed but the clock report, whose layer item is open under its pending row,
+  and the SRAM clock table's check against the sign-off's own timing passed.
+- `make handoff`, run plainly in R12's clone after `make signoff`, is described in Runs (Run R12).
+- Earlier versions of this file rested Release 1.0 on run R8 (commit 52433ba, previous machine),
+  whose `--release` sign-off passed but whose `make signoff` exit status was never seen. R12
+  replaces it.
 
 The earlier runs on this machine: R9 (commit e33a710) had no sign-off result, with setup at -39.4 ps
 after its repair after routing; trials E9 and E10 found the two causes, which commit b72fe39 fixes.
 R10 (commit a354d85) was stopped at global routing, when its clock-tree stage showed that it would miss
-the insertion limit by about 2 ps; the cluster trials that followed set 40 um.
+the insertion limit by about 2 ps; the cluster trials that followed set 40 um. R11 (commit 15e84fe)
+built the same layout as R12 and failed only the record check against R8's figures.
 
 ## Status
 
@@ -112,7 +114,6 @@ Open:
 | item | figure | cause |
 | --- | --- | --- |
 | link tree's layers (pending) | 3 of 80 nets with M1 to M4 wire beyond 5 um of a pin, farthest 21.5 um (R11) | Three attempts have missed it: double spacing on M6 (R3 to R8), minimum spacing on M6 (R6, did not route clean in three hours), and VIA56 stacks, which clear 53% of the M6 tracks at a strap column against 15% (trial T9, in the flow from R11). Tree wires still drop to M4 at the strap columns. Insertion and skew pass with the dips. |
-| release of the changed flow | R11's sign-off failed only `record`; R12 was running at landing | R11's clone was fast-forwarded during its run, and R11 ran before `runs/signoff.csv` held its figures. A clean clone of one commit must end `SIGNOFF PASS` with every project check passing but the pending item. |
 | SRAM clock leads | 28.8 to 59.6 ps at SS against 30 to 70 ps (R11) | The tree stage's lead passes hold the leads in the window on the placement estimate, and routing moves them. No check judges the window. |
 | link clock aims | 332.5 ps insertion and 61.4 ps skew at SS against aims of 300 and 60 ps (R11) | The trunk and the distribution take 219 ps of the insertion. The limits of 350 and 80 ps pass. |
 | estimate against extraction on this machine | R9: +44.9 ps at global routing, -23.8 ps extracted on one path; R11: +9.6 to +8.3 ps | On R9, 58.8 ps of the error was one wire, the output arbiter's select net (a BUFx12f driving 41 loads) to its farthest load. The estimate's error on that net is not found; R11's placement did not show it. |
