@@ -400,3 +400,11 @@ checks: clock report OPEN (the pending layer item, 3 of 80 nets, 21.5 um; insert
 61.4 ps), every other check PASS, including the SRAM clock table and its check against this sign-off's
 timing (16,750 register arrivals within 0.0005 ps, 56 input slacks within 0.05 ps, 21 of 28 read-data
 slacks equal to the sign-off's worst path from the SRAM and none above it).
+
+``make handoff``, run plainly (no ``-o``) in R12's clone after ``make signoff``, rebuilt nothing of
+the flow and built every view in 22 minutes at three threads, with exit status 0: the written SDC
+timed the block as the project's does within 1.627 ps against 2.5 ps, and the abstract's 1,482 signal
+pins sat on their edges with VSS and VDD on M9. ``make handoff-faults``, also plain and after
+``make signoff`` had ended, rebuilt nothing either, and both checks failed their planted faults as
+expected (exit status 0). So the rerun of synthesis seen in R8's and R11's clones did not occur in a
+clone that was not fast-forwarded and had no other make running in it; its cause is still not found.
