@@ -124,7 +124,7 @@ Open:
 | surviving mutants | 2 of 30: the write enable stuck on at `u_ctx_bank0_high`, the write clock inverted at `u_ctx_bank1_high` | Neither changes an output, and the sign-off's design check does not accept a bench that observes inside the design. `tb/context_port.sh` compares every write at the context macros with the reference model's and catches both. |
 | clock review rows C1, C2, C3, C6 | measured, not changed | Leaf drivers sized to one delay, late port registers, the SRAM buffers' load on the tree, chain order in arrival bins. |
 | trunk rule on M5 | 0.048 um spacing against the kit's 0.072 um beside a wide wire | The main detailed route kept clear of it in every run. The repair routes the trunk again on its guides. The sign-off's routing check holds the kit's figure and passed. |
-| `make handoff-faults` in a run's clone | in R8's and R11's clones it began to run synthesis and every stage again; in R12's clean clone it did not | In R11's clone the fast-forward had changed `flow/settings.tcl`, which puts every stage from the floorplan out of date, but not synthesis; the cause of the synthesis rerun is not found. Both rerun cases had `make signoff`'s checks running in the same clone. |
+| `make handoff-faults` in a run's clone | in R8's and R11's clones it began to run synthesis and every stage again; in R12's clean clone it did not | In R11's clone the fast-forward had changed `flow/settings.tcl`, which puts every stage from the floorplan out of date, but not synthesis; the cause of the synthesis rerun is not found. In R11's case `make signoff`'s checks were running in the same clone. |
 
 ## Layout of the repository
 
