@@ -408,3 +408,7 @@ pins sat on their edges with VSS and VDD on M9. ``make handoff-faults``, also pl
 ``make signoff`` had ended, rebuilt nothing either, and both checks failed their planted faults as
 expected (exit status 0). So the rerun of synthesis seen in R8's and R11's clones did not occur in a
 clone that was not fast-forwarded and had no other make running in it; its cause is still not found.
+
+``signoff run signoff/dalesman_rxl.toml --release`` on R12's results, with its own output folder and
+run beside the hand-off build, ended ``SIGNOFF PASS dalesman_rxl: 28 passed; not applicable: lock,
+frozen, antenna, rebuilt, levels, faults``.

@@ -75,6 +75,9 @@ Run R12).
   17 against `runs/signoff.csv`.
 - Every project check passed but the clock report, whose layer item is open under its pending row,
   and the SRAM clock table's check against the sign-off's own timing passed.
+- `signoff run signoff/dalesman_rxl.toml --release` on R12's results, in its own output folder, ended
+  `SIGNOFF PASS dalesman_rxl: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
+  faults`.
 - `make handoff`, run plainly in R12's clone after `make signoff`, rebuilt nothing of the flow and
   built every view (exit status 0): the written SDC timed the block as the project's does within
   1.627 ps against 2.5 ps, and the abstract's 1,482 signal pins sat on their edges. `make
