@@ -360,7 +360,8 @@ foreach cell [concat \
   if {[get_property $cell ref_name] eq $macro_master || ![llength [get_pins -of_objects $cell -filter "is_register_clock"]]} continue
   dict set port_registers [get_full_name $cell] $cell
 }
-set port_registers [lmap cell [dict values $port_registers] { sta::sta_to_db_inst $cell }]
+# in order of name, so that the new leaves do not follow the timer's order of objects
+set port_registers [lmap name [lsort [dict keys $port_registers]] { sta::sta_to_db_inst [dict get $port_registers $name] }]
 report_line 4_1_cts.rpt "link port registers: [llength $port_registers]"
 
 proc link_mean {} {

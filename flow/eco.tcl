@@ -133,7 +133,8 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   }
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   set early {}
-  foreach inst [dict values $port_registers] {
+  foreach name [lsort [dict keys $port_registers]] {
+    set inst [dict get $port_registers $name]
     set clock [$inst findITerm CLK]
     set arrival [clock_arrival [get_pins [$inst getName]/CLK]]
     if {$arrival < $mean - $port_register_window} {

@@ -56,8 +56,15 @@ foreach entry $output_registers {
     lappend held_inputs [get_pins [$inst getName]/D]
   }
 }
-set enable_cone [lsort -unique [concat [get_fanin -to [get_pins $output_gate_enable] -only_cells -flat] \
-  [get_fanin -to $held_inputs -only_cells -flat]]]
+# The cells are taken in order of name. An lsort of the timer's objects orders them by their
+# handles, which spell memory addresses, so the held cells' order, and with it the whole
+# placement, changed from one run to another (release 1.0's rebuild, Runs).
+set enable_cone {}
+foreach cell [concat [get_fanin -to [get_pins $output_gate_enable] -only_cells -flat] \
+    [get_fanin -to $held_inputs -only_cells -flat]] {
+  dict set enable_cone [get_full_name $cell] $cell
+}
+set enable_cone [lmap name [lsort [dict keys $enable_cone]] { dict get $enable_cone $name }]
 set ready_y [lindex [[$block findBTerm $output_ready_port] getFirstPinLocation] 2]
 set ready_cells {}
 foreach cell $enable_cone {
