@@ -19,16 +19,7 @@ checks=(
   "context_port|tb/context_port.sh build/context_port"
 )
 
-# A pending row reads "check  item[, item]: reason" and covers only the items it names: the
-# check counts as open when it printed at least one FAIL line and every FAIL line is one of
-# them. A crash, a missing closing line or any other failing item fails.
-open_items_named() {
-  local named failing
-  named=$(printf '%s\n' "$1" | sed -E 's/^[^[:space:]]+[[:space:]]+//; s/:.*//' | tr ',' '\n' | tr -d ' ')
-  failing=$(grep -E '^FAIL ' "$2" | awk '{print $2}' | sort -u)
-  [ -n "$named" ] && [ -n "$failing" ] || return 1
-  [ -z "$(printf '%s\n' "$failing" | grep -v -x -F "$named")" ]
-}
+source scripts/pending_rule.sh
 
 failed=0
 summary=()
@@ -36,30 +27,23 @@ for entry in "${checks[@]}"; do
   name=${entry%%|*}
   command=${entry#*|}
   echo "== $name: $command"
-  if $command > "$log_dir/$name.log" 2>&1; then
-    verdict=PASS
-  elif [ -f "$pending" ] && grep -q "^$name[[:space:]]" "$pending" && \
-       open_items_named "$(grep "^$name[[:space:]]" "$pending")" "$log_dir/$name.log"; then
-    verdict=OPEN
-  else
-    verdict=FAIL
-    failed=1
-  fi
+  $command > "$log_dir/$name.log" 2>&1
+  status=$?
+  line=$(pending_verdict "$name" $status "$log_dir/$name.log" "$pending")
+  case "$line" in PASS*|OPEN*) ;; *) failed=1 ;; esac
   case "$name" in
     *_faults) tail -2 "$log_dir/$name.log" | sed 's/^/   /' ;;
     *) grep -E '^(PASS|FAIL|INFO) |^[a-z_]+: ' "$log_dir/$name.log" | sed 's/^/   /' ;;
   esac
-  summary+=("$verdict $name")
+  summary+=("$line")
 done
 
-# a pending row of the project's own (a key without a colon) must name a check that still fails
-if [ -f "$pending" ]; then
-  while read -r key _; do
-    case "$key" in ''|*:*) continue ;; esac
-    printf '%s\n' "${summary[@]}" | grep -q "^OPEN $key$" || \
-      { summary+=("FAIL pending row $key names no open check"); failed=1; }
-  done < "$pending"
-fi
+# a pending row of the project's own (a key without a colon) must stand for a check that fails
+while read -r line; do
+  [ -n "$line" ] || continue
+  summary+=("$line")
+  failed=1
+done < <(pending_rows "$pending" "${summary[@]}")
 
 echo "== signoff run $config"
 signoff run "$config"
