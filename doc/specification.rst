@@ -571,29 +571,31 @@ Clocks
 ------
 
 ``clk_link`` enters at the south-west corner, while its registers and SRAMs spread over the whole
-core, so the tree is designed in four parts: an input buffer at the pin, a trunk to the centre of
-the sinks, a balanced distribution, and one level of leaf drivers beside the registers. Every
-link register hangs on a leaf driver, either a copy of its own clock gate or, for a free-running
-register, a leaf buffer, so that gated and free registers sit at the same depth and no tree is
-built under a gate. The 28 SRAM clock pins are taken off the net before the tree is built and hung
-on it afterwards, so that they arrive about 50 ps before the flops that drive their inputs at SS.
-Targets at SS are 300 ps of insertion (limit 350 ps) to every flop and SRAM clock pin, 60 ps of
-skew across the link-domain flops (limit 80 ps), and every port register within 30 ps of the mean
-arrival at every corner. ``clk_fabric`` has a small tree of its own in the north-west, built by
-the tree builder below its pin and below each of its gates. Hold buffers stay under 10% of the
-cell area.
+core, so the tree is designed in four parts: an input buffer at the pin, a trunk to the core's
+centre, a distribution built by the project's own script to the same depth everywhere, and one
+level of leaf drivers beside the registers. Every link register hangs on a leaf driver, either a
+copy of its own clock gate or, for a free-running register, a leaf buffer, so that gated and free
+registers sit at the same depth and no tree is built under a gate. The 28 SRAM clock pins are taken
+off the net before the tree is built and hung afterwards on a branch of their own, so that they
+arrive about 50 ps before the flops that drive their inputs at SS. Targets at SS are 300 ps of
+insertion (limit 350 ps) to every flop and SRAM clock pin, 60 ps of skew across the link-domain
+flops (limit 80 ps), and every port register within 30 ps of the mean arrival at every corner.
+Release 1.1 holds the latest link register at 320 ps or less at SS on the extraction. ``clk_fabric``
+has a small tree of its own in the north-west, built by the tree builder below its pin and below
+each of its gates. Hold buffers stay under 10% of the cell area.
 
-The insertion budget at SS is split by segment:
+The insertion budget is split by segment, at SS and at FF; the clock report prints each measured
+segment beside its budget:
 
-=============================== ========== ===============================================
-segment                         budget     contents
-=============================== ========== ===============================================
-input                           50 ps      port slew from the specified driver, BUFx24 at the pin
-trunk                           70 ps      wire to the root, wide on M5 and M7, root buffer
-distribution                    140 ps     three levels of BUFx12 to BUFx24 and the leaf buffers
-leaf driver                     40 ps      clock gate clone or leaf buffer, and its wire
-total                           300 ps
-=============================== ========== ===============================================
+=============================== ========== ========== ===============================================
+segment                         SS budget  FF budget  contents
+=============================== ========== ========== ===============================================
+input                           50 ps      35 ps      port slew from the specified driver, BUFx24 at the pin
+trunk                           70 ps      50 ps      wire to the root, wide on M5 and M7, root buffer
+distribution                    140 ps     100 ps     level-1 and level-2 box buffers, cluster buffers
+leaf driver                     40 ps      28 ps      clock gate clone or leaf buffer, and its wire
+total                           300 ps     213 ps
+=============================== ========== ========== ===============================================
 
 The tree is built in these steps:
 
@@ -602,16 +604,39 @@ The tree is built in these steps:
    copied once for each group and placed at its centre, with its enable and test enable shared.
    The free-running link registers are split in the same way, and each group gets a BUFx6f leaf
    buffer at its centre.
-#. The tree builder is given the ``clk_link`` net alone, whose sinks are then the leaf drivers'
-   clock inputs, with BUFx12 to BUFx24 cells, clusters of up to 20 sinks within 40 um, and no
-   non-default rule. It builds no tree below a leaf driver. Up to run R10 the clusters spread up
-   to 60 um, and on R10's placement the buffer of the latest cluster took 52 ps to its farthest
-   leaf driver. With 40 um the latest arrival at the clock-tree stage fell from 369.1 to 358.1 ps
-   at SS on that placement, and with 30 um the tree took one level more (367.4 ps). Every clock cell, the tree's buffers,
-   the leaf drivers and the buffers of the later steps, is SLVT (about 1,500 cells, 3% of the
-   cells), and the flops stay LVT. On R2's placement
-   the same tree in LVT arrived at 368 to 430 ps at SS on the placement estimate, and in SLVT at
-   327 to 384 ps.
+#. The distribution, from the root to the leaf drivers, is built by the project's script
+   (``flow/link_tree.tcl``), not by the tree builder, which up to release 1.0 clustered the leaf
+   drivers by location: its latest link register moved from 358.1 ps (R11) to 366.8 ps (run B1) at
+   the clock-tree stage with the placement, and the intake's registers beside the clock pin were
+   clocked from the far end of its tree. The structure has the same depth to every leaf driver:
+
+   - the root, a BUFx24 at the core's centre, at the trunk's end;
+   - level 1: the core is cut into four boxes at its middle, and each box that holds leaf drivers
+     gets a BUFx24 placed beside the root, so that the root drives four short wires and each
+     level-1 buffer drives its own long wire to its box;
+   - level 2: each level-1 box is cut into four again, and each box gets a BUFx24 at its middle, so
+     that the wires of one level match; a point on a macro moves to the nearest side of its halo;
+   - clusters: the leaf drivers of each level-2 box are split in halves across the longer side
+     until a group has at most 16 within 24 um, and each group gets a BUFx12 at its centre. A
+     level-2 box with more than 10 clusters gets as many BUFx24 side by side, on the same parent,
+     as give each at most 10 clusters, each at the centre of its share.
+
+   The sizes are then balanced on the placement estimate at SS: in up to four passes, a cluster
+   buffer whose latest register is more than 3 ps after the mean of the clusters' latest registers
+   steps one size up, and one more than 3 ps before it one size down (BUFx4f to BUFx24); then the
+   leaf drivers in the same way (ICGx3 to ICGx5, and the leaf buffers among the buffer sizes). A
+   pass is kept only if it lowers the latest register, and the best sizes are put back. Every
+   clock cell is SLVT (about 1,700 cells), and the flops stay LVT. The clock nets, the trunk
+   included, are estimated with the clock wires' resistance and capacitance on M5.
+
+   At the clock-tree stage (trials on the same placements, each stage run alone):
+
+   ============================ ========================= =========================
+   placement                    tree builder (release 1.0) own distribution
+   ============================ ========================= =========================
+   R11 and R12                  301.7 to 358.1 ps         see Runs, tree trials
+   B1 (release 1.0's rebuild)   319.7 to 366.8 ps         see Runs, tree trials
+   ============================ ========================= =========================
 #. Each clock pin gets a BUFx24 input buffer at the pin. The net from the link clock's input buffer
    to the tree's root is the trunk, and it alone keeps a non-default rule. The rule draws it 0.12 um
    wide on M5 and 0.16 um on M7, a fifth of the minimum-width resistance, at 0.048 and 0.064 um
@@ -621,16 +646,23 @@ The tree is built in these steps:
    does not allow. Minimum spacing on M6 keeps it on M6 but has not yet routed clean in a whole run
    (Runs, R6). Note that the rule's M5 spacing is less than the 0.072 um that the kit's spacing
    table asks beside a wire wider than 0.025 um, and sign-off checks the table (Runs, R7).
-#. Each SRAM gets its own BUFx12 beside its clock pins, fed from the tree net that brings both pins
-   closest to 50 ps before the registers that drive the SRAM. The choice is corrected from the
-   measured arrival in up to six passes. An SRAM that still leads by more than 70 ps gets BUFx4
-   delay buffers ahead of its BUFx12, up to three, to bring the lead within 30 to 70 ps. This
-   window is not met. In run R7 the routed leads are 25.8 to 77.0 ps at SS (SRAM clock table), and
-   the clock report prints them as information without failing an item.
+#. The SRAMs hang from a branch of their own: the root drives one more BUFx24 beside it, which
+   drives a BUFx12 beside each SRAM's clock pins. Hung from the register tree's nets, as up to
+   release 1.0, the SRAM buffers' wires put 7 to 11 ps on the latest register in the trials, and
+   one hung on the trunk put 100 ps on every register. An SRAM that still leads its input
+   registers by more than 70 ps gets BUFx4 delay buffers ahead of its BUFx12, up to three, to
+   bring the lead within 30 to 70 ps. The clock report prints the routed leads as information
+   without failing an item.
 #. A link port register that arrives more than 25 ps before the mean moves to a new leaf, a BUFx4
    fed from its old one, and moves again if still early.
 #. The scan chains keep their flops but are put in order of clock arrival, latest first, one leaf
    after another, so that each shift hop is captured no later than it is launched.
+#. The stage stops the run when its latest link register on the estimate, plus the offset from
+   this estimate to the extraction at SS, passes 320 ps. The offset, -16.6 ps, is the smaller of
+   the two measured with the tree builder's tree (R11: 358.1 ps at the stage, 332.5 ps extracted;
+   B1: 366.8 and 350.2 ps); it is to be measured again on the project's own distribution. The
+   database is then kept as ``4_1_cts_stopped.odb``, so that a miss shows at the tree and not after
+   routing. ``FLOW_CLOCK_INSERTION_STOP`` in the environment sets another bound, for a planted case.
 
 Clock wires route on M5 to M7 above the leaf drivers. Every cell pin is on M1, so each is reached
 by a via stack whose landings lie on M2 to M4. A wire piece on M1 to M4 of these nets lies within

@@ -127,9 +127,9 @@ foreach inst [$block getInsts] {
 }
 report_line 4_1_cts.rpt "SRAM clock pins taken off the tree: [llength $sram_clock_pins]"
 
-# Trees are built on the nets named here only. The link tree ends at its leaf drivers; the
-# fabric tree also gets one below each of its clock gates.
-set tree_nets [list $clock_link_port]
+# The tree builder builds the fabric tree alone, on the nets named here, with one tree below
+# each of its clock gates. The link tree's distribution is the project's own (link_tree.tcl).
+set tree_nets {}
 set pending [list [$block findNet $clock_fabric_port]]
 while {[llength $pending]} {
   set net [lindex $pending 0]
@@ -148,6 +148,12 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list
   -sink_clustering_enable -sink_clustering_size $clock_sink_cluster_size \
   -sink_clustering_max_diameter $clock_sink_cluster_diameter -apply_ndr none
 
+source flow/link_tree.tcl
+set leaf_driver_count [link_tree_build]
+report_line 4_1_cts.rpt [format "link distribution: root, %d levels of boxes (%s), %d boxes at the last level, %d clusters for %d leaf drivers" \
+  [llength $link_tree_level_buffers] [join [lmap master $link_tree_level_buffers { string map {_ASAP7_75t_SL {}} $master }] {, }] \
+  [llength $link_tree_boxes] [llength $link_tree_clusters] $leaf_driver_count]
+
 # The tree's root stands where its sinks are, far from the corner pin, and the port's driver
 # would take the whole wire to it. An input buffer at each clock pin drives that trunk instead.
 foreach port [list $clock_link_port $clock_fabric_port] {
@@ -156,6 +162,10 @@ foreach port [list $clock_link_port $clock_fabric_port] {
     -location [list [um $x] [um $y]]
   set loads [[$block findNet $port] getITerms]
   if {[llength $loads] != 1} { error "$port drives [llength $loads] pins after its input buffer" }
+  # the port's net and the trunk are clock nets, estimated with the clock wires' resistance and
+  # capacitance; the trunk was left a signal net, estimated 28 ps later at its root
+  [$block findNet $port] setSigType CLOCK
+  [[[[lindex $loads 0] getInst] findITerm Y] getNet] setSigType CLOCK
 }
 
 # The link clock's trunk, from its input buffer to the tree's root, is the longest clock wire.
@@ -194,6 +204,64 @@ proc sta_pin {iterm} {
   return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 
+# The distribution's balancing: the last-level boxes first, then the clusters, then the leaf
+# drivers, each cell stepped one size a pass towards the mean of its set (link_tree.tcl).
+# A pass is kept only if it lowers the latest link register plus half of the skew beyond
+# link_tree_skew_aim; the sizes of the best pass are put back at the end.
+proc link_tree_sized {} {
+  global link_tree_cells link_tree_leaves block
+  return [concat $link_tree_cells [lmap name $link_tree_leaves { link_tree_driver [$block findNet $name] }]]
+}
+proc link_tree_masters {} {
+  return [lmap inst [link_tree_sized] { [$inst getMaster] getName }]
+}
+proc link_tree_restore {masters} {
+  foreach inst [link_tree_sized] master $masters {
+    if {[[$inst getMaster] getName] ne $master} { $inst swapMaster [[ord::get_db] findMaster $master] }
+  }
+}
+# the balancing's measure: the latest link register, plus half of the skew beyond its aim
+proc link_tree_spread {} {
+  global link_tree_boxes
+  set pairs [lmap name $link_tree_boxes { link_tree_net_times $name }]
+  set earliest [tcl::mathfunc::min {*}[lmap pair $pairs { lindex $pair 0 }]]
+  set latest [tcl::mathfunc::max {*}[lmap pair $pairs { lindex $pair 1 }]]
+  return [list $earliest $latest]
+}
+proc link_tree_cost {spread} {
+  global link_tree_skew_aim
+  lassign $spread earliest latest
+  return [expr {$latest + 0.5 * max(0.0, $latest - $earliest - $link_tree_skew_aim)}]
+}
+proc link_tree_balance_all {label kinds passes} {
+  global link_tree_boxes link_tree_clusters link_tree_leaves link_tree_balance_tolerance
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set spread [link_tree_spread]
+  set best [list [link_tree_cost $spread] [link_tree_masters]]
+  report_line 4_1_cts.rpt [format "link distribution %s: registers at %.1f to %.1f ps" $label {*}$spread]
+  foreach kind $kinds {
+    set nets [set link_tree_$kind]
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+      lassign [link_tree_balance $nets $link_tree_balance_tolerance] mean low high up down
+      estimate_parasitics -placement
+      sta::worst_slack_cmd max
+      set spread [link_tree_spread]
+      report_line 4_1_cts.rpt [format "link distribution %s pass %d: latest registers per net %.1f to %.1f ps, mean %.1f ps; %d sized up, %d down; registers at %.1f to %.1f ps" \
+        $kind $pass $low $high $mean $up $down {*}$spread]
+      if {[link_tree_cost $spread] < [lindex $best 0]} { set best [list [link_tree_cost $spread] [link_tree_masters]] }
+      if {!$up && !$down} break
+    }
+    link_tree_restore [lindex $best 1]
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+  }
+  report_line 4_1_cts.rpt [format "link distribution kept: registers at %.1f to %.1f ps" {*}[link_tree_spread]]
+}
+link_tree_balance_all "as built" $link_tree_balance_kinds $link_tree_balance_passes
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
 # Registers that drive an SRAM's inputs, with their mean clock arrival.
 proc driver_arrival {inst} {
   set times {}
@@ -209,29 +277,29 @@ proc driver_arrival {inst} {
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
-# Tree nets that the SRAMs may hang on: the clock port's net and every net that a tree buffer
-# drives ahead of the clock gates, with the slow arrival at its driver.
-sta::worst_slack_cmd max
-set tree_nets {}
-set input_buffer [[lindex [[$block findNet $clock_link_port] getITerms] 0] getInst]
-set pending [list [[$input_buffer findITerm Y] getNet]]
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  set driver [lindex [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"] 0]
-  set arrival [clock_arrival $driver]
-  set driver_inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
-  dict set tree_nets [$net getName] [list $arrival {*}[$driver_inst getLocation]]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set master [[$iterm getInst] getMaster]
-    if {![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} continue
-    foreach output [[$iterm getInst] getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
-    }
+# Tree nets that the SRAMs may hang on, with the slow arrival at each driver and its place.
+proc refresh_tree_arrivals {} {
+  global tree_nets
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  dict for {name data} $tree_nets {
+    set driver [lindex [get_pins -of_objects [get_nets $name] -filter "direction == output"] 0]
+    dict set tree_nets $name [lreplace $data 0 0 [clock_arrival $driver]]
   }
 }
-report_line 4_1_cts.rpt "tree nets ahead of the clock gates: [dict size $tree_nets]"
+
+# The SRAMs hang from a branch of their own, so that their buffers' wires load no register's
+# clock: the root drives one more buffer beside it, and that buffer drives every SRAM's buffer.
+# Hung from the register tree's nets, the SRAM buffers put 7 to 11 ps on the latest register on
+# three placements, and one on the trunk put 100 ps on every register. With a buffer for each
+# macro row in between, the SRAMs of the north row were clocked up to 29 ps after their input
+# registers, while those on the branch buffer itself led theirs by 52 to 55 ps.
+set root_net [[[$block findInst clk_link_root] findITerm Y] getNet]
+lassign [[$block findInst clk_link_root] getLocation] root_x root_y
+set sram_net [link_tree_buffer clk_link_sram $sram_branch_buffer $root_x $root_y $root_net]
+set tree_nets [dict create [$sram_net getName] [list 0.0 $root_x $root_y]]
+refresh_tree_arrivals
+report_line 4_1_cts.rpt "SRAM branch: [$sram_net getName], [format %.1f [lindex [dict get $tree_nets [$sram_net getName]] 0]] ps at its driver"
 
 # Each SRAM gets one buffer of its own beside its clock pins, fed from the tree net that
 # brings both pins closest to about 50 ps before the registers that drive the SRAM. A first
@@ -277,15 +345,6 @@ foreach inst [$block getInsts] {
 # Each pass measures every SRAM, keeps what each tree net gave, and moves a buffer that is
 # off by more than the tolerance to a net not yet tried; the best net tried is kept at the end.
 set tried {}
-proc refresh_tree_arrivals {} {
-  global tree_nets
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  dict for {name data} $tree_nets {
-    set driver [lindex [get_pins -of_objects [get_nets $name] -filter "direction == output"] 0]
-    dict set tree_nets $name [lreplace $data 0 0 [clock_arrival $driver]]
-  }
-}
 for {set pass 1} {$pass <= $sram_hang_passes} {incr pass} {
   refresh_tree_arrivals
   set moved 0
@@ -299,6 +358,8 @@ for {set pass 1} {$pass <= $sram_hang_passes} {incr pass} {
     lassign [$buffer getLocation] x y
     set skip [lmap entry [dict get $tried $inst] { lindex $entry 0 }]
     set better [nearest_tree_net [expr {[tree_net_estimate $net_name $x $y] - $miss}] $x $y $skip]
+    # every net of the SRAM branch tried: the best is kept below
+    if {$better eq ""} continue
     $input disconnect
     $input connect [$block findNet $better]
     incr moved
@@ -320,6 +381,9 @@ if {$moved} {
     }
   }
 }
+
+# the SRAM buffers load the tree nets they hang from, so the distribution is balanced again
+link_tree_balance_all "with the SRAM buffers" $link_tree_rebalance_kinds $link_tree_rebalance_passes
 
 # An SRAM whose clock still leads its input registers by more than the window takes that time
 # from their setup, so its buffer gets delay buffers in front until it is inside.
@@ -553,6 +617,23 @@ foreach clock {clk_link clk_fabric} {
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   report_line 4_1_cts.rpt [format "%-10s registers %d, slow arrival %.1f to %.1f ps, mean %.1f ps" \
     $clock [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean]
+  if {$clock eq $clock_link_port} { set link_latest [tcl::mathfunc::max {*}$times] }
+}
+
+# The stage stops the run when the latest link register, corrected by the offset from this
+# stage's estimate to the extraction, passes the bound, so that a miss shows here and not after
+# routing. The database is kept under another name for reading.
+if {[info exists ::env(FLOW_CLOCK_INSERTION_STOP)]} {
+  set clock_insertion_stop $::env(FLOW_CLOCK_INSERTION_STOP)
+  report_line 4_1_cts.rpt "bound from FLOW_CLOCK_INSERTION_STOP: $clock_insertion_stop ps"
+}
+set corrected [expr {$link_latest + $clock_estimate_offset}]
+report_line 4_1_cts.rpt [format "clk_link latest register %.1f ps on the estimate, %.1f ps with the offset of %+.1f ps to the extraction; bound %.1f ps" \
+  $link_latest $corrected $clock_estimate_offset $clock_insertion_stop]
+if {$corrected > $clock_insertion_stop} {
+  save_database 4_1_cts_stopped
+  error [format "the link clock's latest register, %.1f ps with the offset to the extraction, passes the tree stage's bound of %.1f ps (database kept as 4_1_cts_stopped.odb)" \
+    $corrected $clock_insertion_stop]
 }
 report_line 4_1_cts.rpt "setup WNS [format %.1f [sta::worst_slack -max]] ps, hold WNS [format %.1f [sta::worst_slack -min]] ps before repair"
 

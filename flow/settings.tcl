@@ -96,6 +96,37 @@ set clock_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 # level more). Run R11 is the first whole run with 40 um.
 set clock_sink_cluster_size 20
 set clock_sink_cluster_diameter 40
+# The link distribution (link_tree.tcl): a root at the core's centre, then levels of boxes, each
+# cut in four, with a buffer per box at the centre of its leaf drivers, and clusters of leaf
+# drivers under each last-level box. Balancing passes step a buffer through link_tree_sizes.
+set link_tree_root_buffer BUFx24_ASAP7_75t_SL
+set link_tree_level_buffers {BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set link_tree_cluster_buffer BUFx12_ASAP7_75t_SL
+set link_tree_cluster_sinks 16
+set link_tree_cluster_span 24.0
+set link_tree_sizes {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set link_tree_gate_sizes {ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
+set link_tree_box_clusters 10
+set link_tree_beside_parent {1}
+set link_tree_balance_kinds {clusters leaves}
+set link_tree_balance_passes 4
+set link_tree_rebalance_kinds {clusters}
+set link_tree_rebalance_passes 2
+set link_tree_balance_tolerance 3.0
+set link_tree_skew_aim 45.0
+# The tree stage stops the run when its latest link register, plus the offset from its estimate
+# to the extraction at SS, passes the bound (320 ps, release 1.1's margin under the 350 ps limit).
+# The offset is the smaller of the two measured with the builder's tree: R11 -25.6 ps (358.1 at
+# the tree, 332.5 extracted) and release 1.0's rebuild -16.6 ps (366.8, 350.2).
+# The link insertion budget by segment (specification, Clocks), at SS and at FF, printed beside
+# the measured figures by the clock report: input (port and input buffer), trunk (its wire and the
+# root buffer), distribution (root to the leaf drivers' inputs) and leaf (leaf driver and wire).
+set clock_segment_budgets {
+  slow {input 50 trunk 70 distribution 140 leaf 40}
+  fast {input 35 trunk 50 distribution 100 leaf 28}
+}
+set clock_insertion_stop 320.0
+set clock_estimate_offset -16.6
 set leaf_sinks_max 32
 set leaf_span_max 24.0
 set leaf_gate_master ICGx4_ASAP7_75t_SL
@@ -103,6 +134,7 @@ set leaf_buffer_master BUFx6f_ASAP7_75t_SL
 set macro_clock_pins {rclk wclk}
 set sram_clock_lead 50.0
 set sram_clock_buffer BUFx12_ASAP7_75t_SL
+set sram_branch_buffer BUFx24_ASAP7_75t_SL
 set sram_lead_window {30.0 70.0}
 set sram_delay_buffer BUFx4_ASAP7_75t_SL
 set sram_delay_passes 3

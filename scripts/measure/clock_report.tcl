@@ -220,9 +220,11 @@ foreach corner $corners {
   set distribution [lmap pair $leaf_times { expr {[lindex $pair 0] - $root_time} }]
   set leaf [lmap pair $leaf_times { expr {[lindex $pair 1] - [lindex $pair 0]} }]
   set mean_of {values { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }}
-  puts [format "INFO clk_link_segments  %s: input %.1f ps, trunk %.1f ps, distribution %.1f mean %.1f latest, leaf %.1f mean %.1f latest (%d leaf drivers)" \
-    $corner $input_time [expr {$root_time - $input_time}] [apply $mean_of $distribution] [tcl::mathfunc::max {*}$distribution] \
-    [apply $mean_of $leaf] [tcl::mathfunc::max {*}$leaf] [dict size $driver_cache]]
+  set budget [dict get $clock_segment_budgets $corner]
+  puts [format "INFO clk_link_segments  %s: input %.1f ps (budget %g), trunk %.1f ps (budget %g), distribution %.1f mean %.1f latest (budget %g), leaf %.1f mean %.1f latest (budget %g) (%d leaf drivers)" \
+    $corner $input_time [dict get $budget input] [expr {$root_time - $input_time}] [dict get $budget trunk] \
+    [apply $mean_of $distribution] [tcl::mathfunc::max {*}$distribution] [dict get $budget distribution] \
+    [apply $mean_of $leaf] [tcl::mathfunc::max {*}$leaf] [dict get $budget leaf] [dict size $driver_cache]]
 }
 
 # port registers
