@@ -631,12 +631,18 @@ The tree is built in these steps:
 
    At the clock-tree stage (trials on the same placements, each stage run alone):
 
-   ============================ ========================= =========================
-   placement                    tree builder (release 1.0) own distribution
-   ============================ ========================= =========================
-   R11 and R12                  301.7 to 358.1 ps         see Runs, tree trials
-   B1 (release 1.0's rebuild)   319.7 to 366.8 ps         see Runs, tree trials
-   ============================ ========================= =========================
+   ============================ ============================ ============================
+   placement                    tree builder (release 1.0)   own distribution (191ceb7)
+   ============================ ============================ ============================
+   R11 and R12                  301.7 to 358.1, mean 334.9   271.1 to 327.6, mean 309.2
+   B1 (release 1.0's rebuild)   319.7 to 366.8, mean 344.0   279.2 to 324.3, mean 309.1
+   commit a72da59 (make place)  not run                      275.5 to 327.2, mean 308.8
+   ============================ ============================ ============================
+
+   These are the link registers' slow arrivals in ps at the end of the stage, on the placement
+   estimate (Runs, tree trials T11 to T13). The latest register moves by 3.3 ps between the three
+   placements, against 8.7 ps for the tree builder between two, and the SRAM leads came out at
+   33.4 to 70.5 ps.
 #. Each clock pin gets a BUFx24 input buffer at the pin. The net from the link clock's input buffer
    to the tree's root is the trunk, and it alone keeps a non-default rule. The rule draws it 0.12 um
    wide on M5 and 0.16 um on M7, a fifth of the minimum-width resistance, at 0.048 and 0.064 um

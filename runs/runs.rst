@@ -31,7 +31,9 @@ the repair stage alone on R9's routed database, E9 with the resizer held to the 
 extraction. R11 is a clean clone of commit 15e84fe, fast-forwarded to b72fe39 after its repair stage
 had read its script; its figures are the sign-off run's. R12 is a clean clone of commit b72fe39,
 fast-forwarded to 1f33067 during its repair stage; the files that differ between the two were read
-only after that, so it ran 1f33067's content (Run R12 below).
+only after that, so it ran 1f33067's content (Run R12 below). B1 is a clean clone of commit 4aabff7
+(release 1.0) built on another machine of the project's kind, whose files the project received;
+its figures are its sign-off run's (runs/rebuild_b1/README.rst).
 
 ====== ======== ========= ========== ========== ========== ========== =========== ========= ===========
 run    commit   stage     WNS link   TNS link   WNS fabric hold       overflow    routing   area um2
@@ -63,6 +65,7 @@ E9     b72fe39* repaired  -48.1      not read   met        +5.5       n/a       
 E10    b72fe39  repaired  -9.5       not read   met        +5.5       n/a         0         13,961
 R11    15e84fe  routed    +8.2       0          met        +6.3       0           0         13,849
 R12    1f33067* routed    +8.2       0          met        +6.3       0           0         13,849
+B1     4aabff7  routed    +8.3       0          met        +5.6       0           0         13,956
 ====== ======== ========= ========== ========== ========== ========== =========== ========= ===========
 
 P1 ran with four channels and the queue manager's first version (51,305 cells); P2 and P3 with three
@@ -412,3 +415,64 @@ clone that was not fast-forwarded and had no other make running in it; its cause
 ``signoff run signoff/dalesman_rxl.toml --release`` on R12's results, with its own output folder and
 run beside the hand-off build, ended ``SIGNOFF PASS dalesman_rxl: 28 passed; not applicable: lock,
 frozen, antenna, rebuilt, levels, faults``.
+
+
+Release 1.1: the layout's movement and the tree trials
+======================================================
+
+Run B1, the rebuild of release 1.0 on another machine (runs/rebuild_b1/README.rst), built another
+layout than R11 and R12 and missed the link insertion limit (350.2 ps at SS). Its first stage to
+differ is global placement. The cause was the order of the ``br_ready`` gates that global placement
+holds beside their pin, taken from the timer's object handles, which spell memory addresses; it is
+fixed in commit a72da59. On this machine, the flow rebuilt in R11's clone at four threads had given B1's
+stage reports byte for byte through the repair after the tree, so neither the machine nor the thread
+count had moved the layout.
+
+D1: ``make place`` from two clean clones of commit a72da59, at eight and at four threads, with an
+empty HOME each. The databases of every stage from the floorplan to detailed placement have the same
+md5 in both (``2_1_floorplan.odb`` to ``3_4_detail_place.odb``, and ``scan_chains.txt``).
+
+The tree trials run the clock-tree stage alone, with a frozen copy of the scripts, on three placed
+databases: R11's (equal to R12's), the one that the flow rebuilt in R11's clone at four threads (equal
+to B1's through the repair after the tree) and D1's. Figures are the link registers' slow arrivals in
+ps at the end of the stage, on the placement estimate.
+
+====== ====================================================== ============= ============= =============
+trial  tree                                                   R11           B1            D1
+====== ====================================================== ============= ============= =============
+R11    tree builder, 40 um clusters (release 1.0; R11 and B1) 301.7-358.1   319.7-366.8   not run
+T10    own distribution, box buffers at their leaf drivers'   342.3-396.2   328.0-402.9   not run
+       centre, trunk a signal net, SRAMs on the tree's nets
+T11    box buffers at box middles, trunk a clock net,         301.6-345.1   330.5-405.4   409.2-449.6
+       balancing on the latest registers, SRAMs on the
+       tree's nets, the trunk and the root's net included
+T12    level-1 buffers beside the root, boxes split above 10  271.1-327.6   279.2-324.3   275.5-327.2
+       clusters, SRAMs on their own branch (commit 191ceb7)
+====== ====================================================== ============= ============= =============
+
+T10's and T11's latest registers were late for reasons found in their paths. The trunk, made by the input
+buffer's insertion after the tree, was a signal net, so the estimate took the signal wires'
+resistance and reached the root 28 ps later than the tree builder's trunk on the same placement.
+In T11 on B1's and D1's placements every register moved later while the SRAMs were hung: the
+latest register stood at 337.3 and 339.9 ps when the balancing ended, and the mean came out at 366.0
+and 434.8 ps after the SRAM buffers were placed (R11's placement: 325.2 ps, no move). The SRAM
+buffers could then hang from the trunk and the root's net, which carry every register; which net
+each took was not read, since those databases were not kept. The next trials took the trunk and
+the root's net out of the SRAMs' choice, and T12 hangs them from a branch of their own.
+
+With the trunk as a clock net, the own distribution's latest register was 340 to 342 ps as
+built, and the per-stage arrivals on D1's placement were: input buffer 51 ps, root input 96, root
+output 142, level-1 outputs 203, level-2 outputs 240 to 250, cluster outputs 275 to 298, registers
+301 to 342 ps. The root, driving four long wires, took 45 ps, and the latest registers sat under the
+two boxes with 16 and 19 clusters. Level-1 buffers beside the root (so that each drives its own long
+wire) gave 331.0 ps as built against 339.8; level 2 beside level 1 instead gave 343.4, and both
+351.4. Splitting the boxes above 10 clusters gave 2 to 3 ps. Hung from the register tree's nets, the
+SRAM buffers added 7 to 11 ps to the latest register. On a branch of their own with a buffer for each
+macro row, the north row's SRAMs were clocked up to 29 ps after their input registers; with every
+SRAM buffer on the branch buffer beside the root, the leads came out at 33.4 to 70.5 ps at the stage.
+
+S1: the stage of T12's scripts with ``FLOW_CLOCK_INSERTION_STOP=250`` on D1's placement stopped with
+``the link clock's latest register, 310.6 ps with the offset to the extraction, passes the tree
+stage's bound of 250.0 ps (database kept as 4_1_cts_stopped.odb)``; with the bound of 320 ps the same
+stage went on (310.6 ps).
+
