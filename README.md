@@ -62,6 +62,24 @@ and LVS see the 14 `fakeregfile_128x64` cells as empty boxes.
 
 ## Release
 
+| release | commit | run | state |
+| --- | --- | --- | --- |
+| 1.1 | not yet made | runs A and B of commit 191ceb7 are building (below) | open: the designed link distribution, the placement order fix, the tree stage's stop |
+| 1.0 | 4aabff7 | R12 (this machine) | signed off on R12's layout; known miss: run B1, a clean clone of 4aabff7 on another machine, built another layout and missed the link insertion limit (350.2 ps at SS) |
+
+Release 1.0's layout depended on the machine's memory addresses: global placement held the `br_ready`
+gates in an order taken from the timer's object handles. Run B1 (runs/rebuild_b1/README.rst), a clean
+clone of 4aabff7 on another machine of the project's kind, placed them otherwise, and its `make signoff`
+ended with exit status 2: record failed (wire +8.4%), and the clock report failed link insertion
+(350.2 ps), 4 port registers beyond 30 ps (worst +30.9 ps) and the pending layer item. Commit a72da59
+takes those gates in order of name; two clean clones of it, at eight and four threads, then gave the
+same databases at every stage through detailed placement (Runs, D1). Commit 191ceb7 replaces the tree
+builder's link distribution with the project's own (specification, Clocks): at the clock-tree stage
+its latest link register is 324.3 to 327.6 ps at SS on the estimate on three placements, against
+358.1 and 366.8 ps for the tree builder on two (Runs, tree trials). Two clean clones of 191ceb7, at
+eight threads (run A) and at six threads in another folder (run B), started at 09:10 UTC; their
+figures are not in yet, and no release 1.1 has been built or signed off.
+
 Release 1.0 rests on run R12: `make signoff` at eight threads from a clean clone of commit b72fe39,
 with an empty HOME, on this machine. Its clone was fast-forwarded to commit 1f33067 at 23:05, while
 its repair after routing ran. The files that differ between the two commits (documents, `runs/`,
