@@ -471,8 +471,10 @@ SRAM buffers added 7 to 11 ps to the latest register. On a branch of their own w
 macro row, the north row's SRAMs were clocked up to 29 ps after their input registers; with every
 SRAM buffer on the branch buffer beside the root, the leads came out at 33.4 to 70.5 ps at the stage.
 
-S1: the stage of T12's scripts with ``FLOW_CLOCK_INSERTION_STOP=250`` on D1's placement stopped with
-``the link clock's latest register, 310.6 ps with the offset to the extraction, passes the tree
-stage's bound of 250.0 ps (database kept as 4_1_cts_stopped.odb)``; with the bound of 320 ps the same
-stage went on (310.6 ps).
+S1: the stage of commit 191ceb7 with ``FLOW_CLOCK_INSERTION_STOP=250`` on D1's placement, at one
+thread, stopped with ``the link clock's latest register, 310.6 ps with the offset to the extraction,
+passes the tree stage's bound of 250.0 ps (database kept as 4_1_cts_stopped.odb)``. With the bound of
+320 ps the same stage goes on (T12, and runs A and B below).
 
+A run of ``.ci/run`` from a clean clone of commit f48356f, with an empty HOME, passed in 21 minutes
+16 seconds, beside the first stages of runs A and B.
