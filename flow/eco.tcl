@@ -523,18 +523,35 @@ set total_after [violation_total]
 # at FF), but setup fell from -64.3 to -164.1 ps on a new net that it could not time before the
 # route.
 # The rejected database is kept with its extraction for a look (trial R5E lost its own here).
+# A round is judged against the best database so far: the routed one, or the last round kept.
+# A round that improves the slacks but adds slew or capacitance violations, with a round left,
+# is not kept but handed to the next round, which repairs them on its own extraction and is
+# judged against the same best database. On run R13 the first round met hold at FF (-7.9 to
+# +3.6 ps) and setup (+0.4 to +3.3 ps) but left 2 slew pins, and was rejected, so the unrepaired
+# hold miss went on to sign-off.
 set design_after [design_violation_count]
-set kept [expr {$total_after >= $total_before && $design_after <= $design_before}]
-if {!$kept} {
-  report_line 5_3_eco.rpt [format "repair rejected: worst negative slacks sum to %.1f ps after it, %.1f ps before, slew and capacitance violations %d after it, %d before; %s.odb goes on (5_3_eco_rejected.odb)" \
-    $total_after $total_before $design_after $design_before $source_database]
+if {$round == 1} {
+  set best [list $total_before $design_before $source_database $source_spef]
+} else {
+  set best $::env(FLOW_ECO_BEST)
+}
+lassign $best best_total best_design best_database best_spef
+set kept [expr {$total_after >= $best_total && $design_after <= $best_design}]
+set handed_on [expr {!$kept && $round < $eco_rounds && $total_after >= $total_before && $total_after >= $best_total}]
+if {$kept} {
+  report_line 5_3_eco.rpt [format "repair kept: worst negative slacks sum to %.1f ps after it, %.1f ps before (%.1f ps in %s.odb, the best so far), slew and capacitance violations %d after it, %d in %s.odb" \
+    $total_after $total_before $best_total $best_database $design_after $best_design $best_database]
+  set best [list $total_after $design_after 5_3_eco_$round 5_3_eco_$round.spef]
+} elseif {$handed_on} {
+  report_line 5_3_eco.rpt [format "repair not kept but handed to round %d: worst negative slacks sum to %.1f ps after it, %.1f ps before (%.1f ps in %s.odb, the best so far), slew and capacitance violations %d after it, %d in %s.odb" \
+    [expr {$round + 1}] $total_after $total_before $best_total $best_database $design_after $best_design $best_database]
+} else {
+  report_line 5_3_eco.rpt [format "repair rejected: worst negative slacks sum to %.1f ps after it, %.1f ps before (%.1f ps in %s.odb, the best so far), slew and capacitance violations %d after it, %d in %s.odb; %s.odb goes on (5_3_eco_rejected.odb)" \
+    $total_after $total_before $best_total $best_database $design_after $best_design $best_database $best_database]
   file copy -force $flow_dir/5_3_eco.odb $flow_dir/5_3_eco_rejected.odb
   file copy -force $flow_dir/5_3_eco.spef $flow_dir/5_3_eco_rejected.spef
-  file copy -force $flow_dir/$source_database.odb $flow_dir/5_3_eco.odb
-  file copy -force $flow_dir/$source_spef $flow_dir/5_3_eco.spef
-} else {
-  report_line 5_3_eco.rpt [format "repair kept: worst negative slacks sum to %.1f ps after it, %.1f ps before, slew and capacitance violations %d after it, %d before" \
-    $total_after $total_before $design_after $design_before]
+  file copy -force $flow_dir/$best_database.odb $flow_dir/5_3_eco.odb
+  file copy -force $flow_dir/$best_spef $flow_dir/5_3_eco.spef
 }
 
 utl::teeStringBegin
@@ -546,10 +563,11 @@ report_line 5_3_eco.rpt [string trim $area]
 # routed database one round left setup at -1.4 ps at SS (trial E3): the resized cells' nets,
 # routed again, came out 6.7 ps slower than their old wires, which the repair had timed. A round
 # changes fewer nets than the one before it, so its error is smaller.
-if {$kept && $round < $eco_rounds && ($total_after < 0.0 || [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0)} {
+if {$handed_on || ($kept && $round < $eco_rounds && ($total_after < 0.0 || $design_after > 0))} {
   file copy -force $flow_dir/5_3_eco.odb $flow_dir/5_3_eco_$round.odb
   file copy -force $flow_dir/5_3_eco.spef $flow_dir/5_3_eco_$round.spef
   set ::env(FLOW_ECO_ROUND) [expr {$round + 1}]
+  set ::env(FLOW_ECO_BEST) $best
   set log $flow_dir/logs/5_3_eco_round[expr {$round + 1}].log
   if {[catch {exec openroad -no_init -exit -threads $::env(FLOW_THREADS) flow/eco.tcl > $log 2>@1} message]} {
     error "repair after routing, round [expr {$round + 1}] failed (see $log): $message"
