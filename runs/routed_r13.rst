@@ -1,0 +1,83 @@
+Runs R13 and R14: two clean clones of commit 191ceb7
+====================================================
+
+Run R13 is ``make signoff FLOW_THREADS=8`` in a clean clone of commit 191ceb7 (the designed link
+distribution, the SRAM branch and the tree stage's stop, on top of the placement order fix of
+a72da59), with an empty HOME and only ``PATH``, ``PDK_ROOT``, ``PDK``, ``FLOW_HOME`` and
+``PYTHON_EXE`` in the environment. Run R14 is the same at six threads, in another folder and with
+another HOME. Both started at 09:10 UTC on this machine and were not fast-forwarded.
+
+Agreement
+---------
+
+- The databases of every stage from the floorplan to the repair after the tree's shift hold
+  (``2_1_floorplan.odb`` to ``4_3_shift_repair.odb``) and ``scan_chains_cts.txt`` have the same md5
+  in R13 and R14, and ``3_4_detail_place.odb`` has the md5 of D1's (Runs).
+- The detailed router went through the same passes with the same violation counts (29,993 after the
+  first, 0 at the end), and ``5_2_detail_route.odb`` written as DEF is byte for byte the same. The
+  binary databases differ, and the extraction ``5_3_eco_routed.spef`` differs only in its
+  ``*DATE`` line.
+- The repair after routing read the same extraction and planned the same first round.
+
+So at eight and six threads, in two folders, the flow builds the same layout through detailed
+routing; R14's later stages were still running when these lines were written (below).
+
+Clock tree stage (R13 = R14)
+----------------------------
+
+.. code-block:: text
+
+   link leaf drivers: 1133 gate clones, 141 leaf buffers
+   link distribution: root, 2 levels of boxes (BUFx24, BUFx24), 20 boxes at the last level, 148 clusters for 1274 leaf drivers
+   link distribution as built: registers at 276.9 to 331.0 ps
+   link distribution kept: registers at 274.1 to 325.7 ps
+   SRAM branch: clk_link_sram_net, 162.9 ps at its driver
+   link distribution with the SRAM buffers: registers at 275.1 to 326.7 ps
+   clk_link   registers 13528, slow arrival 275.5 to 327.2 ps, mean 308.8 ps
+   clk_link latest register 327.2 ps on the estimate, 310.6 ps with the offset of -16.6 ps to the extraction; bound 320.0 ps
+   densest 20 um window 65.8% at (72.2, 2.2) um
+
+SRAM leads at the stage: 33.4 to 67.8 ps.
+
+Routing and the repair after routing (R13)
+------------------------------------------
+
+Global routing and its repair: setup -37.1 ps at SS before, +6.3 ps after; hold at FF -15.1 ps
+before, +12.2 ps after; densest 20 um window 75.9%. Detailed routing took 54 minutes (11:10) to 0
+violations, in 17 passes.
+
+.. code-block:: text
+
+   round 1, on 5_2_detail_route.odb and 5_3_eco_routed.spef
+   routed, extracted       slow setup     0.4 ps, hold    21.8 ps  fast setup   139.1 ps, hold    -7.9 ps
+   port register pass 1: mean 280.5 ps, 18 early moved to 5 new leaves
+   repaired, before the route  slow setup     5.3 ps, hold    25.0 ps  fast setup   139.1 ps, hold     5.0 ps
+   rerouted, extracted     slow setup     3.3 ps, hold    25.0 ps  fast setup   138.8 ps, hold     3.6 ps
+                           slew violations 2, capacitance violations 0
+   repair rejected: worst negative slacks sum to 0.0 ps after it, -7.9 ps before, slew and capacitance violations 2 after it, 0 before; 5_2_detail_route.odb goes on (5_3_eco_rejected.odb)
+   extracted               slow setup     0.4 ps, hold    21.8 ps  fast setup   139.1 ps, hold    -7.9 ps
+
+The stage's rule rejected a round that met hold and improved setup, because its route added two
+slew pins, and no second round ran, so the routed database with its hold miss of -7.9 ps at FF went
+on to the GDS. Commit aaf1938 hands such a round to the next round instead (trial E11 below).
+
+Clock report on R13's final database (SS and FF, extracted)
+-----------------------------------------------------------
+
+.. code-block:: text
+
+   PASS clk_link_insertion     308.2 ps at slow to u_receiver.u_decompressor.s3_context[60]$_DFF_P_/CLK, limit 350 ps; 222.9 ps at fast
+   PASS clk_link_skew          67.0 ps at slow over 13528 flops (241.2 to 308.2 ps), limit 80 ps; 53.8 ps at fast
+   INFO clk_link_segments  slow: input 49.9 ps (budget 50), trunk 62.2 ps (budget 70), distribution 135.4 mean 161.3 latest (budget 140), leaf 33.0 mean 46.2 latest (budget 40) (1274 leaf drivers)
+   INFO clk_link_segments  fast: input 27.6 ps (budget 35), trunk 50.3 ps (budget 50), distribution 101.9 mean 125.4 latest (budget 100), leaf 19.8 mean 30.9 latest (budget 28) (1274 leaf drivers)
+   PASS port_registers         0 of 1519 beyond 30 ps of their clock's mean, worst -29.3 ps at slow (u_receiver.u_intake.s0_data[516]$_DFF_P_/CLK)
+   FAIL clock_layers           176 link-tree nets above the leaf drivers, 0 without wire, 6 with wire on M1 to M4 beyond 5 um of their pins (farthest 16.38 um)
+   INFO sram_lead              9.8 to 65.0 ps at slow (positive where the SRAM clock pin is the earlier)
+
+Against the tree stage's estimate, the latest link register came out 19.0 ps earlier (327.2 to
+308.2 ps); the offset that the stop uses is -16.6 ps. The link registers' late arrivals at SS on
+the extraction, read on R13's final database: 1% at 257.6 ps, 5% at 263.9, median 275.7, 95% at
+300.7, 99% at 303.2. The skew of 67.0 ps comes from a few registers at either end: the earliest are
+data registers of the output arbiter's staging slots (241.2 to 243.3 ps) and of the decompressor's
+``enq_payload`` (244.3 to 246.4 ps); the latest are the decompressor's ``s3_context`` (308.1 to
+308.2 ps).

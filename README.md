@@ -8,6 +8,13 @@ bridge over a 640-bit valid/ready interface with per-channel credits. A 32-bit A
 fabric clock holds configuration, counters and status. It is one flat ASAP7 block of about 46,500
 cells and 14 SRAM macros (`fakeregfile_128x64`), with three bridge channels.
 
+![routed layout, run R13](runs/routed_r13.png)
+
+The picture shows the final database of run R13 (commit 191ceb7, the designed link distribution; not
+signed off, see Release), with cells and macros only. `runs/clock_tree_r13.png` shows its link tree
+above the leaf drivers: the level-1 wires from the core's centre, the level-2 boxes and the clusters.
+Release 1.0's layout (run R11 = R12) is below.
+
 ![routed layout, run R11](runs/routed_r11.png)
 
 The picture shows the final database of run R11, with cells and macros only, since its wires are finer
@@ -64,7 +71,7 @@ and LVS see the 14 `fakeregfile_128x64` cells as empty boxes.
 
 | release | commit | run | state |
 | --- | --- | --- | --- |
-| 1.1 | not yet made | runs A and B of commit 191ceb7 are building (below) | open: the designed link distribution, the placement order fix, the tree stage's stop |
+| 1.1 | not yet made | R13 and R14 (commit 191ceb7), R15 (commit aaf1938, building) | open: R13 misses hold at FF (-7.9 ps) after its repair after routing rejected its only round; aaf1938 fixes that rule and R15 builds it |
 | 1.0 | 4aabff7 | R12 (this machine) | signed off on R12's layout; known miss: run B1, a clean clone of 4aabff7 on another machine, built another layout and missed the link insertion limit (350.2 ps at SS) |
 
 Release 1.0's layout depended on the machine's memory addresses: global placement held the `br_ready`
@@ -72,13 +79,24 @@ gates in an order taken from the timer's object handles. Run B1 (runs/rebuild_b1
 clone of 4aabff7 on another machine of the project's kind, placed them otherwise, and its `make signoff`
 ended with exit status 2: record failed (wire +8.4%), and the clock report failed link insertion
 (350.2 ps), 4 port registers beyond 30 ps (worst +30.9 ps) and the pending layer item. Commit a72da59
-takes those gates in order of name; two clean clones of it, at eight and four threads, then gave the
-same databases at every stage through detailed placement (Runs, D1). Commit 191ceb7 replaces the tree
-builder's link distribution with the project's own (specification, Clocks): at the clock-tree stage
-its latest link register is 324.3 to 327.6 ps at SS on the estimate on three placements, against
-358.1 and 366.8 ps for the tree builder on two (Runs, tree trials). Two clean clones of 191ceb7, at
-eight threads (run A) and at six threads in another folder (run B), started at 09:10 UTC; their
-figures are not in yet, and no release 1.1 has been built or signed off.
+takes those gates in order of name. Two clean clones of it, at eight and four threads, then gave the
+same databases at every stage through detailed placement (Runs, D1), and two clean clones of commit
+191ceb7 (R13 at eight threads, R14 at six threads in another folder) built the same layout through
+detailed routing (DEF byte for byte; runs/routed_r13.rst).
+
+What a clean build on another machine can move: on this machine neither the thread count (four, six,
+eight) nor the clone's folder moved any stage's result once the order was fixed, and B1, built on
+another machine before the fix, equalled this machine's rebuild of the same placement order through
+the repair after the tree. The one cause found was the order by address. Builds on another machine
+after the fix have not been run, so the figures below are this machine's; a figure that moves there
+would mean a cause not yet found.
+
+Commit 191ceb7 replaces the tree builder's link distribution with the project's own (specification,
+Clocks). At the clock-tree stage its latest link register is 324.3 to 327.6 ps at SS on the estimate
+on three placements, against 358.1 and 366.8 ps for the tree builder on two (Runs, tree trials). On
+R13's extraction the link insertion is 308.2 ps at SS (limit 350, release 1.1's bound 320, aim 300),
+with skew 67.0 ps (limit 80, aim 60: missed), 0 of 1,519 port registers beyond 30 ps (worst -29.3 ps)
+and SRAM leads of 9.8 to 65.0 ps.
 
 Release 1.0 rests on run R12: `make signoff` at eight threads from a clean clone of commit b72fe39,
 with an empty HOME, on this machine. Its clone was fast-forwarded to commit 1f33067 at 23:05, while
@@ -124,22 +142,29 @@ Closed in this version:
   `tb/context_port.sh`, which checks every write at the four context macros against the writes that
   the reference model expects;
 - constraints for `func` and `shift`, synthesis, floorplan, power grid with VIA56 stacks, scan,
-  placement, the designed link tree (leaf drivers, distribution, wide trunk, SRAM hang with a lead
-  window), timing repair with the estimate's capacitance fitted to extraction, routing, the repair
+  placement with the held cells in order of name (the layout no longer moves with memory
+  addresses), the designed link tree (leaf drivers, the project's own distribution to one depth,
+  wide trunk, SRAMs on a branch of their own with a lead window, and a stop at the tree stage when
+  the corrected estimate passes 320 ps), timing repair with the estimate's capacitance fitted to extraction, routing, the repair
   after routing, fill, extraction and the GDS, all as scripted stages under `make`;
 - the hand-off views and their checks (`make handoff`, `make handoff-faults`);
 - the project's checks: floorplan checker, clock report (insertion by segment, skew, port registers,
   SRAM leads, layers), layout report, scan shift and four-state reset simulations, the SRAM clock
   table and its check against the sign-off's timing, each with planted faults that it fails; a
-  pending row covers only the clock report items that it names.
+  pending row covers only the clock report items that it names, a check failing beyond its row
+  prints the items not pending, and a passing check asks for its row's removal (`make
+  pending-rule-test`, in CI, with a planted fault).
 
 Open:
 
 | item | figure | cause |
 | --- | --- | --- |
-| link tree's layers (pending) | 3 of 80 nets with M1 to M4 wire beyond 5 um of a pin, farthest 21.5 um (R11) | Three attempts have missed it: double spacing on M6 (R3 to R8), minimum spacing on M6 (R6, did not route clean in three hours), and VIA56 stacks, which clear 53% of the M6 tracks at a strap column against 15% (trial T9, in the flow from R11). Tree wires still drop to M4 at the strap columns. Insertion and skew pass with the dips. |
-| SRAM clock leads | 28.8 to 59.6 ps at SS against 30 to 70 ps (R11) | The tree stage's lead passes hold the leads in the window on the placement estimate, and routing moves them. No check judges the window. |
-| link clock aims | 332.5 ps insertion and 61.4 ps skew at SS against aims of 300 and 60 ps (R11) | The trunk and the distribution take 219 ps of the insertion. The limits of 350 and 80 ps pass. |
+| release 1.1 | not made | It needs a clean-clone run of one commit that passes every check, its figures in `runs/signoff.csv`, then a release run of that commit with `make handoff` and `make handoff-faults`. R13 missed hold at FF (repair rule, fixed in aaf1938); R15 of aaf1938 was building at landing. |
+| link skew against release 1.1's bound | 67.0 ps at SS (R13) against 60 ps | A few registers at either end: staging-slot and `enq_payload` data registers at 241 to 246 ps, the decompressor's `s3_context` at 308 ps; 98% of the registers lie within 45.6 ps. The balancing steps a net down when its earliest register is 45 ps before the latest, but on the estimate these nets were not that early. |
+| setup margin | R13: +0.4 ps at SS on the extraction before repair (release 1.0: +8.2 ps) | The repair after routing works to a 5 ps margin; release 1.1 asks at least +8.2 ps. Not yet met in a run of the new tree. |
+| link tree's layers (pending) | 6 of 176 nets with M1 to M4 wire beyond 5 um of a pin, farthest 16.4 um (R13); 3 of 80, 21.5 um (R11) | Three attempts have missed it: double spacing on M6 (R3 to R8), minimum spacing on M6 (R6, did not route clean in three hours), and VIA56 stacks, which clear 53% of the M6 tracks at a strap column against 15% (trial T9, in the flow from R11). Tree wires still drop to M4 at the strap columns. Insertion and skew pass with the dips. |
+| SRAM clock leads | 9.8 to 65.0 ps at SS against 30 to 70 ps (R13); 28.8 to 59.6 ps (R11) | R13's SRAMs hang from one branch buffer beside the root, whose net runs about 260 um to both macro rows; the leads were 33.4 to 67.8 ps on the tree stage's estimate. No check judges the window. |
+| link clock aims | 308.2 ps insertion and 67.0 ps skew at SS against aims of 300 and 60 ps (R13); 332.5 and 61.4 ps (R11) | Input and trunk take 112 ps, the distribution 135 ps on the mean. The limits of 350 and 80 ps pass. |
 | estimate against extraction on this machine | R9: +44.9 ps at global routing, -23.8 ps extracted on one path; R11: +9.6 to +8.3 ps | On R9, 58.8 ps of the error was one wire, the output arbiter's select net (a BUFx12f driving 41 loads) to its farthest load. The estimate's error on that net is not found; R11's placement did not show it. |
 | densest 20 um window beside the sector pins | 73.4% after global routing against 65% at placement (R11) | Hold buffers and the tree's cells are added there after placement, and the sector inputs' hold buffers are not steered away from it. |
 | surviving mutants | 2 of 30: the write enable stuck on at `u_ctx_bank0_high`, the write clock inverted at `u_ctx_bank1_high` | Neither changes an output, and the sign-off's design check does not accept a bench that observes inside the design. `tb/context_port.sh` compares every write at the context macros with the reference model's and catches both. |
