@@ -19,8 +19,11 @@ Agreement
   ``*DATE`` line.
 - The repair after routing read the same extraction and planned the same first round.
 
-So at eight and six threads, in two folders, the flow builds the same layout through detailed
-routing; R14's later stages were still running when these lines were written (below).
+- The repair after routing kept nothing in either (below), with reports equal but for the minutes
+  its route took (21.1 and 24.2), and ``final.v``, ``final.def`` and ``scan_chains_cts.txt`` are
+  byte for byte the same in R13 and R14.
+
+So at eight and six threads, in two folders, the flow builds the same layout to the GDS.
 
 Clock tree stage (R13 = R14)
 ----------------------------

@@ -33,7 +33,10 @@ had read its script; its figures are the sign-off run's. R12 is a clean clone of
 fast-forwarded to 1f33067 during its repair stage; the files that differ between the two were read
 only after that, so it ran 1f33067's content (Run R12 below). B1 is a clean clone of commit 4aabff7
 (release 1.0) built on another machine of the project's kind, whose files the project received;
-its figures are its sign-off run's (runs/rebuild_b1/README.rst).
+its figures are its sign-off run's (runs/rebuild_b1/README.rst). R13 and R14 are clean clones of
+commit 191ceb7 at eight and six threads, with the same layout, and their figures are the flow's
+final report on the extraction; E11 is round 2 of the repair stage of commit aaf1938 alone on R13's
+rejected round, with the figures of the stage's own extraction.
 
 ====== ======== ========= ========== ========== ========== ========== =========== ========= ===========
 run    commit   stage     WNS link   TNS link   WNS fabric hold       overflow    routing   area um2
@@ -66,6 +69,9 @@ E10    b72fe39  repaired  -9.5       not read   met        +5.5       n/a       
 R11    15e84fe  routed    +8.2       0          met        +6.3       0           0         13,849
 R12    1f33067* routed    +8.2       0          met        +6.3       0           0         13,849
 B1     4aabff7  routed    +8.3       0          met        +5.6       0           0         13,956
+R13    191ceb7  routed    +0.4       0          met        -7.9       0           0         13,965
+R14    191ceb7  routed    +0.4       0          met        -7.9       0           0         13,965
+E11    aaf1938  repaired  +5.3       0          met        +4.9       n/a         0         13,969
 ====== ======== ========= ========== ========== ========== ========== =========== ========= ===========
 
 P1 ran with four channels and the queue manager's first version (51,305 cells); P2 and P3 with three
@@ -474,7 +480,32 @@ SRAM buffer on the branch buffer beside the root, the leads came out at 33.4 to 
 S1: the stage of commit 191ceb7 with ``FLOW_CLOCK_INSERTION_STOP=250`` on D1's placement, at one
 thread, stopped with ``the link clock's latest register, 310.6 ps with the offset to the extraction,
 passes the tree stage's bound of 250.0 ps (database kept as 4_1_cts_stopped.odb)``. With the bound of
-320 ps the same stage goes on (T12, and runs A and B below).
+320 ps the same stage goes on (T12, and runs R13 and R14 below).
 
 A run of ``.ci/run`` from a clean clone of commit f48356f, with an empty HOME, passed in 21 minutes
 16 seconds, beside the first stages of runs A and B.
+
+Runs R13 and R14, trial E11 and run R15
+=======================================
+
+R13 and R14 are ``make signoff`` from clean clones of commit 191ceb7, at eight and at six threads,
+in two folders, with an empty HOME each, started together at 09:10 UTC. They built the same layout:
+the same databases through the repair after the tree, the same DEF after detailed routing, and
+``final.v`` and ``final.def`` byte for byte (runs/routed_r13.rst). R13's link insertion on the
+extraction is 308.2 ps at SS, 19.0 ps under the tree stage's estimate, with skew 67.0 ps.
+
+Their repair after routing rejected its only round: the round met hold at FF (-7.9 to +3.6 ps) and
+improved setup at SS (+0.4 to +3.3 ps), but its route left two slew pins against none, so the
+routed database went on with hold at -7.9 ps at FF. Commit aaf1938 hands such a round to the next
+round, and judges every round against the best database so far.
+
+E11: round 2 of commit aaf1938's stage, run alone on R13's rejected first round (its database and
+extraction as the round's source), with R13's routed database as the best so far (-7.9 ps, no slew
+pin), at four threads. It split the net ``_13583_`` (two of its three loads to a new BUFx6f at
+(125.1, 48.5) um), which cleared both slew pins, added 10 cells, routed 24 nets again (30.6
+minutes, 0 violations) and read, on its own extraction, setup +5.3 ps at SS, hold +4.9 ps at FF and
+no slew or capacitance violation. The stage kept it. A whole run of aaf1938 takes the same first
+round and then this second one, since every stage before it is unchanged.
+
+R15 is ``make signoff`` from a clean clone of commit aaf1938 at eight threads, started at 11:54 UTC.
+
