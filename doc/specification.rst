@@ -708,11 +708,16 @@ wires that an extraction in the same session has rewritten. A round takes these 
    new wires against that width. Run R7, which kept the trunk's wire, had its one routing violation
    from it.
 #. The round is kept only if the route has no violation and no antenna net, the sum of the worst
-   negative slacks (setup at SS and FF, hold at SS and FF) is no worse on the new extraction, and
-   no slew or capacitance violation has been added.
-   Otherwise the block goes on as the round found it.
+   negative slacks (setup at SS and FF, hold at SS and FF) on the new extraction is no worse than
+   in the best database so far (the routed one, or the last round kept), and it has no more slew
+   or capacitance violations than that database. Otherwise the block goes on as the best database
+   left it.
 
-The second round runs only when the first was kept and left a violation.
+The second round runs when the first was kept and left a violation, and also when the first
+improved the slacks but added slew or capacitance violations: it then repairs those on the first
+round's extraction and is judged against the routed database. Up to commit 191ceb7 such a first
+round was rejected and no second round ran; in runs R13 and R14 that left a hold miss of -7.9 ps at
+FF, which the first round had met with two slew pins added (Runs, E11).
 
 Protocol models
 ===============
