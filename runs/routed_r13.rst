@@ -84,3 +84,27 @@ the extraction, read on R13's final database: 1% at 257.6 ps, 5% at 263.9, media
 data registers of the output arbiter's staging slots (241.2 to 243.3 ps) and of the decompressor's
 ``enq_payload`` (244.3 to 246.4 ps); the latest are the decompressor's ``s3_context`` (308.1 to
 308.2 ps).
+
+Sign-off on R13's results (its own ``make signoff``)
+----------------------------------------------------
+
+.. code-block:: text
+
+   FAIL  slack        40 of 42 items passed, 262 s
+           fail hold/func/FF: -0.00788 ns (at least 0), u_queue.u_output_arbiter.g_channel[1].u_staging.g_slot[1].data[28]$_DFF_P_/QN to u_queue.u_output_arbiter.g_channel[1].u_staging.g_slot[1].data[14]$_DFF_P_/SI; 14 of 29610 endpoints miss, by 0.04794 ns in all
+           fail hold/shift/FF: -0.00788 ns (at least 0), (the same path); 14 of 29630 endpoints miss, by 0.04794 ns in all
+   PASS  clocks       16 of 16 items passed, 1234 s
+   PASS  electrical   13 of 13 items passed, 255 s
+   PASS  drc          3 of 3 items passed, 880 s
+   PASS  lvs          7 of 7 items passed, 360 s
+   PASS  routing      6 of 6 items passed, 823 s
+   FAIL  record       16 of 17 items passed, 0 s
+           fail wire_length_um: 6.8959e+05, recorded as 6.4679e+05 (within 1.29e+04)
+   SIGNOFF FAIL dalesman_rxl (not signed off): 26 passed; failed: slack, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Figures (report.json): setup +0.45 ps at SS, +99.4 ps at TT, +139.5 ps at FF; hold -7.88 ps at FF
+(func and shift), +21.8 ps at SS; clock latency 260.5 ps and skew 60.6 ps by the sign-off's own
+measure, port skew 35.6 ps; power 162.7 mW (macros 118.3, clock 10.7); IR drop 1.57%; wire
+689,592 um (+6.6% on R11's recorded 646,791 um, so ``record`` failed, as it must for a new layout
+until ``runs/signoff.csv`` is renewed from a run of the new commit). The hold miss is the one that
+the rejected repair round had met (-7.9 to +3.6 ps); E11 and run R15 carry the fix.

@@ -71,7 +71,7 @@ and LVS see the 14 `fakeregfile_128x64` cells as empty boxes.
 
 | release | commit | run | state |
 | --- | --- | --- | --- |
-| 1.1 | not yet made | R13 and R14 (commit 191ceb7), R15 (commit aaf1938, building) | open: R13 misses hold at FF (-7.9 ps) after its repair after routing rejected its only round; aaf1938 fixes that rule and R15 builds it |
+| 1.1 | not yet made | R13 and R14 (commit 191ceb7), R15 (commit aaf1938, building) | open: R13's sign-off ended `SIGNOFF FAIL (not signed off): 26 passed; failed: slack, record` (hold -7.88 ps at FF, after its repair after routing rejected its only round; wire +6.6% on the csv); aaf1938 fixes that rule (trial E11: hold +4.9 ps, setup +5.3 ps) and R15 builds it |
 | 1.0 | 4aabff7 | R12 (this machine) | signed off on R12's layout; known miss: run B1, a clean clone of 4aabff7 on another machine, built another layout and missed the link insertion limit (350.2 ps at SS) |
 
 Release 1.0's layout depended on the machine's memory addresses: global placement held the `br_ready`
