@@ -156,9 +156,10 @@ figures of the last column are those of the run named.
        skew target before the distribution adds any, and a full ICGx4 group is 13 ps over the
        40 ps leaf line.
      - serious
-     - Open. Run R3 was built with ICGx4 and BUFx6f leaf drivers of at most 32 registers, and its
-       clock report gives the leaf stage's mean and latest delay. Sizing each driver to one target
-       delay is the next change if the leaf spread limits skew.
+     - Partly fixed in commit 191ceb7. The distribution's balancing steps each leaf driver one size
+       (ICGx3 to ICGx5, BUFx4f to BUFx24) towards the mean of the leaves' latest registers, on the
+       placement estimate, and keeps a pass only if it lowers the latest register. Run R13's leaf
+       stage is 33.0 ps mean and 46.2 ps latest at SS, against 33.9 and 46.5 ps in R11.
      - Clock report (``clk_link_segments``, leaf mean and latest), from run R3 on. Run R7 gives a
        leaf stage of 34.1 ps mean and 47.1 ps latest at SS, against the 40 ps leaf line, and skew of
        74.9 ps (target 60 ps, limit 80 ps).
@@ -186,9 +187,11 @@ figures of the last column are those of the run named.
        20 ps after the flops under nets without SRAMs, and the registers whose lead is measured
        move with it.
      - moderate
-     - Open. The SRAM buffers still hang on tree nets after the tree is built, and the skew is
-       measured with them in place.
-     - Clock report (skew at SS), from run R3 on. Run R7 gives 74.9 ps.
+     - Fixed in commit 191ceb7. The SRAM buffers hang from a branch of their own, a BUFx24 beside
+       the root, so that no register's clock net carries them. In the tree trials, hung from the
+       register tree's nets, they had put 7 to 11 ps on the latest register (Runs, tree trials).
+     - Clock report (skew at SS), from run R3 on. Run R7 gives 74.9 ps; run R13, with the SRAM
+       branch, 67.0 ps, where the ends are registers without SRAMs on their nets (Runs, R13).
    * - C4
      - The trunk's horizontal run on M6 cannot keep its 0.16 um width across the power straps. An
        M6 wire wider than 0.032 um needs 0.072 um to any other shape (spacing table of the
