@@ -211,8 +211,15 @@ and, for `make model` only, the Debian package `rumur`.
 | `make -f scripts/measure.mk measure` | clock and layout reports on `build/flow/final.odb` |
 | `make -f scripts/netlist_checks.mk netlist-checks` | scan shift and reset simulations and their planted faults |
 | `make model` | the two Murphi models (outside CI, about six minutes) |
+| `make pending-rule-test` | the project checks' pending rule on stub logs, and on a planted fault that must fail it (in CI) |
 
-`FLOW_THREADS` sets the threads of every stage (4 by default; R1 to R3, R5 and R7 to R12 ran at 8).
+`FLOW_THREADS` sets the threads of every stage (4 by default; R1 to R3, R5, R7 to R13 and R15 ran at
+8, R14 at 6). From commit a72da59 the thread count does not change the layout: D1 at four and eight
+threads, and R13 and R14 at eight and six, built the same databases. R13 reached the GDS in 2 h 25 min
+(the tree stage about 20 minutes with the distribution's balancing, detailed routing 54 minutes) and
+its `make signoff` ended at 12:57, 3 h 47 min after its start, beside R14 and other runs.
+`FLOW_CLOCK_INSERTION_STOP` in the environment sets another bound for the tree stage's stop (a planted
+case; the flow's own bound is 320 ps).
 `make signoff` took 4 h 45 min in run R7 (3 h 25 min to the GDS) and 3 h 54 min to the GDS in R8 on
 the previous machine. On this machine run R9 spent 2 h 22 min in detailed routing alone; with VIA56
 stacks run R11 reached the GDS in 2 h 2 min (detailed routing 40 minutes), and its project checks,
