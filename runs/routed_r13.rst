@@ -46,7 +46,7 @@ Routing and the repair after routing (R13)
 ------------------------------------------
 
 Global routing and its repair: setup -37.1 ps at SS before, +6.3 ps after; hold at FF -15.1 ps
-before, +12.2 ps after; densest 20 um window 75.9%. Detailed routing took 54 minutes (11:10) to 0
+before, +12.2 ps after; densest 20 um window 75.9%. Detailed routing took 59 minutes (to 11:09) to 0
 violations, in 17 passes.
 
 .. code-block:: text

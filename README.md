@@ -215,8 +215,8 @@ and, for `make model` only, the Debian package `rumur`.
 
 `FLOW_THREADS` sets the threads of every stage (4 by default; R1 to R3, R5, R7 to R13 and R15 ran at
 8, R14 at 6). From commit a72da59 the thread count does not change the layout: D1 at four and eight
-threads, and R13 and R14 at eight and six, built the same databases. R13 reached the GDS in 2 h 25 min
-(the tree stage about 20 minutes with the distribution's balancing, detailed routing 54 minutes) and
+threads, and R13 and R14 at eight and six, built the same databases. R13 reached the GDS in 2 h 38 min
+(the tree stage 7 minutes, global routing with its repair 32 minutes, detailed routing 59 minutes) and
 its `make signoff` ended at 12:57, 3 h 47 min after its start, beside R14 and other runs.
 `FLOW_CLOCK_INSERTION_STOP` in the environment sets another bound for the tree stage's stop (a planted
 case; the flow's own bound is 320 ps).
