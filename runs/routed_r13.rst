@@ -108,3 +108,21 @@ measure, port skew 35.6 ps; power 162.7 mW (macros 118.3, clock 10.7); IR drop 1
 689,592 um (+6.6% on R11's recorded 646,791 um, so ``record`` failed, as it must for a new layout
 until ``runs/signoff.csv`` is renewed from a run of the new commit). The hold miss is the one that
 the rejected repair round had met (-7.9 to +3.6 ps); E11 and run R15 carry the fix.
+
+``make signoff`` ended with exit status 2 at 13:09 (the sign-off's failure). The project checks'
+summary, with the pending rule of commit e7bb576:
+
+.. code-block:: text
+
+   == project checks
+      OPEN clock_report: pending clock_layers
+      PASS layout_report
+      PASS measure_faults
+      PASS scan_shift
+      PASS reset_sim
+      PASS netlist_faults
+      PASS context_port
+      PASS clock_table
+      PASS clock_table_check
+      PASS clock_table_faults
+      PASS clock_table_check_faults
