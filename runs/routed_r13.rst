@@ -126,3 +126,8 @@ summary, with the pending rule of commit e7bb576:
       PASS clock_table_check
       PASS clock_table_faults
       PASS clock_table_check_faults
+
+R14's own sign-off ended the same way (``SIGNOFF FAIL dalesman_rxl (not signed off): 26 passed; failed:
+slack, record``), and of the 94 figures in the two runs' report.json files only the RTL simulation's
+run time differs.
+
