@@ -509,3 +509,6 @@ round and then this second one, since every stage before it is unchanged.
 
 R15 is ``make signoff`` from a clean clone of commit aaf1938 at eight threads, started at 11:54 UTC.
 
+A run of ``.ci/run`` from a clean clone of commit 80271cb, with an empty HOME, passed in 25 minutes
+37 seconds, beside run R15; the commits after it change documents and run records only.
+
