@@ -131,3 +131,27 @@ R14's own sign-off ended the same way (``SIGNOFF FAIL dalesman_rxl (not signed o
 slack, record``), and of the 94 figures in the two runs' report.json files only the RTL simulation's
 run time differs.
 
+
+Why the skew grew from the estimate to the extraction
+-----------------------------------------------------
+
+The clock paths of R13's earliest and latest registers, read at SS on the tree stage's database with
+the estimate and on the final database with the sign-off's extraction (late arrivals, ps, at each
+cell's input and output):
+
+.. code-block:: text
+
+   estimate     staging slot data[30] 275.5: input buffer 53.3, root 97.1/137.7, level 1 139.0/166.9, level 2 (1_4_p2) 190.4/227.3, cluster BUFx10 229.5/257.3, ICGx3 with 1 register 258.7/275.5
+   extraction   staging slot data[30] 241.2: input buffer 49.9, root 76.0/112.0, level 1 112.7/139.8, level 2 (1_4_p2) 158.8/193.5, cluster BUFx10 196.0/223.0, ICGx3 with 1 register 224.5/241.1
+   estimate     s3_context[60] 313.7:        input buffer 53.3, root 97.1/137.7, level 1 139.0/166.1, level 2 (2_3) 187.5/225.1, cluster BUFx12 229.7/268.9, ICGx5 with 24 registers 272.7/312.2
+   extraction   s3_context[60] 308.2:        input buffer 49.9, root 76.0/112.0, level 1 112.7/138.4, level 2 (2_3) 171.7/213.0, cluster BUFx12 217.8/257.5, ICGx5 with 24 registers 263.4/303.0
+
+The wide trunk takes 21 ps off both on the extraction. The two paths part at level 1. On the
+estimate the wire from level 1 to level 2 takes 23.5 ps to box 1_4_p2 and 21.4 ps to box 2_3; on
+the extraction it takes 19.0 and 33.3 ps. So the second quarter's level-1 net (south-east, among
+the macro rows) came out 12 ps slower than estimated, while the first quarter's came out faster,
+and the leaf drivers' inputs of the two registers stand 39 ps apart against 14 ps on the estimate.
+The leaf stage adds 23 ps more on both (an ICGx3 with one register against an ICGx5 with 24). The
+balancing, on the estimate, could not see the first part. Not yet done: balancing or sizing the
+level-1 and level-2 buffers on the global route's or the extraction's parasitics, and the routes
+that the level-1 nets took.
