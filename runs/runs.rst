@@ -512,3 +512,11 @@ R15 is ``make signoff`` from a clean clone of commit aaf1938 at eight threads, s
 A run of ``.ci/run`` from a clean clone of commit 80271cb, with an empty HOME, passed in 25 minutes
 37 seconds, beside run R15; the commits after it change documents and run records only.
 
+E12: the repair stage of commit aaf1938 with ``eco_setup_margin`` 12 ps in place of 5 (never
+committed), run whole on R13's routed database at four threads, to see whether the repair can reach
+the +8.2 ps that release 1.1 asks. Round 1 read +9.3 ps at SS before its route and +4.7 ps after it
+(hold +4.8 ps at FF), with the same two slew pins as R13's round, and was handed to round 2, as
+commit aaf1938 does. Round 2 split ``_13583_`` again, added 3 cells and read +12.1 ps at SS before
+its route (hold +5.1 ps at FF); its route of 39 nets was still running when this was written, so
+its extracted figures are not known.
+
