@@ -123,6 +123,17 @@ foreach cell [concat \
   if {[get_property $cell ref_name] eq $macro_master || ![llength [get_pins -of_objects $cell -filter "is_register_clock"]]} continue
   dict set port_registers [get_full_name $cell] [sta::sta_to_db_inst $cell]
 }
+# The incremental global route starts before the first edit, so that it sees every net that the
+# stage makes or changes. Started after this pass (as up to commit aaf1938), it never saw the
+# pass's new leaf nets: they got no guides, the detailed router left them without wire and
+# reported no violation, and run R15's sign-off found two of them open (eco_port_clkbuf_1_net
+# and eco_port_clkbuf_2_net), since R15 was the first run in which the pass moved registers.
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_routing_layers
+set_global_routing_layer_adjustment $signal_layer_min-$signal_layer_max $routing_adjustment
+foreach {layer adjustment} $routing_adjustment_layers {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
 set port_buffer_count 0
 for {set pass 1} {$pass <= 2} {incr pass} {
   sta::worst_slack_cmd max
@@ -168,12 +179,6 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 }
 
 # repair
-set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_routing_layers
-set_global_routing_layer_adjustment $signal_layer_min-$signal_layer_max $routing_adjustment
-foreach {layer adjustment} $routing_adjustment_layers {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
 free_test_ports
 # Slew and capacitance are repaired only where the extraction shows a violation. Run on R3,
 # whose extraction had none, the margin's repair put 13 buffers into 22 nets that passed,
@@ -476,13 +481,8 @@ foreach net [$block getNets] {
   }
 }
 report_line 5_3_eco.rpt "nets with a wide-wire rule routed again on their guides: $wide_nets"
-set unrouted 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr unrouted
-  }
-}
-report_line 5_3_eco.rpt "nets without wires before the detailed route: $unrouted"
+source flow/unrouted.tcl
+report_line 5_3_eco.rpt "nets without wires before the detailed route: [llength [unrouted_nets $block]]"
 
 # Nets that kept their wires also keep their route guides. The router reads the guides of
 # every net, but in its first three passes it routes only the nets without wires and leaves
@@ -496,6 +496,11 @@ set handle [open $flow_dir/reports/5_3_route_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $handle]]
 close $handle
 report_line 5_3_eco.rpt "routing violations: $violations"
+# The router reports no violation for a net that it did not route at all (run R15), so a net
+# of two pins or more left without wire counts against the route too.
+set unrouted [unrouted_nets $block]
+report_line 5_3_eco.rpt "nets without wires after the detailed route: [llength $unrouted] [lrange $unrouted 0 9]"
+incr violations [llength $unrouted]
 set antennas [check_antennas -report_file $flow_dir/reports/5_3_antennas.txt]
 report_line 5_3_eco.rpt "nets with antenna violations: $antennas"
 save_database 5_3_eco

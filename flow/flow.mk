@@ -155,7 +155,7 @@ $(FLOW_DIR)/5_2_detail_route.odb: $(call flow_stamp,$(FLOW_DIR)/5_1_global_route
 
 # The routed block is extracted in a session of its own, because the extractor rewrites every
 # net's wire in an order that the detailed router then misreads.
-$(FLOW_DIR)/5_3_eco.odb: $(call flow_stamp,$(FLOW_DIR)/5_2_detail_route.odb flow/eco_extract.tcl flow/eco.tcl $(FLOW_LATE) $(FLOW_COMMON))
+$(FLOW_DIR)/5_3_eco.odb: $(call flow_stamp,$(FLOW_DIR)/5_2_detail_route.odb flow/eco_extract.tcl flow/eco.tcl flow/unrouted.tcl $(FLOW_LATE) $(FLOW_COMMON))
 	$(call flow_openroad,flow/eco_extract.tcl,5_3_eco_extract)
 	$(call flow_openroad,flow/eco.tcl,5_3_eco)
 

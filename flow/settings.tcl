@@ -187,7 +187,11 @@ set port_register_buffer BUFx4_ASAP7_75t_SL
 # the nets that are routed again and the new buffers, whose wires it cannot see yet. On run
 # R2 a slew margin of 10% left the new scan-enable buffers at up to 610 ps after the route.
 # Slew and capacitance are repaired only when the extraction shows a violation (see eco.tcl).
-set eco_setup_margin 5.0
+# The setup margin covers the target of +8.2 ps at SS (release 1.0's figure, which release 1.1
+# keeps) plus what a round loses to its own route: with 5 ps, run R13's first round read +5.3 ps
+# before its route and +3.3 ps after; trial E12 with 12 ps read +9.3 ps before and +4.7 ps after
+# in round 1, and +12.1 ps before the route of round 2.
+set eco_setup_margin 12.0
 set eco_hold_margin 5.0
 set eco_slew_margin 25
 set eco_cap_margin 10
