@@ -50,12 +50,15 @@ proc report_state {label} {
   set_case_analysis 0 $test_ports
 }
 
-# The repair is judged by the sum of the worst negative slacks: setup at both corners in the
-# functional case, hold at both corners with the test inputs free.
+# The repair is judged by the sum of the worst slacks' shortfalls: setup at both corners in the
+# functional case, hold at both corners with the test inputs free, each below 0, except setup at
+# SS, which counts below its target (eco_setup_target). A kept round still short of it goes on to
+# the next round. Trial E13 (margin 12 ps, one round) ended at +6.2 ps at SS against the
+# target's +8.2 ps, with nothing negative, so no second round ran under the old rule.
 proc violation_total {} {
   set total 0.0
-  foreach corner {slow fast} {
-    set total [expr {$total + min(0.0, [sta::worst_slack -max -corner $corner])}]
+  foreach corner {slow fast} target [list $::eco_setup_target 0.0] {
+    set total [expr {$total + min(0.0, [sta::worst_slack -max -corner $corner] - $target)}]
   }
   free_test_ports
   foreach corner {slow fast} {
@@ -544,14 +547,14 @@ lassign $best best_total best_design best_database best_spef
 set kept [expr {$total_after >= $best_total && $design_after <= $best_design}]
 set handed_on [expr {!$kept && $round < $eco_rounds && $total_after >= $total_before && $total_after >= $best_total}]
 if {$kept} {
-  report_line 5_3_eco.rpt [format "repair kept: worst negative slacks sum to %.1f ps after it, %.1f ps before (%.1f ps in %s.odb, the best so far), slew and capacitance violations %d after it, %d in %s.odb" \
+  report_line 5_3_eco.rpt [format "repair kept: shortfalls sum to %.1f ps after it, %.1f ps before (%.1f ps in %s.odb, the best so far), slew and capacitance violations %d after it, %d in %s.odb" \
     $total_after $total_before $best_total $best_database $design_after $best_design $best_database]
   set best [list $total_after $design_after 5_3_eco_$round 5_3_eco_$round.spef]
 } elseif {$handed_on} {
-  report_line 5_3_eco.rpt [format "repair not kept but handed to round %d: worst negative slacks sum to %.1f ps after it, %.1f ps before (%.1f ps in %s.odb, the best so far), slew and capacitance violations %d after it, %d in %s.odb" \
+  report_line 5_3_eco.rpt [format "repair not kept but handed to round %d: shortfalls sum to %.1f ps after it, %.1f ps before (%.1f ps in %s.odb, the best so far), slew and capacitance violations %d after it, %d in %s.odb" \
     [expr {$round + 1}] $total_after $total_before $best_total $best_database $design_after $best_design $best_database]
 } else {
-  report_line 5_3_eco.rpt [format "repair rejected: worst negative slacks sum to %.1f ps after it, %.1f ps before (%.1f ps in %s.odb, the best so far), slew and capacitance violations %d after it, %d in %s.odb; %s.odb goes on (5_3_eco_rejected.odb)" \
+  report_line 5_3_eco.rpt [format "repair rejected: shortfalls sum to %.1f ps after it, %.1f ps before (%.1f ps in %s.odb, the best so far), slew and capacitance violations %d after it, %d in %s.odb; %s.odb goes on (5_3_eco_rejected.odb)" \
     $total_after $total_before $best_total $best_database $design_after $best_design $best_database $best_database]
   file copy -force $flow_dir/5_3_eco.odb $flow_dir/5_3_eco_rejected.odb
   file copy -force $flow_dir/5_3_eco.spef $flow_dir/5_3_eco_rejected.spef

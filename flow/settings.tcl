@@ -197,6 +197,10 @@ set eco_slew_margin 25
 set eco_cap_margin 10
 # the buffer that takes the far loads of a net split by location (eco.tcl)
 set eco_split_buffer BUFx6f_ASAP7_75t_SL
+# setup slack at SS that the repair after routing works toward: release 1.0's +8.2 ps, which
+# release 1.1 keeps. A round is judged with SS setup counted below it, and a kept round short of
+# it goes on to the next round (eco.tcl).
+set eco_setup_target 8.2
 # rounds of the repair after routing, each routed and extracted (eco.tcl)
 set eco_rounds 2
 # in every round, cells on nets whose pins span more than this (um) keep their masters

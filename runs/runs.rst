@@ -72,6 +72,9 @@ B1     4aabff7  routed    +8.3       0          met        +5.6       0         
 R13    191ceb7  routed    +0.4       0          met        -7.9       0           0         13,965
 R14    191ceb7  routed    +0.4       0          met        -7.9       0           0         13,965
 E11    aaf1938  repaired  +5.3       0          met        +4.9       n/a         0         13,969
+R15    aaf1938  routed    +5.3       0          met        +4.9       0           2 opens   13,969
+E13    80dd3b5  repaired  +6.2       0          met        +4.8       n/a         0         13,968
+E14    see text repaired  +9.3       0          met        +5.2       n/a         0         13,969
 ====== ======== ========= ========== ========== ========== ========== =========== ========= ===========
 
 P1 ran with four channels and the queue manager's first version (51,305 cells); P2 and P3 with three
@@ -519,4 +522,52 @@ the +8.2 ps that release 1.1 asks. Round 1 read +9.3 ps at SS before its route a
 commit aaf1938 does. Round 2 split ``_13583_`` again, added 3 cells and read +12.1 ps at SS before
 its route (hold +5.1 ps at FF); its route of 39 nets was still running when this was written, so
 its extracted figures are not known.
+
+Run R15: two leaf nets left without wire
+========================================
+
+R15 (``make signoff`` at eight threads from a clean clone of commit aaf1938, started at 11:54 UTC)
+ran on after the last session's landing through the GDS and into the project's checks, and was
+stopped at 15:02. ``make signoff`` was then run again in the same clone at 15:21 (every stage up to
+date by its content stamps, so only the checks ran), and ``signoff run --record`` beside it in an
+output folder of its own. Up to detailed routing it built R13's databases. Its repair after routing
+took R13's first round (setup +0.4 to +3.3 ps at SS, hold -7.9 to +3.6 ps at FF, 2 slew pins),
+handed it to round 2, which equalled E11 (setup +5.3 ps, hold +4.9 ps, no slew pin), and kept it.
+
+Sign-off: ``SIGNOFF FAIL dalesman_rxl (not signed off): 25 passed; failed: routing, lvs,
+parasitics``. All three name the same two nets, ``eco_port_clkbuf_1_net`` and
+``eco_port_clkbuf_2_net``: each is open (``s0_data[516]`` does not reach ``s0_data[349]``,
+``s0_data[518]`` does not reach ``s0_data[397]``), and neither has parasitics. Setup +5.27 ps at
+SS and hold +4.93 ps at FF passed, on an extraction that lacks those two nets' wires. The project's
+clock report gave insertion 309.7 ps at SS, skew 68.3 ps, 0 of 1,519 port registers beyond 30 ps,
+and the layer item open under its pending row (6 of 179 nets, 16.38 um).
+
+Cause: the repair's port-register pass moved 18 early sector registers onto 5 new leaf buffers
+(the first run in which it moved any: R11 and R12 moved none, and R13's round with the move was
+rejected). The pass ran before ``global_route -start_incremental``, so the incremental global
+route never saw its new nets. They got no guides, the detailed router left them without wire and
+reported no violation, and ``5_3_eco.rpt`` gave "routing violations: 0". In R15's
+``5_3_eco_1.odb`` and ``5_3_eco.odb`` both nets have no wire (read with ``dbNet getWire``).
+
+Commit 80dd3b5 starts the incremental route before the pass, and counts the nets of two pins or
+more that have no wire after the detailed route as routing violations (``flow/unrouted.tcl``). The
+count, run alone on R15's ``final.odb``, gives 2 (``eco_port_clkbuf_1_net eco_port_clkbuf_2_net``),
+and on R13's ``final.odb`` 0.
+
+E13: the repair stage of commit 80dd3b5 (the fix, and a setup margin of 12 ps in place of 5), run
+whole on R15's routed database (equal to R13's) at six threads. Round 1 moved the same 18 registers
+to 5 new leaves, read +9.3 ps at SS before its route, routed 201 nets without wire (18.8 minutes, 0
+violations, 0 nets left without wire) and read on its own extraction setup +6.2 ps at SS, hold
++4.8 ps at FF, no slew or capacitance violation. The stage kept it, and ran no second round, since
+nothing was negative. +6.2 ps misses the +8.2 ps that release 1.1 keeps from release 1.0.
+
+Commit 1 after 80dd3b5 (the commit that adds this paragraph) judges a round with setup at SS counted
+below a target of +8.2 ps (``eco_setup_target``) instead of below 0, so that a kept round still
+short of it goes on to round 2. E14: round 2 of that stage alone on E13's kept round (its database
+and extraction as round 1's result, best so far -2.0 ps, that is +6.2 ps against +8.2 ps), at six
+threads. It resized toward +12.0 ps before its route, added 2 cells, routed 33 nets without wire
+(13.7 minutes, 0 violations, 0 nets left without wire) and read on its own extraction setup +9.3 ps
+at SS, hold +5.2 ps at FF, no slew or capacitance violation; the stage kept it. A whole run of
+that commit takes E13's round 1 and then E14's round 2, since every stage before the repair is
+unchanged.
 
