@@ -40,6 +40,32 @@ proc free_test_ports {} {
   }
 }
 
+proc clock_arrival {pin} {
+  set arrival ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ slow \S+ \S+ \^ \(clock prop} [$path tag]]} continue
+    set time [expr {[$path arrival] * 1e12}]
+    if {$arrival eq "" || $time > $arrival} { set arrival $time }
+  }
+  $paths finish
+  return $arrival
+}
+# The link registers' clock arrivals at SS on the extraction (clock gates and SRAMs aside).
+proc link_spread {} {
+  global clock_link_port macro_master
+  set times {}
+  foreach cell [all_registers -clock [get_clocks $clock_link_port]] {
+    set master [get_property $cell ref_name]
+    if {$master eq $macro_master || [string match ICG* $master]} continue
+    lappend times [clock_arrival [get_pins -of_objects $cell -filter "is_register_clock"]]
+  }
+  set earliest [tcl::mathfunc::min {*}$times]
+  set latest [tcl::mathfunc::max {*}$times]
+  return [format "link registers at SS: earliest %.1f ps, latest %.1f ps, skew %.1f ps" $earliest $latest [expr {$latest - $earliest}]]
+}
+
 proc report_state {label} {
   global test_ports
   slack_line 5_3_eco.rpt "$label"
@@ -47,6 +73,7 @@ proc report_state {label} {
   slack_line 5_3_eco.rpt "$label, test free"
   report_line 5_3_eco.rpt [format "%-22s  slew violations %d, capacitance violations %d" "" \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  report_line 5_3_eco.rpt [format "%-22s  %s" "" [link_spread]]
   set_case_analysis 0 $test_ports
 }
 
@@ -107,18 +134,6 @@ foreach inst [$block getInsts] {
 # onto a buffer fed from their leaf, as in the tree stage. A leaf driver of one or two
 # registers at the block's edge left br_channel 60 ps early in run R3, which its setup from
 # br_ready could not afford.
-proc clock_arrival {pin} {
-  set arrival ""
-  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {![regexp {^\S+ slow \S+ \S+ \^ \(clock prop} [$path tag]]} continue
-    set time [expr {[$path arrival] * 1e12}]
-    if {$arrival eq "" || $time > $arrival} { set arrival $time }
-  }
-  $paths finish
-  return $arrival
-}
 set port_registers {}
 foreach cell [concat \
     [get_fanout -from [get_ports $link_input_ports] -endpoints_only -only_cells -flat] \
@@ -141,20 +156,43 @@ set port_buffer_count 0
 for {set pass 1} {$pass <= 2} {incr pass} {
   sta::worst_slack_cmd max
   set times {}
+  set arrivals {}
   foreach cell [all_registers -clock [get_clocks $clock_link_port]] {
     if {[get_property $cell ref_name] eq $macro_master} continue
-    lappend times [clock_arrival [get_pins -of_objects $cell -filter "is_register_clock"]]
+    set arrival [clock_arrival [get_pins -of_objects $cell -filter "is_register_clock"]]
+    lappend times $arrival
+    dict set arrivals [get_full_name $cell] [list $arrival [sta::sta_to_db_inst $cell]]
   }
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set latest [tcl::mathfunc::max {*}$times]
   set early {}
+  set port_early 0
   foreach name [lsort [dict keys $port_registers]] {
     set inst [dict get $port_registers $name]
     set clock [$inst findITerm CLK]
-    set arrival [clock_arrival [get_pins [$inst getName]/CLK]]
+    set arrival [expr {[dict exists $arrivals $name] ? [lindex [dict get $arrivals $name] 0] : [clock_arrival [get_pins [$inst getName]/CLK]]}]
     if {$arrival < $mean - $port_register_window} {
       dict lappend early [[$clock getNet] getName] $clock
+      dict unset arrivals $name
+      incr port_early
     }
   }
+  # Any link register more than eco_skew_target before the latest moves the same way, onto a
+  # buffer from its leaf. On run R15's extraction the earliest registers (241.4 ps, skew 68.3 ps
+  # at SS) sat alone behind ICGx3 clones at the staging slots and the decompressor's S2 gate,
+  # which the tree stage's balancing, on the estimate, had not found early.
+  set skew_early 0
+  foreach name [lsort [dict keys $arrivals]] {
+    lassign [dict get $arrivals $name] arrival inst
+    if {[string match ICG* [[$inst getMaster] getName]] || [$inst findITerm CLK] eq "NULL"} continue
+    if {$arrival < $latest - $eco_skew_target} {
+      set clock [$inst findITerm CLK]
+      dict lappend early [[$clock getNet] getName] $clock
+      incr skew_early
+    }
+  }
+  report_line 5_3_eco.rpt [format "early register pass %d: latest %.1f ps, %d port registers more than %.1f ps before the mean, %d registers more than %.1f ps before the latest" \
+    $pass $latest $port_early $port_register_window $skew_early $eco_skew_target]
   set moved 0
   dict for {leaf clocks} $early {
     set sx 0; set sy 0
@@ -176,7 +214,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     }
     incr moved [llength $clocks]
   }
-  report_line 5_3_eco.rpt [format "port register pass %d: mean %.1f ps, %d early moved to %d new leaves" \
+  report_line 5_3_eco.rpt [format "early register pass %d: mean %.1f ps, %d moved to %d new leaves" \
     $pass $mean $moved [dict size $early]]
   if {!$moved} break
 }

@@ -201,6 +201,9 @@ set eco_split_buffer BUFx6f_ASAP7_75t_SL
 # release 1.1 keeps. A round is judged with SS setup counted below it, and a kept round short of
 # it goes on to the next round (eco.tcl).
 set eco_setup_target 8.2
+# link registers more than this (ps) before the latest on the extraction move onto a buffer from
+# their leaf in the repair after routing (eco.tcl); release 1.1 asks a skew of at most 60 ps
+set eco_skew_target 52.0
 # rounds of the repair after routing, each routed and extracted (eco.tcl)
 set eco_rounds 2
 # in every round, cells on nets whose pins span more than this (um) keep their masters
