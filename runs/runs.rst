@@ -74,7 +74,9 @@ R14    191ceb7  routed    +0.4       0          met        -7.9       0         
 E11    aaf1938  repaired  +5.3       0          met        +4.9       n/a         0         13,969
 R15    aaf1938  routed    +5.3       0          met        +4.9       0           2 opens   13,969
 E13    80dd3b5  repaired  +6.2       0          met        +4.8       n/a         0         13,968
-E14    see text repaired  +9.3       0          met        +5.2       n/a         0         13,969
+E14    41b2394  repaired  +9.3       0          met        +5.2       n/a         0         13,969
+R16    41b2394* stopped   not routed not routed not routed not routed not routed  not run   not kept
+E15    6b8b12b  repaired  +6.7       0          met        +5.0       n/a         0         13,972
 ====== ======== ========= ========== ========== ========== ========== =========== ========= ===========
 
 P1 ran with four channels and the queue manager's first version (51,305 cells); P2 and P3 with three
@@ -561,7 +563,7 @@ violations, 0 nets left without wire) and read on its own extraction setup +6.2 
 +4.8 ps at FF, no slew or capacitance violation. The stage kept it, and ran no second round, since
 nothing was negative. +6.2 ps misses the +8.2 ps that release 1.1 keeps from release 1.0.
 
-Commit 1 after 80dd3b5 (the commit that adds this paragraph) judges a round with setup at SS counted
+Commit 41b2394 judges a round with setup at SS counted
 below a target of +8.2 ps (``eco_setup_target``) instead of below 0, so that a kept round still
 short of it goes on to round 2. E14: round 2 of that stage alone on E13's kept round (its database
 and extraction as round 1's result, best so far -2.0 ps, that is +6.2 ps against +8.2 ps), at six
@@ -570,4 +572,40 @@ threads. It resized toward +12.0 ps before its route, added 2 cells, routed 33 n
 at SS, hold +5.2 ps at FF, no slew or capacitance violation; the stage kept it. A whole run of
 that commit takes E13's round 1 and then E14's round 2, since every stage before the repair is
 unchanged.
+
+Run R16, trial E15 and run R17
+==============================
+
+R16 was ``make signoff`` at eight threads from a clean clone of commit 80dd3b5, started at 16:04
+UTC. Its clone was fast-forwarded to 41b2394 at 16:56, during detailed routing, and to 6b8b12b at
+17:43, when its repair after routing had begun; it was then stopped. Restarted in the same clone,
+``make`` began again at the floorplan, since ``flow/settings.tcl`` had changed, and was stopped
+again after four minutes in favour of run R17. Up to detailed routing it had built R13's stages in
+1 hour 17 minutes (synthesis 4 minutes, placement 4, the tree stages 10, global routing 20,
+detailed routing 39), alone on the machine but for trials at four to six threads.
+
+E15: the repair stage of commit 6b8b12b, run whole on R15's routed database at four threads. Its
+early register pass moves onto a buffer from their leaf, besides the port registers more than 25 ps
+before the mean, every link register more than 52 ps (``eco_skew_target``) before the latest on the
+extraction. On R15's extraction (earliest 241.2 ps, latest 308.2 ps, skew 67.0 ps at SS) it moved
+113 registers (18 port registers, 95 others) to 35 new leaves in its first pass and 2 more to one
+leaf in its second. Round 1 then read +9.3 ps at SS before its route, routed 254 nets without wire
+(21.9 minutes, 0 violations, 0 nets left without wire) and read on its own extraction setup +5.9 ps
+at SS, hold +4.0 ps at FF, no slew or capacitance violation, and link registers at SS from 256.4 to
+308.3 ps, skew 51.9 ps (read with a script of the same arrival rule on the round's database and
+extraction). The stage kept it (shortfalls -2.3 ps against -15.6 ps) and went on to round 2, since
+setup was short of +8.2 ps. Round 2 moved no register, resized toward +12.3 ps before its route,
+added 4 cells, routed 39 nets without wire (17.5 minutes, 0 violations, 0 left without wire) and
+read setup +6.7 ps at SS, hold +5.0 ps at FF, no slew or capacitance violation; kept (-1.5 ps
+against -2.3 ps). Skew at SS stayed 51.9 ps (256.4 to 308.3 ps). The worst setup path at SS is the
+context read from ``u_ctx_bank1_low`` to ``context_write_data[63]``: +5.9 ps after round 1, +6.7 ps
+after round 2, against the +12.3 ps that round 2 read before its route. Its SRAM clock pin is at
+244.1 ps and the capturing register's early clock at 229.1 ps, so the SRAM's lead on this path is
+short of the 30 ps that the specification plans.
+
+R17 is ``make signoff`` at eight threads from a clean clone of commit 6b8b12b, started at 17:44
+UTC, with an empty HOME.
+
+A run of ``.ci/run`` from a clean clone of commit 41b2394, with an empty HOME, passed in 14 minutes
+50 seconds, beside run R16.
 
