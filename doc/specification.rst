@@ -627,7 +627,10 @@ The tree is built in these steps:
    leaf drivers in the same way (ICGx3 to ICGx5, and the leaf buffers among the buffer sizes). A
    pass is kept only if it lowers the latest register, and the best sizes are put back. Every
    clock cell is SLVT (about 1,700 cells), and the flops stay LVT. The clock nets, the trunk
-   included, are estimated with the clock wires' resistance and capacitance on M5.
+   included, are estimated with the clock wires' resistance and capacitance on M5. The estimate
+   does not find every early register: on run R15's extraction the earliest sat alone behind
+   ICGx3 clones, 67 ps before the latest, so the repair after routing moves any link register
+   more than 52 ps before the latest onto a buffer from its leaf (Repair after routing).
 
    At the clock-tree stage (trials on the same placements, each stage run alone):
 
@@ -691,33 +694,48 @@ After detailed routing the block is extracted and repaired on those parasitics, 
 them, in up to two rounds. Each round runs in its own session, because the detailed router misreads
 wires that an extraction in the same session has rewritten. A round takes these steps:
 
-#. Link port registers more than 25 ps before the mean arrival on the extracted tree move onto a
-   new leaf buffer, as in the tree stage.
+#. The incremental global route starts, so that it sees every net that the round makes or changes.
+   Up to commit aaf1938 it started after the next step, whose new leaf nets then got no guides and
+   no wire, with no violation from the router (run R15: two open nets at sign-off).
+#. Link port registers more than 25 ps before the mean arrival on the extracted tree, and any link
+   register more than 52 ps before the latest, move onto a new leaf buffer (BUFx4) fed from their
+   leaf, placed at their centre. The second rule holds the skew to the release's 60 ps: on run
+   R15's extraction the earliest registers sat alone behind ICGx3 clones, 67 ps before the latest,
+   which the tree stage's balancing on the estimate had not found early (Runs, E15: skew 51.9 ps
+   after the pass).
 #. Each net over its slew or capacitance limit on the extraction is split by location. The loads
    beyond half the driver's farthest reach go to a new BUFx6f placed at the nearest of them, so
    that each part spans about half the wire. The resizer repairs any violation that is left, with
    margins of 25% and 10%, on the nets still over a limit and no other.
-#. Setup is repaired by sizing alone with a 5 ps margin, because a new buffer's wire cannot be timed
-   before it is routed. In every round each cell with a pin on a net whose pins span more than
-   30 um keeps its master and pins, so that the long nets keep their wires.
+#. Setup is repaired by sizing alone with a 12 ps margin, because a new buffer's wire cannot be
+   timed before it is routed; the margin covers the target of +8.2 ps at SS and part of what the
+   round's route loses (2 to 6 ps in runs R13 and R15 and trials E12 to E15). In every round each
+   cell with a pin on a net whose pins span more than 30 um keeps its master and pins, so that the
+   long nets keep their wires.
 #. Hold is repaired with a 5 ps margin, with the test inputs free and the ``shift`` budget on
    ``scan_in``.
 #. The nets whose pins changed, and those whose wires reach a pin away from its access point across
    a routing tile's edge, are routed again. The trunk is routed again too, on its own guides,
    because the detailed router reads a kept net's wire at the layer's default width and would space
    new wires against that width. Run R7, which kept the trunk's wire, had its one routing violation
-   from it.
-#. The round is kept only if the route has no violation and no antenna net, the sum of the worst
-   negative slacks (setup at SS and FF, hold at SS and FF) on the new extraction is no worse than
-   in the best database so far (the routed one, or the last round kept), and it has no more slew
-   or capacitance violations than that database. Otherwise the block goes on as the best database
-   left it.
+   from it. A net of two pins or more left without wire after the route counts as a routing
+   violation.
+#. The round is kept only if the route has no violation and no antenna net, the sum of the
+   shortfalls on the new extraction (setup at SS below +8.2 ps, setup at FF and hold at SS and FF
+   below 0) is no worse than in the best database so far (the routed one, or the last round
+   kept), and it has no more slew or capacitance violations than that database. Otherwise the
+   block goes on as the best database left it.
 
-The second round runs when the first was kept and left a violation, and also when the first
-improved the slacks but added slew or capacitance violations: it then repairs those on the first
-round's extraction and is judged against the routed database. Up to commit 191ceb7 such a first
-round was rejected and no second round ran; in runs R13 and R14 that left a hold miss of -7.9 ps at
-FF, which the first round had met with two slew pins added (Runs, E11).
+The second round runs when the first was kept and left a shortfall or a violation, and also when
+the first improved the slacks but added slew or capacitance violations: it then repairs those on
+the first round's extraction and is judged against the routed database. Up to commit 191ceb7 such
+a first round was rejected and no second round ran; in runs R13 and R14 that left a hold miss of
+-7.9 ps at FF, which the first round had met with two slew pins added (Runs, E11). Up to commit
+80dd3b5 a round was judged by negative slacks only, so a first round at +6.2 ps (trial E13) had no
+second.
+
+The stage reports, for the extraction before and after each round, the link registers' earliest
+and latest clock arrival at SS and their skew.
 
 Protocol models
 ===============
