@@ -71,7 +71,7 @@ and LVS see the 14 `fakeregfile_128x64` cells as empty boxes.
 
 | release | commit | run | state |
 | --- | --- | --- | --- |
-| 1.1 | not yet made | R13 and R14 (commit 191ceb7), R15 (commit aaf1938, building) | open: R13's sign-off ended `SIGNOFF FAIL (not signed off): 26 passed; failed: slack, record` (hold -7.88 ps at FF, after its repair after routing rejected its only round; wire +6.6% on the csv); aaf1938 fixes that rule (trial E11: hold +4.9 ps, setup +5.3 ps) and R15 builds it |
+| 1.1 | not yet made | R17 (commit 6b8b12b, building); R15 (commit aaf1938), R13 and R14 (commit 191ceb7) | open: R15's sign-off ended `SIGNOFF FAIL (not signed off): 25 passed; failed: routing, lvs, parasitics`: two new leaf nets of its repair after routing had no wire (fixed in 80dd3b5). R13's ended `SIGNOFF FAIL: 26 passed; failed: slack, record` (hold -7.88 ps at FF; repair rule fixed in aaf1938). Commit 6b8b12b adds the setup target and the skew pass to that repair (trial E15 on R15's routed database: skew 51.9 ps, setup +6.7 ps, hold +5.0 ps); R17 builds it |
 | 1.0 | 4aabff7 | R12 (this machine) | signed off on R12's layout; known miss: run B1, a clean clone of 4aabff7 on another machine, built another layout and missed the link insertion limit (350.2 ps at SS) |
 
 Release 1.0's layout depended on the machine's memory addresses: global placement held the `br_ready`
@@ -159,11 +159,11 @@ Open:
 
 | item | figure | cause |
 | --- | --- | --- |
-| release 1.1 | not made | It needs a clean-clone run of one commit that passes every check, its figures in `runs/signoff.csv`, then a release run of that commit with `make handoff` and `make handoff-faults`. R13 missed hold at FF (repair rule, fixed in aaf1938); R15 of aaf1938 was building at landing. |
-| link skew against release 1.1's bound | 67.0 ps at SS (R13) against 60 ps | A few registers at either end: staging-slot and `enq_payload` data registers at 241 to 246 ps, the decompressor's `s3_context` at 308 ps; 98% of the registers lie within 45.6 ps. The balancing steps a net down when its earliest register is 45 ps before the latest, but on the estimate these nets were not that early. |
-| setup margin | R13: +0.4 ps at SS on the extraction before repair (release 1.0: +8.2 ps) | The repair after routing works to a 5 ps margin; release 1.1 asks at least +8.2 ps. Not yet met in a run of the new tree. |
-| link tree's layers (pending) | 6 of 176 nets with M1 to M4 wire beyond 5 um of a pin, farthest 16.4 um (R13); 3 of 80, 21.5 um (R11) | Three attempts have missed it: double spacing on M6 (R3 to R8), minimum spacing on M6 (R6, did not route clean in three hours), and VIA56 stacks, which clear 53% of the M6 tracks at a strap column against 15% (trial T9, in the flow from R11). Tree wires still drop to M4 at the strap columns. Insertion and skew pass with the dips. |
-| SRAM clock leads | 9.8 to 65.0 ps at SS against 30 to 70 ps (R13); 28.8 to 59.6 ps (R11) | R13's SRAMs hang from one branch buffer beside the root, whose net runs about 260 um to both macro rows; the leads were 33.4 to 67.8 ps on the tree stage's estimate. No check judges the window. |
+| release 1.1 | not made | It needs a clean-clone run of one commit that passes every check, its figures in `runs/signoff.csv`, then a release run of that commit with `make handoff` and `make handoff-faults`, and a second build at another thread count. R13 missed hold at FF (repair rule, fixed in aaf1938); R15 left two repair nets unrouted (fixed in 80dd3b5); R17 of 6b8b12b was building at landing. |
+| link skew against release 1.1's bound | 67.0 ps at SS (R13), 68.3 ps (R15) against 60 ps; 51.9 ps in trial E15 | The tree stage balances on the estimate, and there the earliest registers (staging-slot and `enq_payload` data registers alone behind ICGx3 clones, 241 to 246 ps on the extraction) were not early. Commit 6b8b12b moves, after routing, every link register more than 52 ps before the latest onto a buffer from its leaf: 113 registers to 36 new leaves in E15. Not yet seen in a whole run. |
+| setup margin | +5.3 ps at SS (R15), +6.7 ps (trial E15) against the +8.2 ps of release 1.0 | The worst path is the context read from an SRAM (`u_ctx_bank1_low`) to `context_write_data[63]`, whose SRAM clock pin leads the capturing register by less than the 30 ps planned. The repair now works to a 12 ps margin and goes on to a second round while SS setup is below +8.2 ps (E14: +9.3 ps without the skew pass); each round's route takes back 2 to 6 ps of what it read before the route. |
+| link tree's layers (pending) | 6 of 179 nets with M1 to M4 wire beyond 5 um of a pin, farthest 16.4 um (R13, R15); 3 of 80, 21.5 um (R11) | Three attempts have missed it: double spacing on M6 (R3 to R8), minimum spacing on M6 (R6, did not route clean in three hours), and VIA56 stacks, which clear 53% of the M6 tracks at a strap column against 15% (trial T9, in the flow from R11). Tree wires still drop to M4 at the strap columns. Insertion and skew pass with the dips. |
+| SRAM clock leads | 9.9 to 65.5 ps at SS against 30 to 70 ps (R15); 28.8 to 59.6 ps (R11) | The SRAMs hang from one branch buffer beside the root, whose net runs about 260 um to both macro rows; the leads were 33.4 to 67.8 ps on the tree stage's estimate. No check judges the window, and the worst setup path runs from an SRAM with a short lead. A branch buffer for each macro row is the next step; it changes the tree, so it needs whole runs. |
 | link clock aims | 308.2 ps insertion and 67.0 ps skew at SS against aims of 300 and 60 ps (R13); 332.5 and 61.4 ps (R11) | Input and trunk take 112 ps, the distribution 135 ps on the mean. The limits of 350 and 80 ps pass. |
 | estimate against extraction on this machine | R9: +44.9 ps at global routing, -23.8 ps extracted on one path; R11: +9.6 to +8.3 ps | On R9, 58.8 ps of the error was one wire, the output arbiter's select net (a BUFx12f driving 41 loads) to its farthest load. The estimate's error on that net is not found; R11's placement did not show it. |
 | densest 20 um window beside the sector pins | 73.4% after global routing against 65% at placement (R11) | Hold buffers and the tree's cells are added there after placement, and the sector inputs' hold buffers are not steered away from it. |
