@@ -608,4 +608,6 @@ UTC, with an empty HOME.
 
 A run of ``.ci/run`` from a clean clone of commit 41b2394, with an empty HOME, passed in 14 minutes
 50 seconds, beside run R16.
+A run of ``.ci/run`` from a clean clone of commit b064620 (the flow of 6b8b12b), with an empty HOME,
+passed in 13 minutes 52 seconds, beside run R17.
 
