@@ -36,7 +36,11 @@ only after that, so it ran 1f33067's content (Run R12 below). B1 is a clean clon
 its figures are its sign-off run's (runs/rebuild_b1/README.rst). R13 and R14 are clean clones of
 commit 191ceb7 at eight and six threads, with the same layout, and their figures are the flow's
 final report on the extraction; E11 is round 2 of the repair stage of commit aaf1938 alone on R13's
-rejected round, with the figures of the stage's own extraction.
+rejected round, with the figures of the stage's own extraction. R15 is a clean clone of commit
+aaf1938 whose figures are its sign-off run's; its routing column counts the sign-off's open nets.
+E13, E14 and E15 are the repair stage of the commits named on R15's routed database (E14 its round
+2 alone), with the figures of the stage's own extraction. R16 was stopped before its repair after
+routing. R17 is a clean clone of commit 6b8b12b with the figures of its sign-off run.
 
 ====== ======== ========= ========== ========== ========== ========== =========== ========= ===========
 run    commit   stage     WNS link   TNS link   WNS fabric hold       overflow    routing   area um2
@@ -77,6 +81,7 @@ E13    80dd3b5  repaired  +6.2       0          met        +4.8       n/a       
 E14    41b2394  repaired  +9.3       0          met        +5.2       n/a         0         13,969
 R16    41b2394* stopped   not routed not routed not routed not routed not routed  not run   not kept
 E15    6b8b12b  repaired  +6.7       0          met        +5.0       n/a         0         13,972
+R17    6b8b12b  routed    +6.7       0          met        +5.0       0           0         13,972
 ====== ======== ========= ========== ========== ========== ========== =========== ========= ===========
 
 P1 ran with four channels and the queue manager's first version (51,305 cells); P2 and P3 with three
@@ -604,7 +609,14 @@ after round 2, against the +12.3 ps that round 2 read before its route. Its SRAM
 short of the 30 ps that the specification plans.
 
 R17 is ``make signoff`` at eight threads from a clean clone of commit 6b8b12b, started at 17:44
-UTC, with an empty HOME.
+UTC, with an empty HOME; its record is runs/routed_r17.rst. It reached the GDS in 1 hour 54 minutes,
+with R13's databases through detailed routing and trial E15's repair after routing. Its clock report:
+link insertion 308.3 ps at SS (223.0 ps at FF), skew 51.9 ps (45.6 ps at FF), 0 of 1,519 port
+registers beyond 30 ps (worst -21.8 ps), SRAM leads 10.3 to 65.4 ps, and the pending layer item
+(6 of 182 nets, 16.38 um). ``signoff run --record`` in its clone ended ``SIGNOFF PASS
+dalesman_rxl: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record``,
+with setup +6.74 ps at SS and hold +5.01 ps at FF, and wrote runs/signoff.csv, which the release
+commit carries.
 
 A run of ``.ci/run`` from a clean clone of commit 41b2394, with an empty HOME, passed in 14 minutes
 50 seconds, beside run R16.

@@ -8,12 +8,12 @@ bridge over a 640-bit valid/ready interface with per-channel credits. A 32-bit A
 fabric clock holds configuration, counters and status. It is one flat ASAP7 block of about 46,500
 cells and 14 SRAM macros (`fakeregfile_128x64`), with three bridge channels.
 
-![routed layout, run R13](runs/routed_r13.png)
+![routed layout, run R17](runs/routed_r17.png)
 
-The picture shows the final database of run R13 (commit 191ceb7, the designed link distribution; not
-signed off, see Release), with cells and macros only. `runs/clock_tree_r13.png` shows its link tree
-above the leaf drivers: the level-1 wires from the core's centre, the level-2 boxes and the clusters.
-Release 1.0's layout (run R11 = R12) is below.
+The picture shows the final database of run R17 (commit 6b8b12b, the record run of release 1.1:
+its sign-off run passed, see Release), with cells and macros only. `runs/clock_tree_r17.png` shows its
+link tree above the leaf drivers: the level-1 wires from the core's centre, the level-2 boxes and the
+clusters. Release 1.0's layout (run R11 = R12) is below.
 
 ![routed layout, run R11](runs/routed_r11.png)
 
@@ -25,38 +25,37 @@ the link clock tree above its leaf drivers.
 
 ## Targets and measured results
 
-Routed figures come from run R12, the release run: `make signoff` at eight threads from a clean clone
-of commit b72fe39, with an empty HOME, whose clone was fast-forwarded to commit 1f33067 during its
-repair after routing (see Release). Its layout is byte for byte that of run R11 (commit 15e84fe), so
-the R11 figures below are R12's too. The sign-off run is on extracted parasitics at SS, TT and FF. The
-clock and layout figures come from the project's clock and layout reports on the same database.
-`make signoff` ended with exit status 0; its sign-off run ended `SIGNOFF PASS dalesman_rxl: 28
-passed`. The project's clock report fails its item on the link tree's layers, which stands in
-`signoff/pending` after three attempts; every other project check passed. The R8 column is the run of
-the previous release basis (commit 52433ba, on the previous machine).
+The first column comes from run R17: `make signoff` at eight threads from a clean clone of commit
+6b8b12b, with an empty HOME, and `signoff run --record` on its results, which ended `SIGNOFF PASS
+dalesman_rxl: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`
+(runs/routed_r17.rst). R17 is release 1.1's record run, not its release run (see Release). The
+second column is release 1.0's: run R12, `make signoff` at eight threads from a clean clone of commit
+b72fe39, fast-forwarded to 1f33067 during its repair after routing, whose layout is byte for byte
+that of run R11. The sign-off runs are on extracted parasitics at SS, TT and FF. The clock and layout
+figures come from the project's clock and layout reports on the same databases.
 
-| target | limit | measured (R11 = R12) | R8 | source |
+| target | limit | measured, R17 (release 1.1 record) | R11 = R12 (release 1.0) | source |
 | --- | --- | --- | --- | --- |
 | sustained headers per cycle | at least 1.0 | 1.000 | 1.000 | bench `workload` run |
 | first message latency | at most 9 cycles | 8 | 8 | bench `latency` run |
 | cells (estimate) | about 48,000, channels 3 to 6 | 46,552 at 3 channels, frozen RTL | same | sign-off `size` |
-| setup, all corners | 0 at sign-off | pass: +8.2 ps at SS, +99.2 ps at TT, +145.8 ps at FF | +4.9 ps at SS | sign-off |
-| port budgets | inputs: PHY 280 ps, bridge 400 ps, AHB 1.0 ns; outputs: bridge 400 ps, `tx_*` 360 ps, AHB 1.0 ns | pass, worst output +109.3 ps at SS | pass | sign-off |
-| hold | 0 at every corner | pass in both modes, worst +6.3 ps at FF (shift), +7.2 ps (func) | +5.2 ps at FF | sign-off |
-| slew | 320 ps at SS | pass, worst 286.4 ps | pass, 308.7 ps | sign-off |
-| link-clock insertion | at most 350 ps (aim 300) | 332.5 ps at SS, 234.4 ps at FF: limit met, aim missed | 343.8 ps | clock report |
-| link-clock skew | at most 80 ps (aim 60) | 61.4 ps at SS: limit met, aim missed by 1.4 ps | 74.9 ps | clock report |
-| port registers | within 30 ps of the mean | 0 of 1,519 beyond; sign-off port skew 19.1 ps of 40 | same, 19.4 ps | clock report and sign-off |
-| link-clock layers | M5 to M7 above the leaf drivers, M1 to M4 only within 5 um of a pin | fails: 3 of 80 nets beyond, farthest 21.5 um, at the strap columns | fails, 7 of 84, 42.9 um | clock report, pending |
-| SRAM clock pins | 30 to 70 ps before their input registers | missed: 28.8 to 59.6 ps at SS (reported, judged by no check) | 25.8 to 77.0 ps | clock report |
-| hold buffers | under 10% of cell area | 3.08% (4,116 cells) | 3.12% | layout report |
-| SLVT share | at most 25% of cells | 7.8% of cells, 8.5% of area | 8.3%, 8.8% | layout report |
-| outline | core 2:1, 52% start | core 216.00 x 108.00 um, die 220.32 x 112.32 um, 52.0% at floorplan, 58.7% routed | same, 58.9% | layout report |
+| setup, all corners | 0 at sign-off; release 1.1 keeps +8.2 ps at SS | pass: +6.7 ps at SS, +98.6 ps at TT, +139.2 ps at FF; +8.2 ps missed | +8.2 ps at SS, +99.2 ps at TT, +145.8 ps at FF | sign-off |
+| port budgets | inputs: PHY 280 ps, bridge 400 ps, AHB 1.0 ns; outputs: bridge 400 ps, `tx_*` 360 ps, AHB 1.0 ns | pass, worst output +140.1 ps at SS | pass, worst output +109.3 ps at SS | sign-off |
+| hold | 0 at every corner | pass in both modes, worst +5.0 ps at FF | +6.3 ps at FF (shift), +7.2 ps (func) | sign-off |
+| slew | 320 ps at SS | pass, worst 283.1 ps at SS, 291.2 ps at FF | pass, worst 286.4 ps | sign-off |
+| link-clock insertion | at most 350 ps (aim 300); release 1.1: at most 320 ps | 308.3 ps at SS, 223.0 ps at FF | 332.5 ps at SS, 234.4 ps at FF | clock report |
+| link-clock skew | at most 80 ps (aim 60) | 51.9 ps at SS, 45.6 ps at FF; sign-off clock skew 47.3 ps | 61.4 ps at SS | clock report and sign-off |
+| port registers | within 30 ps of the mean | 0 of 1,519 beyond, worst -21.8 ps; sign-off port skew 21.8 ps | 0 beyond; 19.1 ps | clock report and sign-off |
+| link-clock layers | M5 to M7 above the leaf drivers, M1 to M4 only within 5 um of a pin | fails: 6 of 182 nets, farthest 16.4 um, at the strap columns | fails: 3 of 80, 21.5 um | clock report, pending |
+| SRAM clock pins | 30 to 70 ps before their input registers | missed: 10.3 to 65.4 ps at SS (reported, judged by no check) | missed: 28.8 to 59.6 ps | clock report |
+| hold buffers | under 10% of cell area | 3.22% (4,369 cells) | 3.08% (4,116 cells) | layout report |
+| SLVT share | at most 25% of cells | 7.6% of cells, 8.3% of area | 7.8%, 8.5% | layout report |
+| outline | core 2:1, 52% start | core 216.00 x 108.00 um, die 220.32 x 112.32 um, 52.0% at floorplan, 59.2% routed | same, 58.7% routed | layout report |
 | global route overflow | none | 0 | 0 | flow |
 | routing and DRC | clean | router 0 violations, sign-off routing, drc and lvs pass | same | sign-off |
-| static IR drop | at most 3% per rail | VSS 1.57%, VDD 1.42% | same | sign-off `ir` |
-| power | none | 161.6 mW at TT | 162.5 mW | sign-off |
-| routed wire | none (record within 2%) | 646,791 um | 682,658 um | sign-off `routing` |
+| static IR drop | at most 3% per rail | VSS 1.57%, VDD 1.42% | VSS 1.57%, VDD 1.42% | sign-off `ir` |
+| power | none | 162.7 mW at TT | 161.6 mW | sign-off |
+| routed wire | none (record within 2%) | 690,326 um | 646,791 um | sign-off `routing` |
 | scan | chains of one domain, at most 1,000 flops, shift clean | 20 chains, longest 712, all shift | same | scan shift simulation |
 | reset | no control output unknown after reset | none unknown | same | four-state reset simulation |
 | coverage | 90% lines and branches | 99.7% lines, 98.3% branches | same | `make test` |
@@ -71,7 +70,7 @@ and LVS see the 14 `fakeregfile_128x64` cells as empty boxes.
 
 | release | commit | run | state |
 | --- | --- | --- | --- |
-| 1.1 | not yet made | R17 (commit 6b8b12b, building); R15 (commit aaf1938), R13 and R14 (commit 191ceb7) | open: R15's sign-off ended `SIGNOFF FAIL (not signed off): 25 passed; failed: routing, lvs, parasitics`: two new leaf nets of its repair after routing had no wire (fixed in 80dd3b5). R13's ended `SIGNOFF FAIL: 26 passed; failed: slack, record` (hold -7.88 ps at FF; repair rule fixed in aaf1938). Commit 6b8b12b adds the setup target and the skew pass to that repair (trial E15 on R15's routed database: skew 51.9 ps, setup +6.7 ps, hold +5.0 ps); R17 builds it |
+| 1.1 | not yet made; its commit is the one that brought R17's figures into `runs/signoff.csv` | R17 (commit 6b8b12b): record run, sign-off passed; release run and second build not yet run | open: the release run (a clean clone of the release commit, `make signoff`, `--release`, `make handoff`, `make handoff-faults`) and a second build at six threads have not been run. Before R17: R15 (commit aaf1938) ended `SIGNOFF FAIL (not signed off): 25 passed; failed: routing, lvs, parasitics` (two new leaf nets of its repair after routing had no wire; fixed in 80dd3b5); R13 and R14 (commit 191ceb7) ended `SIGNOFF FAIL: 26 passed; failed: slack, record` (hold -7.88 ps at FF; repair rule fixed in aaf1938) |
 | 1.0 | 4aabff7 | R12 (this machine) | signed off on R12's layout; known miss: run B1, a clean clone of 4aabff7 on another machine, built another layout and missed the link insertion limit (350.2 ps at SS) |
 
 Release 1.0's layout depended on the machine's memory addresses: global placement held the `br_ready`
@@ -97,6 +96,14 @@ on three placements, against 358.1 and 366.8 ps for the tree builder on two (Run
 R13's extraction the link insertion is 308.2 ps at SS (limit 350, release 1.1's bound 320, aim 300),
 with skew 67.0 ps (limit 80, aim 60: missed), 0 of 1,519 port registers beyond 30 ps (worst -29.3 ps)
 and SRAM leads of 9.8 to 65.0 ps.
+
+Commit 6b8b12b adds three things to the repair after routing (specification, Repair after routing):
+the incremental route starts before any edit (R15 left two new leaf nets without wire), every link
+register more than 52 ps before the latest moves onto a buffer from its leaf (skew 67.0 to 51.9 ps),
+and rounds are judged with setup at SS counted below +8.2 ps, so that a second round works toward
+it. Run R17, a clean clone of 6b8b12b, gave link insertion 308.3 ps, skew 51.9 ps and 0 of 1,519
+port registers beyond 30 ps at SS, and its sign-off run passed with setup +6.7 ps at SS (the second
+round read +12.3 ps before its route and lost 5.6 ps in it) and hold +5.0 ps at FF.
 
 Release 1.0 rests on run R12: `make signoff` at eight threads from a clean clone of commit b72fe39,
 with an empty HOME, on this machine. Its clone was fast-forwarded to commit 1f33067 at 23:05, while
@@ -159,12 +166,12 @@ Open:
 
 | item | figure | cause |
 | --- | --- | --- |
-| release 1.1 | not made | It needs a clean-clone run of one commit that passes every check, its figures in `runs/signoff.csv`, then a release run of that commit with `make handoff` and `make handoff-faults`, and a second build at another thread count. R13 missed hold at FF (repair rule, fixed in aaf1938); R15 left two repair nets unrouted (fixed in 80dd3b5); R17 of 6b8b12b was building at landing. |
-| link skew against release 1.1's bound | 67.0 ps at SS (R13), 68.3 ps (R15) against 60 ps; 51.9 ps in trial E15 | The tree stage balances on the estimate, and there the earliest registers (staging-slot and `enq_payload` data registers alone behind ICGx3 clones, 241 to 246 ps on the extraction) were not early. Commit 6b8b12b moves, after routing, every link register more than 52 ps before the latest onto a buffer from its leaf: 113 registers to 36 new leaves in E15. Not yet seen in a whole run. |
-| setup margin | +5.3 ps at SS (R15), +6.7 ps (trial E15) against the +8.2 ps of release 1.0 | The worst path is the context read from an SRAM (`u_ctx_bank1_low`) to `context_write_data[63]`, whose SRAM clock pin leads the capturing register by less than the 30 ps planned. The repair now works to a 12 ps margin and goes on to a second round while SS setup is below +8.2 ps (E14: +9.3 ps without the skew pass); each round's route takes back 2 to 6 ps of what it read before the route. |
+| release 1.1 | not made | The release commit carries R17's figures. Still to run: a clean clone of it with `make signoff` (exit status 0 and `SIGNOFF PASS`), `signoff run --release`, `make handoff` and `make handoff-faults`, and a second clean build at six threads in another folder; then `runs/signoff.csv`, the integration notes, the SRAM clock table (labelled R18, the planned release run) and the clock figures are renewed from the release run. |
+| link skew against release 1.1's bound | met in R17: 51.9 ps at SS (R13 67.0 ps, R15 68.3 ps) against 60 ps | The tree stage balances on the estimate, where the earliest registers (staging-slot and `enq_payload` data registers alone behind ICGx3 clones, 241 to 246 ps on the extraction) were not early. The repair after routing now moves every link register more than 52 ps before the latest onto a buffer from its leaf (113 registers to 36 new leaves in R17). Stays open until the release run shows it. |
+| setup margin | +6.7 ps at SS (R17) against the +8.2 ps of release 1.0 | The worst path is the context read from an SRAM (`u_ctx_bank1_low`) to `context_write_data[63]`, whose SRAM clock pin leads the capturing register by less than the 30 ps planned. The repair works to a 12 ps margin and runs a second round while SS setup is below +8.2 ps; R17's second round read +12.3 ps before its route and +6.7 ps after it (trial E14, without the skew pass: +9.3 ps). Longer SRAM leads (next row) would give this path its time. |
 | link tree's layers (pending) | 6 of 179 nets with M1 to M4 wire beyond 5 um of a pin, farthest 16.4 um (R13, R15); 3 of 80, 21.5 um (R11) | Three attempts have missed it: double spacing on M6 (R3 to R8), minimum spacing on M6 (R6, did not route clean in three hours), and VIA56 stacks, which clear 53% of the M6 tracks at a strap column against 15% (trial T9, in the flow from R11). Tree wires still drop to M4 at the strap columns. Insertion and skew pass with the dips. |
-| SRAM clock leads | 9.9 to 65.5 ps at SS against 30 to 70 ps (R15); 28.8 to 59.6 ps (R11) | The SRAMs hang from one branch buffer beside the root, whose net runs about 260 um to both macro rows; the leads were 33.4 to 67.8 ps on the tree stage's estimate. No check judges the window, and the worst setup path runs from an SRAM with a short lead. A branch buffer for each macro row is the next step; it changes the tree, so it needs whole runs. |
-| link clock aims | 308.2 ps insertion and 67.0 ps skew at SS against aims of 300 and 60 ps (R13); 332.5 and 61.4 ps (R11) | Input and trunk take 112 ps, the distribution 135 ps on the mean. The limits of 350 and 80 ps pass. |
+| SRAM clock leads | 10.3 to 65.4 ps at SS against 30 to 70 ps (R17); 28.8 to 59.6 ps (R11) | The SRAMs hang from one branch buffer beside the root, whose net runs about 260 um to both macro rows; the leads were 33.4 to 67.8 ps on the tree stage's estimate. No check judges the window, and the worst setup path runs from an SRAM with a short lead. A branch buffer for each macro row is the next step; it changes the tree, so it needs whole runs. |
+| link clock aims | 308.3 ps insertion at SS against an aim of 300 ps (R17); skew 51.9 ps meets its aim of 60 ps | Input and trunk take 112 ps, the distribution 135.6 ps on the mean, the leaf drivers 33.0 ps. The limits of 350 and 80 ps and release 1.1's bound of 320 ps pass. |
 | estimate against extraction on this machine | R9: +44.9 ps at global routing, -23.8 ps extracted on one path; R11: +9.6 to +8.3 ps | On R9, 58.8 ps of the error was one wire, the output arbiter's select net (a BUFx12f driving 41 loads) to its farthest load. The estimate's error on that net is not found; R11's placement did not show it. |
 | densest 20 um window beside the sector pins | 73.4% after global routing against 65% at placement (R11) | Hold buffers and the tree's cells are added there after placement, and the sector inputs' hold buffers are not steered away from it. |
 | surviving mutants | 2 of 30: the write enable stuck on at `u_ctx_bank0_high`, the write clock inverted at `u_ctx_bank1_high` | Neither changes an output, and the sign-off's design check does not accept a bench that observes inside the design. `tb/context_port.sh` compares every write at the context macros with the reference model's and catches both. |
@@ -213,11 +220,13 @@ and, for `make model` only, the Debian package `rumur`.
 | `make model` | the two Murphi models (outside CI, about six minutes) |
 | `make pending-rule-test` | the project checks' pending rule on stub logs, and on a planted fault that must fail it (in CI) |
 
-`FLOW_THREADS` sets the threads of every stage (4 by default; R1 to R3, R5, R7 to R13 and R15 ran at
-8, R14 at 6). From commit a72da59 the thread count does not change the layout: D1 at four and eight
+`FLOW_THREADS` sets the threads of every stage (4 by default; R1 to R3, R5, R7 to R13, R15 and R17
+ran at 8, R14 at 6). From commit a72da59 the thread count does not change the layout: D1 at four and eight
 threads, and R13 and R14 at eight and six, built the same databases. R13 reached the GDS in 2 h 38 min
 (the tree stage 7 minutes, global routing with its repair 32 minutes, detailed routing 59 minutes) and
 its `make signoff` ended at 12:57, 3 h 47 min after its start, beside R14 and other runs.
+R17, with only trials and CI beside it, reached the GDS in 1 h 54 min (detailed routing 36 minutes,
+the repair after routing with two rounds 37 minutes).
 `FLOW_CLOCK_INSERTION_STOP` in the environment sets another bound for the tree stage's stop (a planted
 case; the flow's own bound is 320 ps).
 `make signoff` took 4 h 45 min in run R7 (3 h 25 min to the GDS) and 3 h 54 min to the GDS in R8 on
