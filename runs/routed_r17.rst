@@ -8,6 +8,13 @@ machine, started at 17:44 UTC. Beside it ran trial E15's second round (four thre
 build/signoff_record`` was started in the same clone at 19:52, once the GDS was written, beside
 ``make signoff``'s own checks; it wrote ``runs/signoff.csv`` of release 1.1's commit.
 
+``make signoff`` ended at 20:32 UTC with exit status 0; its own sign-off run ended ``SIGNOFF PASS
+dalesman_rxl: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults``, with the
+record check reading the file that the ``--record`` run had written into the clone 13 minutes
+before (not commit 6b8b12b's file). Project checks: ``OPEN clock_report: pending clock_layers``, and
+PASS for layout_report, measure_faults, scan_shift, reset_sim, netlist_faults, context_port,
+clock_table, clock_table_check, clock_table_faults and clock_table_check_faults.
+
 Stage ends (log times, UTC): synthesis 17:47, placement 17:51, clock tree 17:56, repairs after the
 tree 18:00, global routing 18:22, detailed routing 18:58, repair after routing 19:35 (two rounds),
 final database and GDS 19:38: 1 hour 54 minutes to the GDS.
