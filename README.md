@@ -70,7 +70,7 @@ and LVS see the 14 `fakeregfile_128x64` cells as empty boxes.
 
 | release | commit | run | state |
 | --- | --- | --- | --- |
-| 1.1 | not yet made; its commit is the one that brought R17's figures into `runs/signoff.csv` | R17 (commit 6b8b12b): record run, sign-off passed; release run and second build not yet run | open: the release run (a clean clone of the release commit, `make signoff`, `--release`, `make handoff`, `make handoff-faults`) and a second build at six threads have not been run. Before R17: R15 (commit aaf1938) ended `SIGNOFF FAIL (not signed off): 25 passed; failed: routing, lvs, parasitics` (two new leaf nets of its repair after routing had no wire; fixed in 80dd3b5); R13 and R14 (commit 191ceb7) ended `SIGNOFF FAIL: 26 passed; failed: slack, record` (hold -7.88 ps at FF; repair rule fixed in aaf1938) |
+| 1.1 | not yet made; release commit 71474de, which carries R17's figures in `runs/signoff.csv` | R17 (commit 6b8b12b): record run, `make signoff` exit status 0 and `SIGNOFF PASS`; R18 and R19 (clean clones of 71474de at eight and six threads) started at 20:21 UTC and had not ended at landing | open: the release run's results (`make signoff`, `--release`, `make handoff`, `make handoff-faults`) and the second build's are not known. Before R17: R15 (commit aaf1938) ended `SIGNOFF FAIL (not signed off): 25 passed; failed: routing, lvs, parasitics` (two new leaf nets of its repair after routing had no wire; fixed in 80dd3b5); R13 and R14 (commit 191ceb7) ended `SIGNOFF FAIL: 26 passed; failed: slack, record` (hold -7.88 ps at FF; repair rule fixed in aaf1938) |
 | 1.0 | 4aabff7 | R12 (this machine) | signed off on R12's layout; known miss: run B1, a clean clone of 4aabff7 on another machine, built another layout and missed the link insertion limit (350.2 ps at SS) |
 
 Release 1.0's layout depended on the machine's memory addresses: global placement held the `br_ready`
@@ -166,7 +166,7 @@ Open:
 
 | item | figure | cause |
 | --- | --- | --- |
-| release 1.1 | not made | The release commit carries R17's figures. Still to run: a clean clone of it with `make signoff` (exit status 0 and `SIGNOFF PASS`), `signoff run --release`, `make handoff` and `make handoff-faults`, and a second clean build at six threads in another folder; then `runs/signoff.csv`, the integration notes, the SRAM clock table (labelled R18, the planned release run) and the clock figures are renewed from the release run. |
+| release 1.1 | not made | The release commit 71474de carries R17's figures; R18 and R19 build it. Still to see: a clean clone of it with `make signoff` (exit status 0 and `SIGNOFF PASS`), `signoff run --release`, `make handoff` and `make handoff-faults`, and a second clean build at six threads in another folder; then `runs/signoff.csv`, the integration notes, the SRAM clock table (labelled R18, the planned release run) and the clock figures are renewed from the release run. |
 | link skew against release 1.1's bound | met in R17: 51.9 ps at SS (R13 67.0 ps, R15 68.3 ps) against 60 ps | The tree stage balances on the estimate, where the earliest registers (staging-slot and `enq_payload` data registers alone behind ICGx3 clones, 241 to 246 ps on the extraction) were not early. The repair after routing now moves every link register more than 52 ps before the latest onto a buffer from its leaf (113 registers to 36 new leaves in R17). Stays open until the release run shows it. |
 | setup margin | +6.7 ps at SS (R17) against the +8.2 ps of release 1.0 | The worst path is the context read from an SRAM (`u_ctx_bank1_low`) to `context_write_data[63]`, whose SRAM clock pin leads the capturing register by less than the 30 ps planned. The repair works to a 12 ps margin and runs a second round while SS setup is below +8.2 ps; R17's second round read +12.3 ps before its route and +6.7 ps after it (trial E14, without the skew pass: +9.3 ps). Longer SRAM leads (next row) would give this path its time. |
 | link tree's layers (pending) | 6 of 179 nets with M1 to M4 wire beyond 5 um of a pin, farthest 16.4 um (R13, R15); 3 of 80, 21.5 um (R11) | Three attempts have missed it: double spacing on M6 (R3 to R8), minimum spacing on M6 (R6, did not route clean in three hours), and VIA56 stacks, which clear 53% of the M6 tracks at a strap column against 15% (trial T9, in the flow from R11). Tree wires still drop to M4 at the strap columns. Insertion and skew pass with the dips. |
