@@ -168,9 +168,9 @@ Open:
 | --- | --- | --- |
 | release 1.1 | not made | The release commit 71474de carries R17's figures; R18 and R19 build it. Still to see: a clean clone of it with `make signoff` (exit status 0 and `SIGNOFF PASS`), `signoff run --release`, `make handoff` and `make handoff-faults`, and a second clean build at six threads in another folder; then `runs/signoff.csv`, the integration notes, the SRAM clock table (labelled R18, the planned release run) and the clock figures are renewed from the release run. |
 | link skew against release 1.1's bound | met in R17: 51.9 ps at SS (R13 67.0 ps, R15 68.3 ps) against 60 ps | The tree stage balances on the estimate, where the earliest registers (staging-slot and `enq_payload` data registers alone behind ICGx3 clones, 241 to 246 ps on the extraction) were not early. The repair after routing now moves every link register more than 52 ps before the latest onto a buffer from its leaf (113 registers to 36 new leaves in R17). Stays open until the release run shows it. |
-| setup margin | +6.7 ps at SS (R17) against the +8.2 ps of release 1.0 | The worst path is the context read from an SRAM (`u_ctx_bank1_low`) to `context_write_data[63]`, whose SRAM clock pin leads the capturing register by less than the 30 ps planned. The repair works to a 12 ps margin and runs a second round while SS setup is below +8.2 ps; R17's second round read +12.3 ps before its route and +6.7 ps after it (trial E14, without the skew pass: +9.3 ps). Longer SRAM leads (next row) would give this path its time. |
+| setup margin | +6.7 ps at SS (R17) against the +8.2 ps of release 1.0 | The worst path is the context read from an SRAM (`u_ctx_bank1_low`) to `context_write_data[63]`, whose SRAM clock pin leads its driving registers by 30.7 ps (R17's SRAM clock table), at the window's lower edge and 19 ps short of the tree stage's 50 ps aim; `u_ctx_bank0_low`, with a lead of 55.8 ps, has +29.0 ps from its read data. The repair works to a 12 ps margin and runs a second round while SS setup is below +8.2 ps; R17's second round read +12.3 ps before its route and +6.7 ps after it (trial E14, without the skew pass: +9.3 ps). Longer SRAM leads (next row) would give this path its time. |
 | link tree's layers (pending) | 6 of 179 nets with M1 to M4 wire beyond 5 um of a pin, farthest 16.4 um (R13, R15); 3 of 80, 21.5 um (R11) | Three attempts have missed it: double spacing on M6 (R3 to R8), minimum spacing on M6 (R6, did not route clean in three hours), and VIA56 stacks, which clear 53% of the M6 tracks at a strap column against 15% (trial T9, in the flow from R11). Tree wires still drop to M4 at the strap columns. Insertion and skew pass with the dips. |
-| SRAM clock leads | 10.3 to 65.4 ps at SS against 30 to 70 ps (R17); 28.8 to 59.6 ps (R11) | The SRAMs hang from one branch buffer beside the root, whose net runs about 260 um to both macro rows; the leads were 33.4 to 67.8 ps on the tree stage's estimate. No check judges the window, and the worst setup path runs from an SRAM with a short lead. A branch buffer for each macro row is the next step; it changes the tree, so it needs whole runs. |
+| SRAM clock leads | 10.3 to 65.4 ps at SS against 30 to 70 ps (R17); 28.8 to 59.6 ps (R11) | The SRAMs hang from one branch buffer beside the root, whose net runs about 260 um to both macro rows, and the leads fall along it (queue SRAMs 37.2 ps at `u_queue_header0` down to 10.3 ps at `u_queue_payload7`); the leads were 33.4 to 67.8 ps on the tree stage's estimate. No check judges the window, and the worst setup path runs from an SRAM with a short lead. A branch buffer for each macro row is the next step; it changes the tree, so it needs whole runs. |
 | link clock aims | 308.3 ps insertion at SS against an aim of 300 ps (R17); skew 51.9 ps meets its aim of 60 ps | Input and trunk take 112 ps, the distribution 135.6 ps on the mean, the leaf drivers 33.0 ps. The limits of 350 and 80 ps and release 1.1's bound of 320 ps pass. |
 | estimate against extraction on this machine | R9: +44.9 ps at global routing, -23.8 ps extracted on one path; R11: +9.6 to +8.3 ps | On R9, 58.8 ps of the error was one wire, the output arbiter's select net (a BUFx12f driving 41 loads) to its farthest load. The estimate's error on that net is not found; R11's placement did not show it. |
 | densest 20 um window beside the sector pins | 73.4% after global routing against 65% at placement (R11) | Hold buffers and the tree's cells are added there after placement, and the sector inputs' hold buffers are not steered away from it. |
