@@ -152,8 +152,10 @@ Closed in this version:
   placement with the held cells in order of name (the layout no longer moves with memory
   addresses), the designed link tree (leaf drivers, the project's own distribution to one depth,
   wide trunk, SRAMs on a branch of their own with a lead window, and a stop at the tree stage when
-  the corrected estimate passes 320 ps), timing repair with the estimate's capacitance fitted to extraction, routing, the repair
-  after routing, fill, extraction and the GDS, all as scripted stages under `make`;
+  the corrected estimate passes 320 ps), timing repair with the estimate's capacitance fitted to
+  extraction, routing, the repair after routing (early link registers onto new leaves for the port
+  window and the 60 ps skew, rounds judged against +8.2 ps of setup at SS, nets left without wire
+  counted as violations), fill, extraction and the GDS, all as scripted stages under `make`;
 - the hand-off views and their checks (`make handoff`, `make handoff-faults`);
 - the project's checks: floorplan checker, clock report (insertion by segment, skew, port registers,
   SRAM leads, layers), layout report, scan shift and four-state reset simulations, the SRAM clock
