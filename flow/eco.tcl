@@ -545,11 +545,23 @@ incr violations [llength $unrouted]
 set antennas [check_antennas -report_file $flow_dir/reports/5_3_antennas.txt]
 report_line 5_3_eco.rpt "nets with antenna violations: $antennas"
 save_database 5_3_eco
-# A route that is not clean is not kept either; the repaired database stays for a look.
+
+# A round is judged against the best database so far: the routed one, or the last round kept.
+if {$round == 1} {
+  set best [list $total_before $design_before $source_database $source_spef]
+} else {
+  set best $::env(FLOW_ECO_BEST)
+}
+lassign $best best_total best_design best_database best_spef
+
+# A route that is not clean is not kept either; the repaired database stays for a look, and the
+# best database so far goes on with its extraction. A round handed on was not kept, so it is not
+# the best database even when it is this round's source.
 if {$violations || $antennas} {
   file copy -force $flow_dir/5_3_eco.odb $flow_dir/5_3_eco_failed.odb
-  file copy -force $flow_dir/$source_database.odb $flow_dir/5_3_eco.odb
-  report_line 5_3_eco.rpt "repair rejected: the route left $violations violations and $antennas antenna nets (5_3_eco_failed.odb); $source_database.odb goes on"
+  file copy -force $flow_dir/$best_database.odb $flow_dir/5_3_eco.odb
+  file copy -force $flow_dir/$best_spef $flow_dir/5_3_eco.spef
+  report_line 5_3_eco.rpt "repair rejected: the route left $violations violations and $antennas antenna nets (5_3_eco_failed.odb); $best_database.odb goes on, the best so far"
   exit
 }
 
@@ -569,19 +581,12 @@ set total_after [violation_total]
 # at FF), but setup fell from -64.3 to -164.1 ps on a new net that it could not time before the
 # route.
 # The rejected database is kept with its extraction for a look (trial R5E lost its own here).
-# A round is judged against the best database so far: the routed one, or the last round kept.
 # A round that improves the slacks but adds slew or capacitance violations, with a round left,
 # is not kept but handed to the next round, which repairs them on its own extraction and is
 # judged against the same best database. On run R13 the first round met hold at FF (-7.9 to
 # +3.6 ps) and setup (+0.4 to +3.3 ps) but left 2 slew pins, and was rejected, so the unrepaired
 # hold miss went on to sign-off.
 set design_after [design_violation_count]
-if {$round == 1} {
-  set best [list $total_before $design_before $source_database $source_spef]
-} else {
-  set best $::env(FLOW_ECO_BEST)
-}
-lassign $best best_total best_design best_database best_spef
 set kept [expr {$total_after >= $best_total && $design_after <= $best_design}]
 set handed_on [expr {!$kept && $round < $eco_rounds && $total_after >= $total_before && $total_after >= $best_total}]
 if {$kept} {

@@ -72,14 +72,19 @@ module rxl_link_control
   logic [31:0] crc_advanced;
   logic [31:0] crc_next;
   logic        crc_good;
+  logic        has_link_field;
+
+  assign has_link_field = s1_header[KIND_MSB -: 2] != KIND_FULL;
 
   for (genvar row = 0; row < 32; row++) begin : g_advance
     localparam logic [31:0] ROW = advance_row(5'(row));
     assign crc_advanced[row] = ^(crc_state & ROW);
   end
 
+  // Sector 7 with a full header has no CRC field, so its flit never has a good CRC. A reserved
+  // kind keeps its link field and with it the CRC field.
   assign crc_next = (s1_first ? ADVANCED_INIT : crc_advanced) ^ s1_crc_term;
-  assign crc_good = crc_next == ~s1_header[CRC_MSB:CRC_LSB];
+  assign crc_good = has_link_field & (crc_next == ~s1_header[CRC_MSB:CRC_LSB]);
 
   always_ff @(posedge clk_link) begin
     if (s1_valid && s1_framed) begin
@@ -101,13 +106,10 @@ module rxl_link_control
   end
 
   // credit fields of sectors 1 to 6
-  logic            has_link_field;
   logic [6:1]      credit_present;
   logic [6:1][2:0] credit_channel;
   logic [6:1]      credit_pool;
   logic [6:1][7:0] credit_count;
-
-  assign has_link_field = s1_header[KIND_MSB -: 2] != KIND_FULL;
 
   always_ff @(posedge clk_link) begin
     for (int sector = 1; sector <= 6; sector++) begin
