@@ -98,8 +98,8 @@ A link reset must come with a restart of the link layer at both ends and a flush
 channel buffers for this port. Sequence numbers restart at 0, the far transmitter's credit pools start
 full, and the bridge's credits start at ``BRIDGE_CREDITS``. After the release the link domain fetches
 its configuration from the fabric domain and raises ``tx_rx_ready``. Counting ``clk_link`` edges from
-the first one after ``rst_link_n`` rises, ``tx_rx_ready`` is high from edge 12, 13 or 14 by the phase
-of ``clk_fabric`` (up to 16 when a synchroniser resolves late), provided ``ahb_hresetn`` is high. The
+the first one after ``rst_link_n`` rises, ``tx_rx_ready`` is high from edge 11 to 14, by the phase of
+``clk_fabric`` (up to edge 16 when a synchroniser resolves late), provided ``ahb_hresetn`` is high. The
 link layer must not start the far transmitter before that. While the link domain is in reset or waiting
 for its configuration, ``phy_valid`` and ``br_credit`` are ignored, ``br_valid`` and every ``tx_*``
 valid and request output are low, and AHB accesses to link-domain registers end with ERROR.

@@ -474,7 +474,7 @@ The one exception, an acknowledgement still high after a short fabric reset, is 
 port's two-cycle guard above, which the two-cycle minimum of ``ahb_hresetn`` matches.
 
 Counting ``clk_link`` edges from the first one after ``rst_link_n`` rises, the configuration request
-is registered at edge 3, and ``tx_rx_ready`` is high from edge 12, 13 or 14, by the phase of
+is registered at edge 3, and ``tx_rx_ready`` is high from edge 11 to 14, by the phase of
 ``clk_fabric`` (up to edge 16 when a synchroniser resolves late), provided ``ahb_hresetn`` is high and
 the acknowledgement of the previous transfer has fallen. A sector is accepted from the cycle after
 that edge.
