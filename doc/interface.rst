@@ -72,11 +72,12 @@ port                       width              meaning
 ``tx_peer_credit_count``   8                  its count
 ========================== ================== =====================================================
 
-The transmitter must send ``tx_ack_seq`` and ``tx_retry_id`` in the sector 0 link field of every flit
-that it sends, and set the retry request bit in the first flit that it starts after each
-``tx_retry_req`` pulse. It must echo the latest ``tx_peer_retry_id`` for which ``tx_peer_retry_req``
-was seen, replay its own flits from ``tx_peer_ack_seq`` + 1 on each such request, and free its replay
-buffer up to ``tx_peer_ack_seq``.
+Every flit that the transmitter sends, a resent one included, must carry its current acknowledgement
+(``tx_ack_seq``), request bit, request number (``tx_retry_id``) and echo in the sector 0 link field.
+The transmitter sets the request bit in the first flit that it starts after each ``tx_retry_req``
+pulse. It must echo the latest ``tx_peer_retry_id`` for which ``tx_peer_retry_req`` was seen, replay
+its own flits from ``tx_peer_ack_seq`` + 1 on each such request, and free its replay buffer up to
+``tx_peer_ack_seq``. A flit resent unchanged keeps its messages and credit fields.
 
 Register port
 -------------
@@ -102,7 +103,8 @@ The port is an AHB-Lite slave. A transfer is taken when ``ahb_hsel``, ``ahb_hrea
 are high at a ``clk_fabric`` edge. IDLE and BUSY transfers get a zero-wait OKAY, and SEQ is taken like
 NONSEQ. Fabric-domain registers answer with no wait state. A read of a link-domain register waits
 (``ahb_hreadyout`` low) while the value is fetched across the clock boundary. Its data phase lasts five
-``clk_fabric`` cycles alone, seven or eight when it follows another link-domain read, and seven in the
+``clk_fabric`` cycles alone. It lasts seven or eight when it follows another link-domain read at once,
+one cycle less for each idle cycle between them, and never fewer than five. It lasts seven in the
 first cycles after a fabric reset. ``ahb_hrdata`` holds the last read's data (0 after a fabric reset)
 through writes, errors and idle cycles. An ERROR response takes two cycles. These transfers get an
 ERROR and have no effect:
@@ -112,7 +114,7 @@ ERROR and have no effect:
 - a write to a read-only register
 - any access to a link-domain register while the link is not ready, as seen through the synchroniser
   (during a link reset, before the configuration transfer ends, and when the link reset falls during
-  the wait)
+  the wait and is seen before the value). A read whose value arrives first ends OKAY with it.
 
 Test
 ----
@@ -229,7 +231,7 @@ Requests that can meet on one resource in one cycle have these outcomes.
    * - a staging slot freed and a new pick for it
      - the pick waits one cycle
    * - a bridge credit arriving on a channel and that channel spending one
-     - both count
+     - both count, so the counter is unchanged, also at 255
    * - a credit counted into a pending return, and that return leaving on ``tx_credit_*``
      - the new credit stays pending for a later cycle
    * - a valid-bit set and the clearing by an error event

@@ -246,7 +246,9 @@ A credit goes back to the pool that paid for it when the entry is read in S5, or
 because its stream was not valid, when its flit commits. Messages rolled back return nothing, because
 the far transmitter replays them with the credits that it has already spent. Pending returns are counted
 per channel and pool, and leave on ``tx_credit_*`` one channel and pool per cycle with the whole count,
-in round-robin order over (channel, pool), lowest first after reset.
+in round-robin order over 2 x channel + pool, lowest first after reset. A credit counted in cycle *n*
+(the read in S5, or the commit of a dropped header's flit) can leave on ``tx_credit_*`` from cycle
+*n* + 2.
 
 Credit fields received in sectors 1 to 6 belong to this port's transmitter. They are taken only from
 committed flits, once each, and only where the sector has a link field and the field's valid bit is
@@ -261,15 +263,18 @@ in S5, data into staging in S6, move to the output register in S7, and the freed
 scheduler in the cycle after that. One stream alone therefore sustains one message per cycle.
 
 The prefetch scheduler picks, among channels with a committed unread entry and a staging slot that is
-neither full nor awaited, the next in round-robin order after the last one picked. The arbiter picks,
-among channels with a staged message and a bridge credit, the next in round-robin order after the last
-one moved, whenever the output register is empty or is being emptied in the same cycle
-(``br_valid`` and ``br_ready``). It spends the channel's bridge credit at that moment. A channel without
-bridge credit keeps its staged messages without blocking the others.
+neither full nor awaited, the next in round-robin order after the last one picked, lowest first after
+reset. The arbiter picks whenever the output register is empty or is being emptied in the same cycle
+(``br_valid`` and ``br_ready``). It takes, among channels with a staged message and a bridge credit,
+the next in round-robin order after the last one moved, lowest first after reset, and spends that
+channel's bridge credit at that moment. A channel without bridge credit keeps its staged messages
+without blocking the others.
 
 The bridge credit counters start at ``BRIDGE_CREDITS`` after a link reset, fall by one for each message
 moved to the output register, and rise by one for each cycle in which the channel's ``br_credit`` bit is
-high. They saturate at 255.
+high. They saturate at 255. When a credit arrives and one is spent in the same cycle, both count, so the
+counter is unchanged, also at 255. A ``br_credit`` pulse in cycle *n* can be spent by a move in cycle
+*n* + 1 (``br_valid`` in cycle *n* + 2).
 
 Errors and retry
 ================
@@ -306,8 +311,8 @@ early ``phy_sof``               ``phy_sof`` while a flit has had fewer than eigh
 An early ``phy_sof`` is a format error of the flit that it cuts short, so in replay wait that flit's
 acceptance decides whether it is an error event. The sector also opens a new flit, which carries on
 normally when no error event results. A sector 0 with a full header or the reserved kind is still read
-for its sequence number and echo. A credit error can come only from a message that takes an entry, so
-only from an accepted flit.
+for its sequence number, echo and peer fields. A credit error can come only from a message that takes
+an entry, so only from an accepted flit.
 
 Outcome
 -------
@@ -318,10 +323,10 @@ event. In normal operation:
 - A format error or a credit error on any sector is an error event at that sector.
 - An accepted flit with a good CRC commits.
 - A flit with a bad CRC is an error event, whatever its number.
-- A flit that is not accepted, has a good CRC and a number behind the expected one is a duplicate. It
-  is discarded without a request and counted in ``DUPLICATES``.
-- A flit that is not accepted and has a good CRC, with a number ahead of the expected one or a stale
-  echo, is an error event.
+- A flit that is not accepted, has a good CRC and a number behind the expected one is a duplicate,
+  whatever its echo. It is discarded without a request and counted in ``DUPLICATES``.
+- A flit that is not accepted and has a good CRC, with a number ahead of the expected one or the
+  expected number with a stale echo, is an error event.
 
 In replay wait:
 
@@ -347,7 +352,8 @@ writes. In that cycle it:
 - makes the intake discard, from the next cycle on, every sector up to the next one with ``phy_sof``
 
 It is counted once, under the first of these causes that applies: format error, credit error, bad CRC,
-and sequence (a good CRC with a number ahead of the expected one or a stale echo).
+and sequence (a good CRC with a number ahead of the expected one or the expected number with a stale
+echo).
 
 In replay wait the timeout counts ``clk_link`` cycles from the error event. When it reaches
 ``RETRY_TIMEOUT`` with no commit, ``tx_retry_req`` pulses again with the same ``tx_retry_id`` and the
@@ -390,6 +396,8 @@ Far transmitter's duties
 The receiver's rules assume that the far transmitter:
 
 - sends flits in sequence order, starting at 0 after a link restart
+- sends its current acknowledgement, request bit, request number and echo in sector 0 of every flit,
+  a resent one included, while a flit resent unchanged keeps its messages and credit fields
 - on a retry request numbered N, goes back to the flit after the acknowledged one, invalidates all its
   compression contexts, and sends ``replay echo`` = N in every later flit until the next request
 - sends a full header as the first header of each stream after its contexts are invalidated
@@ -399,9 +407,10 @@ The receiver's rules assume that the far transmitter:
 - invalidates all its compression contexts when an acknowledgement frees a flit that the current
   replay has not yet sent again, because the receiver committed that flit as first sent and its
   contexts follow that version
-- goes back to the oldest unacknowledged flit, with its contexts invalidated, when its acknowledgement
-  has not advanced for a set time, because a flit that vanishes whole (``phy_valid`` low through a PHY
-  retrain) leaves the receiver nothing to detect
+- resends the unacknowledged flits unchanged on its own timeout, when its acknowledgement has not
+  advanced for a set time, because a flit that vanishes whole (``phy_valid`` low through a PHY retrain)
+  leaves the receiver nothing to detect. Only the flits that it sends for the first time after that
+  start from invalidated contexts.
 - changes a flit's layout only under a new request number, and resends it unchanged on a repeated one,
   so that no sequence number is committed in two versions
 - spends one credit of the named pool for every message, and keeps within the pools' counts
