@@ -472,6 +472,116 @@
       if (model.counter[COUNT_FORMAT] != 1) fail("a missing phy_sof after a link reset is not one format error");
     end
     check_link_registers("after a missing phy_sof behind a link reset");
+
+    // peer fields behind a format error in sector 7
+    test_peer_fields();
+  endtask
+
+  // a flit of link-only sectors laid out here rather than by the far end, with the given replay
+  // state in sector 0 and the given kind in sector 7; the far transmitter keeps it as sent
+  function automatic void send_peer_flit(peer_t peer, logic [1:0] last_kind);
+    flit_c f = far_tx.directed_flit();
+    logic [639:0] sectors[8];
+    link0_t link0 = '0;
+    header_t last = '0;
+
+    far_tx.push_directed(f);
+    void'(far_tx.next_flit(0));
+    link0.sequence_number = f.sequence_number % SEQUENCE_MODULO;
+    link0.peer_ack = peer.ack;
+    link0.peer_retry = peer.retry;
+    link0.peer_retry_id = peer.retry_id;
+    link0.echo = far_tx.echo;
+    for (int s = 0; s < 8; s++) begin
+      sectors[s] = random_payload();
+      sectors[s][639:512] = far_tx.slot_of(f, s, (s == 0) ? 64'(link0) : 64'h0);
+    end
+
+    if (last_kind == KIND_FULL) begin
+      last.kind = KIND_FULL;
+      last.stream = 3;
+      sectors[7][639:512] = last;
+    end else begin
+      sectors[7][639:638] = last_kind;
+    end
+
+    // a full header's address bits 31:0 take the flit's CRC, so that only its kind tells it
+    // from a CRC field
+    sectors[7][543:512] = flit_crc(sectors);
+    for (int s = 0; s < 8; s++) push_sector(sectors[s], s == 0, 0);
+    flits_sent++;
+  endfunction
+
+  // tx_peer_valid pulses by cycle, and the cycles of retry requests
+  task automatic watch_peer(int cycles, ref peer_t peers[longint], ref longint requests[$]);
+    peers.delete();
+    requests.delete();
+    repeat (cycles) begin
+      @(negedge clk_link);
+      if (tx_peer_valid === 1'b1) peers[link_cycle] = {tx_peer_ack_seq, tx_peer_retry_req, tx_peer_retry_id};
+      if (tx_retry_req === 1'b1) requests.push_back(link_cycle);
+    end
+  endtask
+
+  function automatic void expect_peer(peer_t peers[longint], longint due, peer_t expected, string what);
+    peer_t held = {tx_peer_ack_seq, tx_peer_retry_req, tx_peer_retry_id};
+    if (!peers.exists(due)) fail($sformatf("no tx_peer_valid in cycle %0d for %s", due, what));
+    foreach (peers[cycle]) begin
+      if (cycle != due || peers[cycle] != expected) begin
+        fail($sformatf("tx_peer_valid in cycle %0d with ack %0d retry %0b id %0d; only %s gives peer fields, in cycle %0d with %0d %0b %0d",
+                       cycle, peers[cycle].ack, peers[cycle].retry, peers[cycle].retry_id, what, due, expected.ack, expected.retry,
+                       expected.retry_id));
+      end
+    end
+    if (held !== expected) begin
+      fail($sformatf("tx_peer fields hold ack %0d retry %0b id %0d, %s's %0d %0b %0d expected", held.ack, held.retry, held.retry_id,
+                     what, expected.ack, expected.retry, expected.retry_id));
+    end
+  endfunction
+
+  function automatic void expect_requests(longint requests[$], longint due, string what);
+    if (requests.size() != 1 || requests[0] != due) begin
+      fail($sformatf("%0d retry requests after %s, 1 expected in cycle %0d", requests.size(), what, due));
+    end
+  endfunction
+
+  // peer fields of a flit whose sector 7 holds a full header with the flit's CRC in its address
+  // bits, which has no CRC field, and of one whose sector 7 has the reserved kind and a good CRC
+  task automatic test_peer_fields();
+    peer_t committed = '{ack: 12'd100, retry: 1'b0, retry_id: 4'd1};
+    peer_t full_header = '{ack: 12'd5, retry: 1'b1, retry_id: 4'd7};
+    peer_t reserved_kind = '{ack: 12'd2000, retry: 1'b0, retry_id: 4'd12};
+    peer_t peers[longint];
+    longint requests[$];
+    longint last_sector;
+
+    quiet_settings();
+    link_reset(LINK_RESET_CYCLES);
+
+    // flit 0 commits, flit 1 follows it without a gap
+    @(negedge clk_link);
+    last_sector = link_cycle + 16;
+    send_peer_flit(committed, KIND_LINK);
+    send_peer_flit(full_header, KIND_FULL);
+    watch_peer(28, peers, requests);
+    expect_peer(peers, last_sector - 4, committed, "flit 0");
+    expect_requests(requests, last_sector + 4, "a full header in sector 7");
+    expect_register(ADDRESS_COUNTERS + 12'(4 * COUNT_FORMAT), 1, "FORMAT_ERRORS after a full header in sector 7");
+    expect_register(ADDRESS_COUNTERS + 12'(4 * COUNT_CRC), 0, "CRC_ERRORS after a full header in sector 7");
+    drain("full header in sector 7");
+    check_link_registers("after a full header in sector 7");
+
+    // a reserved kind keeps its link field, so its CRC field is read
+    @(negedge clk_link);
+    last_sector = link_cycle + 8;
+    send_peer_flit(reserved_kind, KIND_RESERVED);
+    watch_peer(20, peers, requests);
+    expect_peer(peers, last_sector + 4, reserved_kind, "the flit with a reserved kind in sector 7");
+    expect_requests(requests, last_sector + 4, "a reserved kind in sector 7");
+    expect_register(ADDRESS_COUNTERS + 12'(4 * COUNT_FORMAT), 2, "FORMAT_ERRORS after a reserved kind in sector 7");
+    expect_register(ADDRESS_COUNTERS + 12'(4 * COUNT_CRC), 0, "CRC_ERRORS after a reserved kind in sector 7");
+    drain("reserved kind in sector 7");
+    check_link_registers("after a reserved kind in sector 7");
   endtask
 
   // the three directed cases of retry over the link, and dropped compressed headers
@@ -1284,6 +1394,11 @@
       "format": begin
         watchdog_cycles = 120000;
         test_format();
+      end
+      "peer_fields": begin
+        watchdog_cycles = 30000;
+        start_up();
+        test_peer_fields();
       end
       "replay": begin
         watchdog_cycles = 120000;
