@@ -120,7 +120,7 @@
           if (!data_phase.write && !ahb_hresp) begin
             read_data_held = ahb_hrdata;
             if (register_kind(data_phase.address) == REGISTER_LINK) begin
-              // five cycles alone; seven or eight behind another link read or just after a fabric reset
+              // five cycles alone, up to eight behind another link read or just after a fabric reset
               if (data_phase.waits + 1 < 5 || data_phase.waits + 1 > 8) begin
                 fail($sformatf("link-domain read of %h has a data phase of %0d cycles", data_phase.address, data_phase.waits + 1));
               end else if (data_phase.waits + 1 != 5 && data_phase.issue_cycle - link_read_end > 4 &&

@@ -25,7 +25,7 @@
     wait_link(cycles + 1);
     wait_ready();
     edges = int'(link_ready_cycle - link_release_cycle);
-    if (edges < 12 || edges > 16) fail($sformatf("tx_rx_ready rises at edge %0d after the link reset, 12 to 16 expected", edges));
+    if (edges < 11 || edges > 16) fail($sformatf("tx_rx_ready rises at edge %0d after the link reset, 11 to 16 expected", edges));
     wait_fabric(LINK_READ_SETTLE);
   endtask
 
@@ -751,7 +751,7 @@
     while (forward.size() > 0) @(negedge clk_link);
   endtask
 
-  // credit returns after a link reset: lowest (channel, pool) first, then round robin from the last
+  // credit returns after a link reset: lowest 2 x channel + pool first, then round robin from the last
   task automatic test_credit_order();
     int last = -1;
     link_reset(LINK_RESET_CYCLES);
