@@ -153,6 +153,10 @@ foreach {layer adjustment} $routing_adjustment_layers {
 }
 global_route -start_incremental
 set port_buffer_count 0
+# launch slack (ps) that a register clocked later must keep, and how far (ps) before the latest its
+# clock must be: a buffer from the leaf adds about 20 ps at SS
+set late_capture_launch 30.0
+set late_capture_room 30.0
 for {set pass 1} {$pass <= 2} {incr pass} {
   sta::worst_slack_cmd max
   set times {}
@@ -193,6 +197,30 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   }
   report_line 5_3_eco.rpt [format "early register pass %d: latest %.1f ps, %d port registers more than %.1f ps before the mean, %d registers more than %.1f ps before the latest" \
     $pass $latest $port_early $port_register_window $skew_early $eco_skew_target]
+
+  # A register whose setup at SS is below the target, with launch slack to spare and a clock
+  # well before the latest, is clocked later the same way. Capture from an input port pays the
+  # whole on-chip variation of the capture clock, with no common path: on run R20 the channel 0
+  # staging flags took br_ready at -3.0 ps with their clock 266 ps late but 228 ps early, and the
+  # resizer could not speed the long br_ready net, whose cells it holds.
+  set late_capture 0
+  foreach name [lsort [dict keys $arrivals]] {
+    lassign [dict get $arrivals $name] arrival inst
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} continue
+    if {[string match eco_port_clkbuf_* [[$clock getNet] getName]]} continue
+    if {$arrival < $latest - $eco_skew_target || $arrival > $latest - $late_capture_room} continue
+    set data [get_pins -quiet $name/D]
+    if {![llength $data] || [get_property $data slack_max] * 1e12 >= $eco_setup_target} continue
+    set launch [tcl::mathfunc::min {*}[lmap pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+      expr {[get_property $pin slack_max] * 1e12}
+    }]]
+    if {$launch < $late_capture_launch} continue
+    dict lappend early [[$clock getNet] getName] $clock
+    incr late_capture
+  }
+  report_line 5_3_eco.rpt [format "early register pass %d: %d registers with setup below %.1f ps, launch slack of %.1f ps or more and a clock %.1f ps or more before the latest" \
+    $pass $late_capture $eco_setup_target $late_capture_launch $late_capture_room]
   set moved 0
   dict for {leaf clocks} $early {
     set sx 0; set sy 0
