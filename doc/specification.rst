@@ -711,7 +711,11 @@ wires that an extraction in the same session has rewritten. A round takes these 
    leaf, placed at their centre. The second rule holds the skew to the release's 60 ps: on run
    R15's extraction the earliest registers sat alone behind ICGx3 clones, 67 ps before the latest,
    which the tree stage's balancing on the estimate had not found early (Runs, E15: skew 51.9 ps
-   after the pass).
+   after the pass). A link register whose setup at SS is below +8.2 ps moves the same way when its
+   outputs have at least 30 ps of setup slack and its clock is 30 to 52 ps before the latest, so
+   that the buffer's delay (about 20 ps) keeps it inside the spread. A path from an input port has
+   no clock path in common with its capture register and pays that clock's whole on-chip
+   variation, and the long ``br_ready`` net is held from sizing (Runs, E17).
 #. Each net over its slew or capacitance limit on the extraction is split by location. The loads
    beyond half the driver's farthest reach go to a new BUFx6f placed at the nearest of them, so
    that each part spans about half the wire. The resizer repairs any violation that is left, with
@@ -733,7 +737,8 @@ wires that an extraction in the same session has rewritten. A round takes these 
    shortfalls on the new extraction (setup at SS below +8.2 ps, setup at FF and hold at SS and FF
    below 0) is no worse than in the best database so far (the routed one, or the last round
    kept), and it has no more slew or capacitance violations than that database. Otherwise the
-   block goes on as the best database left it.
+   block goes on as the best database left it, with that database's extraction, also when the
+   round's source was a first round handed on without being kept.
 
 The second round runs when the first was kept and left a shortfall or a violation, and also when
 the first improved the slacks but added slew or capacitance violations: it then repairs those on
