@@ -64,8 +64,8 @@ CLOCK_TABLE_DB ?= $(CLOCK_TABLE_SIGNOFF_DIR)/layout/final.odb
 CLOCK_TABLE_SPEF_SLOW ?= $(CLOCK_TABLE_SIGNOFF_DIR)/parasitics/SS.spef
 CLOCK_TABLE_SPEF_TYPICAL ?= $(CLOCK_TABLE_SIGNOFF_DIR)/parasitics/TT.spef
 CLOCK_TABLE_SPEF_FAST ?= $(CLOCK_TABLE_SIGNOFF_DIR)/parasitics/FF.spef
-# the run named in the table: the release run of release 1.1
-CLOCK_TABLE_RUN ?= R23
+# the run named in the table: the clean build whose layout is signed off
+CLOCK_TABLE_RUN ?= R24
 CLOCK_TABLE_OUTPUT ?= doc/clock_table.rst
 
 # The arguments are the output folder, the table and any settings that override those above.
