@@ -5,8 +5,8 @@ Integration notes
 Dalesman-RXL sits between one port's link PHY and the on-die network bridge. The accelerator has eight
 such ports, each with its own instance. The interface specification gives every port and register.
 This note gives what the chip needs to place the block, feed its supplies, balance its clocks and time
-its ports. Figures measured on a layout come from run R11 and the sign-off runs on its results, except
-where a table names another run. Run R12, the release run, built the same layout byte for byte.
+its ports. Figures measured on a layout come from run R24 and the sign-off run of its ``make signoff``,
+except where a table names another run.
 
 Outline and pins
 ================
@@ -62,9 +62,9 @@ VSS     12 short pieces over the macro rows, beside  0.1 to 0.2  x = 126.4 to 19
 ======= ============================================ =========== ==========================
 
 The sign-off's static IR-drop analysis holds every pin shape at the ideal supply and takes the power
-of the bench's workload run at TT (0.7 V), 161.6 mW, in which each SRAM carries its Liberty power plus
-the 1.5 mW that the specification assumes. On run R11 it gave the same figures as on runs R3, R5, R7
-and R8:
+of the bench's workload run at TT (0.7 V), 162.4 mW, in which each SRAM carries its Liberty power plus
+the 1.5 mW that the specification assumes. On run R24 it gave the same figures as on runs R3, R5, R7,
+R8 and R11:
 
 ======= ================ =================================================== =======
 rail    static drop      worst point                                         limit
@@ -111,28 +111,29 @@ Clock latency at the ports
 ==========================
 
 The parent's registers at the block's ports should be clocked at the mean clock arrival of the block's
-own port registers. That arrival, measured on run R11 with the sign-off's extracted parasitics and the
+own port registers. That arrival, measured on run R24 with the sign-off's extracted parasitics and the
 functional constraints, is given below. Each arrival lies midway between the early and the late
 arrival with the 5% derates, which is how the sign-off and the port budgets count it. The late arrival
-is about 7.8% higher (307.2 ps for the link port registers at SS). The cells are timed by the kit's SS,
+is about 7.9% higher (280.0 ps for the link port registers at SS). The cells are timed by the kit's SS,
 TT and FF libraries. No SRAM is on a clock path.
 
 =============== ============================= ================ ================ ================
 clock           registers                     SS (ps)          TT (ps)          FF (ps)
 =============== ============================= ================ ================ ================
-``clk_link``    1,394 port registers, mean    285.0            228.6            199.4
-``clk_link``    1,394 port registers, range   261.8 to 299.9   210.1 to 242.0   182.2 to 212.9
-``clk_link``    all 13,528 registers, mean    280.8            225.1            196.2
-``clk_fabric``  125 port registers, mean      151.4            117.3            100.1
-``clk_fabric``  125 port registers, range     146.5 to 154.8   112.2 to 120.8   94.8 to 103.8
-``clk_fabric``  all 203 registers, mean       155.9            120.1            101.9
+``clk_link``    1,394 port registers, mean    259.6            211.4            186.2
+``clk_link``    1,394 port registers, range   235.1 to 276.4   188.9 to 227.1   164.5 to 201.6
+``clk_link``    all 13,528 registers, mean    256.9            208.3            182.7
+``clk_fabric``  125 port registers, mean      154.2            120.0            103.0
+``clk_fabric``  125 port registers, range     150.4 to 158.3   116.1 to 124.3   98.8 to 107.6
+``clk_fabric``  all 203 registers, mean       157.9            122.2            104.1
 =============== ============================= ================ ================ ================
 
 The port budgets themselves are in the interface specification (Port timing). The port registers
 are the flops fed from a port with a budget, or reaching one, through logic alone.
 The figures come from ``make -f scripts/measure.mk clock-table`` (its ``port_latency`` lines), which
 reads the same database and parasitics as the sign-off run. The sign-off's own mean arrival over all
-registers is the same at each corner (280.8, 225.1 and 196.2 ps for ``clk_link``). The SRAM clock
+registers is the same at each corner for ``clk_link`` (256.9, 208.3 and 182.7 ps); for ``clk_fabric`` it
+is 157.9, 122.2 and 104.4 ps. The SRAM clock
 pins, their leads and the slack on each side of every macro are in the SRAM clock table.
 
 Test
@@ -149,8 +150,8 @@ Views
 =====
 
 ``make handoff`` writes the views into ``build/handoff`` from the final database and the parasitics
-that the flow extracted from it. The views of Release 1.0 were built from run R8's final database;
-the views described here were built from run R11's.
+that the flow extracted from it. The views of Release 1.0 were built from run R11's final database;
+the views described here were built from run R24's.
 
 ==================================== ===============================================================
 view                                 contents and what it rests on
@@ -171,8 +172,8 @@ view                                 contents and what it rests on
 ==================================== ===============================================================
 
 The written SDC is checked against the project's at SS and FF in both modes. The worst endpoints of
-each clock and check, and the arrival and slack at every port, agree within 2.5 ps (1.627 ps on run
-R11, 0.903 ps on R8), the difference that the single
+each clock and check, and the arrival and slack at every port, agree within 2.5 ps (1.612 ps on run
+R24, 1.627 ps on R11), the difference that the single
 reference register of the written file makes. The Liberty views are written from that SDC without the
 port drivers, because ``write_timing_model`` counts a clock port's driving cell into every arc. The
 timer leaves the on-chip-variation derates and the clock uncertainty out of the views, so their setup
@@ -182,38 +183,33 @@ No arc of the views passes through an SRAM. The SRAM's timing rests on its typic
 10% derate, so the setup and hold of paths through an SRAM are estimates at SS and FF, and so are the
 power and the IR drop, which add the 1.5 mW per macro that the specification assumes.
 
-Open items as of run R11
+Open items as of run R24
 ========================
 
-The sign-off run with ``--record`` on run R11's results ended ``SIGNOFF PASS``. Setup, hold and slew
-pass at every corner in both modes (setup +8.2 ps at SS, hold +6.3 ps at FF). R11's own sign-off run in
-``make signoff`` failed only the record check, because ``runs/signoff.csv`` still held R8's wire
-length. Run R12 then ended ``SIGNOFF PASS`` in its own ``make signoff`` with the same figures. The
-project's clock report fails its item on the link tree's layers, which stays pending. These items
-are open.
+Run R24's ``make signoff`` ended with ``SIGNOFF PASS``. Setup, hold and slew pass at every corner in
+both modes (setup +7.6 ps at SS, hold +5.7 ps at FF). The project's clock report fails its item on
+the link tree's layers, which stays pending. These items are open.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 30 42
 
    * - item
-     - figure (run R11)
+     - figure (run R24)
      - what it means to the parent
    * - link-clock layers
-     - 3 of 80 tree nets have M1 to M4 wire beyond 5 um of a pin, farthest 21.5 um, at the supply-strap
-       columns
-     - None. Insertion (332.5 ps at SS, limit 350) and skew (61.4 ps, limit 80) pass.
+     - 6 of 178 tree nets have M1 to M4 wire beyond 5 um of a pin, farthest 70.2 um
+     - None. Insertion (301.4 ps at SS, limit 350) and skew (51.1 ps, limit 80) pass.
    * - SRAM clock lead
-     - 28.8 to 59.6 ps at SS, against a window of 30 to 70 ps
-     - None. The SRAM clock table gives the slack on each side.
+     - 14.6 to 73.1 ps at SS, against a window of 30 to 70 ps
+     - None. The SRAM clock table gives the slack on each side; the worst is 31.6 ps of setup from
+       a read and 8.5 ps of hold into a write.
+   * - setup margin
+     - +7.6 ps at SS, against the +8.2 ps of release 1.0
+     - The parent's budgets at the ports are unchanged; the margin is inside the block.
    * - surviving mutants
      - 2 of 30, in the context write clock and write enable
      - None. Neither changes an output, and the project's context-port check catches both.
    * - cell density beside the sector pins
-     - 73.4% in the densest 20 um window after global routing (65% was the placement target)
+     - 73.0% in the densest 20 um window after global routing (65% was the placement target)
      - None.
-   * - release run
-     - run R12 (commit 1f33067's content, a clean clone of b72fe39 fast-forwarded during its run)
-       built R11's layout byte for byte; its ``make signoff`` ended with exit status 0 and
-       ``SIGNOFF PASS``
-     - The figures and views here are R11's and R12's alike.

@@ -8,10 +8,11 @@ bridge over a 640-bit valid/ready interface with per-channel credits. A 32-bit A
 fabric clock holds configuration, counters and status. It is one flat ASAP7 block of about 46,800
 cells and 14 SRAM macros (`fakeregfile_128x64`), with three bridge channels.
 
-![routed layout, run R21](runs/routed_r21.png)
+![routed layout, run R24](runs/routed_r21.png)
 
-The picture shows the final database of run R21, with cells and macros only. `runs/clock_tree_r21.png`
-shows its link tree above the leaf drivers: the level-1 wires from the core's centre, the level-2
+The picture shows the final database of run R21, whose layout run R24 built again (its DEF equal byte
+for byte, its GDS equal in geometry), with cells and macros only. `runs/clock_tree_r21.png` shows its
+link tree above the leaf drivers: the level-1 wires from the core's centre, the level-2
 boxes and the clusters. The 14 macros stand in two rows in the east half and the output register in
 columns along the east edge beside its pins. The intake and CRC lie along the south-west, and the
 staging and output side in the band between the rows and west of it. Release 1.0's layout (run R11
@@ -19,13 +20,15 @@ staging and output side in the band between the rows and west of it. Release 1.0
 
 ## Targets and measured results
 
-The first column comes from run R21 (Release), the layout with the link control's CRC rule for a
-full header in sector 7 and the repair after routing of commit 973a325. Its `make signoff` ended
-with `SIGNOFF FAIL dalesman_rxl (not signed off): 27 passed; failed: record`, because `runs/signoff.csv` still held R17's wire length (675,580 um against 690,330 um, 2.1%); `signoff run --record` on the same results ended `SIGNOFF PASS dalesman_rxl: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record` and wrote the file now committed (Runs, Run R21, and runs R22 and R23). The second column is release 1.0's (run R12, whose layout
+The first column comes from run R24, `make signoff FLOW_THREADS=8` from a clean clone of commit
+21685dc with an empty HOME, which ended at 18:25 UTC with exit status 0 and `SIGNOFF PASS dalesman_rxl:
+28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults` (runs/routed_r24.rst). Its
+layout has the link control's CRC rule for a full header in sector 7 and the repair after routing of
+commit 973a325, and is run R21's. The second column is release 1.0's (run R12, whose layout
 is byte for byte R11's). The sign-off runs are on extracted parasitics at SS, TT and FF. The clock
 and layout figures come from the project's clock and layout reports on the same databases.
 
-| target | limit | measured, R21 | R11 = R12 (release 1.0) | source |
+| target | limit | measured, R24 | R11 = R12 (release 1.0) | source |
 | --- | --- | --- | --- | --- |
 | sustained headers per cycle | at least 1.0 | 1.000 | 1.000 | bench `workload` run |
 | first message latency | at most 9 cycles | 8 | 8 | bench `latency` run |
@@ -61,25 +64,19 @@ and LVS see the 14 `fakeregfile_128x64` cells as empty boxes.
 
 | release | commit | run | state |
 | --- | --- | --- | --- |
-| 1.1 | not made | R21 (the current layout) | deferred until two defects are repaired, which commit 8d3498c does: peer fields were taken from a flit whose sector 7 holds a full header, and a failed route in the repair's second round put back a round that had not been kept. R21 is the layout with both mends. |
+| 1.1 | not made | R24 (the current layout) | deferred while two defects were mended, in the link control's CRC rule and the repair's put-back; R24 is the signed-off layout with both mends, and no release has been cut from it |
 | 1.0 | 4aabff7 | R12 (this machine) | signed off on R12's layout; known miss: run B1, a clean clone of 4aabff7 on another machine, built another layout and missed the link insertion limit (350.2 ps at SS) |
 
-Run R20, a clean clone of commit 8d3498c at eight threads, routed clean but read -4.1 ps at SS after
-routing (`br_ready` to the channel 0 staging flags), and its repair's second round was stopped by the
-out-of-memory killer. Commit 973a325 clocks such registers later where their outputs have slack. R21 is
-R20's clone fast-forwarded to b38e45c and made again with `make signoff FLOW_THREADS=8 -o
-build/flow/5_2_detail_route.odb`: it kept R20's databases through detailed routing, whose inputs are the
-same at both commits, and ran the repair after routing and every later step (Runs). Trials E16 and E16o
-show the put-back after a failed route with and without the mend. A clean clone of b38e45c (R23) was
-stopped in its repair after routing to free the machine. R24, a clean clone of commit 21685dc, was
-running at this landing.
+Run R24 rests on commits 8d3498c (a flit whose sector 7 holds a full header never has a good CRC,
+and a failed route in the repair's second round puts back the best database and its extraction) and
+973a325 (registers short of setup clocked later where their outputs have slack). It reached the GDS in
+2 h 27 min and its `make signoff` ended 3 h 32 min after its start. In the same clone, `make handoff` and
+`make handoff-faults` then passed. `runs/signoff.csv` holds the figures of R21, whose layout R24
+repeats; R24's own record check passed against them. Runs R20 and R21 (R20's clone made again from its
+repair after routing) built the same layout first, and trials E16 and E16o show the put-back after a
+failed route with and without the mend (Runs).
 
-Not yet done for this layout: `make signoff` ending with exit status 0 against the committed
-`runs/signoff.csv` (the whole sign-off run on R21's results against it, `signoff run -j 5` in a clone
-at 40895be, ended `SIGNOFF PASS dalesman_rxl: 28 passed`), and the integration notes' figures, which
-are still run R11's.
-
-No ECO or metal-change patch exists: R21's layout comes whole from the flow, and the repair after
+No ECO or metal-change patch exists: R24's layout comes whole from the flow, and the repair after
 routing is one of its scripted stages.
 
 Release 1.0's layout depended on the machine's memory addresses: global placement held the `br_ready`
@@ -131,16 +128,14 @@ Open:
 
 | item | figure | cause |
 | --- | --- | --- |
-| `make signoff` on the current layout | exit status 1 in R21 (record only); `signoff run --record` passed | `runs/signoff.csv` held R17's wire length. It now holds R21's, and a clean build of the current commit with `make signoff` is still to run. |
-| hand-off views and integration notes | integration notes at run R11 | `make -j2 handoff` and `make handoff-faults` passed on a copy of R21's final database and extraction (named by `HANDOFF_DB` and `HANDOFF_SPEF`, in R20's clone; SDC within 1.612 ps, pins on their edges, both faults failed); the notes wait for R24. |
 | `make` in a clone that has built before | reran every stage from the floorplan in R20's clone (make's debug output: "due to: unknown reasons"), and `make handoff` reran the repair's extraction there | The cause is not found. Later, a real `make --debug=b build/flow/final.odb` in the same clone remade only the content stamps and found the final database up to date. `make -n` always lists every stage, since a dry run cannot see that a stamp kept its content. |
-| setup margin | +7.6 ps at SS (R21) against the +8.2 ps of release 1.0 | The repair's second round read +6.6 ps before its route and +7.6 ps after it. |
-| link tree's layers (pending) | 6 of 178 nets with M1 to M4 wire beyond 5 um of a pin, farthest 70.2 um (R21); 6 of 182, 16.4 um (R17) | Three attempts have missed it: double spacing on M6 (R3 to R8), minimum spacing on M6 (R6), and VIA56 stacks (trial T9, in the flow from R11). Tree wires drop to M4 at the strap columns. The 70.2 um net was not looked into. |
-| SRAM clock leads | 14.6 to 73.1 ps at SS against 30 to 70 ps (R21) | The SRAMs hang from one branch buffer beside the root, whose net runs about 260 um to both macro rows. A branch buffer for each macro row is the next step; it changes the tree. |
-| `NUM_CHANNELS` = 6 | the bench's `bridge` run (seed 5) fails at cycle 26,031 with a retry request that the reference model does not predict, on the RTL before and after commit 8d3498c | Seen in scratch copies built with 6 channels; the other eleven runs pass there. The project's runs use 3 channels only, since the sign-off sets no parameter. The cause is not found. |
+| setup margin | +7.6 ps at SS (R24) against the +8.2 ps of release 1.0 | The repair's second round read +6.6 ps before its route and +7.6 ps after it. |
+| link tree's layers (pending) | 6 of 178 nets with M1 to M4 wire beyond 5 um of a pin, farthest 70.2 um (R24); 6 of 182, 16.4 um (R17) | Three attempts have missed it: double spacing on M6 (R3 to R8), minimum spacing on M6 (R6), and VIA56 stacks (trial T9, in the flow from R11). Tree wires drop to M4 at the strap columns. The 70.2 um net was not looked into. |
+| SRAM clock leads | 14.6 to 73.1 ps at SS against 30 to 70 ps (R24) | The SRAMs hang from one branch buffer beside the root, whose net runs about 260 um to both macro rows. A branch buffer for each macro row is the next step; it changes the tree. |
+| `NUM_CHANNELS` = 6 | the bench's `bridge` run (seed 5) fails at cycle 26,031 with a retry request that the reference model does not predict | Traced in a scratch clone to the bench, not the RTL. The test that fills the free list to two entries turns the model's free-list check off and releases the bridge credits 30 cycles after its flit, which can fall one cycle after the far end's replay reaches the pins while the list is still empty, so the RTL's second credit error is not predicted. Releasing the credits once the error event has taken effect made all twelve runs pass at 3 and 6 channels there (coverage and mutants not run). The change is not made in `tb/`, since the current milestone asks for no other work. |
 | peer-field test | inside the `format` run | The sign-off allows at most twelve bench runs and the list has twelve, so `+test=peer_fields` has no run of its own. |
 | estimate against extraction on this machine | R9: +44.9 ps at global routing, -23.8 ps extracted on one path; R11: +9.6 to +8.3 ps | On R9, 58.8 ps of the error was one wire, the output arbiter's select net. |
-| densest 20 um window beside the sector pins | 73.0% after global routing (R20) against 65% at placement | Hold buffers and the tree's cells are added there after placement. |
+| densest 20 um window beside the sector pins | 73.0% after global routing (R24) against 65% at placement | Hold buffers and the tree's cells are added there after placement. |
 | surviving mutants | 2 of 30: the write enable stuck on at `u_ctx_bank0_high`, the write clock inverted at `u_ctx_bank1_high` | Neither changes an output; `tb/context_port.sh` catches both. |
 | clock review rows C1, C2, C3, C6 | measured, not changed | Leaf drivers sized to one delay, late port registers, the SRAM buffers' load on the tree, chain order in arrival bins. |
 | trunk rule on M5 | 0.048 um spacing against the kit's 0.072 um beside a wide wire | The repair routes the trunk again on its guides; the sign-off's routing check passed. |
@@ -186,13 +181,16 @@ and, for `make model` only, the Debian package `rumur`.
 | `make model` | the two Murphi models (outside CI, about six minutes) |
 | `make pending-rule-test` | the project checks' pending rule on stub logs, and on a planted fault that must fail it (in CI) |
 
-`FLOW_THREADS` sets the threads of every stage (4 by default; R1 to R3, R5, R7 to R13, R15 and R17
-ran at 8, R14 at 6). From commit a72da59 the thread count does not change the layout: D1 at four and eight
+`FLOW_THREADS` sets the threads of every stage (4 by default; R1 to R3, R5, R7 to R13, R15, R17 and R20
+to R24 ran at 8, R14 at 6). From commit a72da59 the thread count does not change the layout: D1 at four and eight
 threads, and R13 and R14 at eight and six, built the same databases. R13 reached the GDS in 2 h 38 min
 (the tree stage 7 minutes, global routing with its repair 32 minutes, detailed routing 59 minutes) and
 its `make signoff` ended at 12:57, 3 h 47 min after its start, beside R14 and other runs.
 R17, with only trials and CI beside it, reached the GDS in 1 h 54 min (detailed routing 36 minutes,
 the repair after routing with two rounds 37 minutes).
+R24 reached the GDS in 2 h 27 min (detailed routing 51 minutes, the repair after routing with two
+rounds 42 minutes) and its `make signoff` ended 3 h 32 min after its start; `make -j2 handoff` and
+`make handoff-faults` then took 8 minutes.
 `FLOW_CLOCK_INSERTION_STOP` in the environment sets another bound for the tree stage's stop (a planted
 case; the flow's own bound is 320 ps).
 `make signoff` took 4 h 45 min in run R7 (3 h 25 min to the GDS) and 3 h 54 min to the GDS in R8 on
